@@ -1,0 +1,477 @@
+KLADNO-CES interface
+====================
+
+``kladno_ces`` has one clock, ``clk``, and every port is timed against its
+rising edge. Every input is captured in a register at the pin, and every
+output leaves from a register, except the ready inputs described under
+Handshakes. Bit fields are given with the least significant bit first in each
+table. Reserved fields are driven as zero by the block and ignored on input.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 850 MHz in functional mode, 100 MHz in scan shift.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low. Also resets the copy engines and the
+       far end of the MMU port.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable. Held at 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - 64
+     - Scan chain inputs, one a chain.
+   * - ``scan_out``
+     - out
+     - 64
+     - Scan chain outputs. Tied low in the RTL and connected by the
+       implementation flow.
+   * - ``ing_valid``
+     - in
+     - 1
+     - A packet is offered on ``ing_data``.
+   * - ``ing_priv``
+     - in
+     - 1
+     - The packet is a configuration packet.
+   * - ``ing_inst``
+     - in
+     - 3
+     - Instance that the packet belongs to.
+   * - ``ing_data``
+     - in
+     - 256
+     - Descriptor or configuration packet.
+   * - ``ing_ready``
+     - out
+     - 8
+     - Per instance: a descriptor for that instance moves in this cycle.
+   * - ``ing_cfg_ready``
+     - out
+     - 1
+     - A configuration packet moves in this cycle.
+   * - ``eng_chunk_valid``
+     - out
+     - 8
+     - Per engine: a chunk is offered on that engine's slice of
+       ``eng_chunk_data``.
+   * - ``eng_chunk_data``
+     - out
+     - 1024
+     - Engine ``e`` owns bits ``[128e+127:128e]``.
+   * - ``eng_chunk_ready``
+     - in
+     - 8
+     - Per engine: the engine takes the offered chunk in this cycle.
+   * - ``eng_cpl_valid``
+     - in
+     - 8
+     - Per engine: a completion is on that engine's slice of
+       ``eng_cpl_data``.
+   * - ``eng_cpl_data``
+     - in
+     - 128
+     - Engine ``e`` owns bits ``[16e+15:16e]``.
+   * - ``mmu_req_valid``
+     - out
+     - 1
+     - A translation request is offered.
+   * - ``mmu_req_data``
+     - out
+     - 64
+     - Translation request.
+   * - ``mmu_req_ready``
+     - in
+     - 1
+     - The MMU takes the offered request in this cycle.
+   * - ``mmu_rsp_valid``
+     - in
+     - 1
+     - A translation response is present. It has no ready.
+   * - ``mmu_rsp_data``
+     - in
+     - 64
+     - Translation response.
+   * - ``sem_valid``
+     - out
+     - 1
+     - A semaphore write is offered.
+   * - ``sem_inst``
+     - out
+     - 3
+     - Instance whose transfer retired.
+   * - ``sem_addr``
+     - out
+     - 48
+     - Semaphore virtual address, as the descriptor gave it.
+   * - ``sem_data``
+     - out
+     - 128
+     - ``{timestamp[63:0], payload[63:0]}``.
+   * - ``sem_ready``
+     - in
+     - 1
+     - The memory hub takes the semaphore write in this cycle.
+   * - ``flt_valid``
+     - out
+     - 1
+     - A fault report is offered.
+   * - ``flt_inst``
+     - out
+     - 3
+     - Instance that faulted.
+   * - ``flt_code``
+     - out
+     - 4
+     - Fault code.
+   * - ``flt_va``
+     - out
+     - 48
+     - Virtual address whose translation faulted.
+   * - ``flt_halted``
+     - out
+     - 8
+     - Per instance: the instance is halted by a fault and waits for a
+       clear packet.
+   * - ``flt_ready``
+     - in
+     - 1
+     - The receiver takes the fault report in this cycle.
+
+Handshakes
+----------
+
+A transfer on a valid/ready port happens in a cycle in which both valid and
+ready are high at the rising edge that ends the cycle. Once an output's valid
+is high, the block holds valid and data unchanged until the transfer happens,
+in every case, including a fault of the chunk's instance and a change of its
+configuration. Only ``rst_n`` withdraws an offered output.
+
+``eng_chunk_ready``, ``mmu_req_ready``, ``sem_ready`` and ``flt_ready`` drive
+the load enable of their own port register directly, so that a new word can
+follow in the next cycle. Any pattern of ready is allowed, including a
+permanently low one.
+
+``ing_ready`` and ``ing_cfg_ready`` are registered outputs. A descriptor
+(``ing_priv`` low) moves when ``ing_valid`` and ``ing_ready[ing_inst]`` are
+both high. A configuration packet (``ing_priv`` high) moves when
+``ing_valid`` and ``ing_cfg_ready`` are both high, independent of
+``ing_ready``. A packet offered while its ready is low does not move, and the
+host may change or withdraw it.
+
+``eng_cpl_valid`` and ``mmu_rsp_valid`` have no ready. The block reserves
+room for every completion and response before it issues the chunk or request
+that it answers, so it takes one in every cycle.
+
+Descriptor
+----------
+
+A packet with ``ing_priv`` low is a descriptor: one transfer of ``length``
+bytes from ``src_va`` to ``dst_va`` of instance ``ing_inst``, followed by one
+semaphore write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[47:0]``
+     - ``src_va``
+     - Source virtual address, any byte alignment.
+   * - ``[95:48]``
+     - ``dst_va``
+     - Destination virtual address, any byte alignment.
+   * - ``[127:96]``
+     - ``length``
+     - Bytes to copy. A length of 0 copies nothing, and the transfer retires
+       with its semaphore write in queue order.
+   * - ``[175:128]``
+     - ``sem_addr``
+     - Semaphore address, sent on ``sem_addr``.
+   * - ``[239:176]``
+     - ``sem_payload``
+     - Sent on ``sem_data[63:0]``.
+   * - ``[255:240]``
+     - reserved
+     - Ignored.
+
+Neither range may wrap past the top of the 48-bit address space. The block
+does not check overlap between source and destination, and a chunk that is
+copied twice after a fault clear (see Faults) must give the same result.
+
+Configuration packet
+--------------------
+
+A packet with ``ing_priv`` high configures instance ``ing_inst``. Each write
+bit selects what the packet changes. A packet with no write bit set changes
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - ``engine_mask``
+     - Bit ``e`` allows the instance's transfers on engine ``e``. Written
+       with ``write_sched``.
+   * - ``[11:8]``
+     - ``weight``
+     - Deficit round robin weight, 0 to 15. The quantum is weight x 64 KiB.
+       Weight 0 stops the instance from being picked. Written with
+       ``write_sched``.
+   * - ``[14:12]``
+     - ``chunk_code``
+     - Chunk size, 4 KiB shifted left by the code: 0 is 4 KiB, 4 is 64 KiB,
+       and 5 to 7 also give 64 KiB. Written with ``write_sched``.
+   * - ``[15]``
+     - reserved
+     -
+   * - ``[63:16]``
+     - ``pt_base``
+     - Page-table base, physical. Bits ``[20:0]`` are ignored. Written with
+       ``write_base``.
+   * - ``[251:64]``
+     - reserved
+     -
+   * - ``[252]``
+     - ``write_sched``
+     - Write ``engine_mask``, ``weight`` and ``chunk_code``.
+   * - ``[253]``
+     - ``write_base``
+     - Write ``pt_base`` and flush the instance (see Page-table base
+       change).
+   * - ``[254]``
+     - ``clear_fault``
+     - Clear the instance's fault and resume it (see Faults).
+   * - ``[255]``
+     - reserved
+     -
+
+After reset every instance has mask 0, weight 0, chunk code 4 and base 0, so
+nothing issues until the instance is configured. Scheduling fields take
+effect for the next pick and the next piece. A piece already handed out keeps
+the chunk size that it was cut with.
+
+Chunk
+-----
+
+``eng_chunk_data`` carries one chunk a engine: a copy of ``len_m1 + 1``
+bytes (1 to 65,536) that lies inside one 2 MiB page on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[47:0]``
+     - ``src_pa``
+     - Source physical address.
+   * - ``[95:48]``
+     - ``dst_pa``
+     - Destination physical address.
+   * - ``[111:96]``
+     - ``len_m1``
+     - Bytes less one.
+   * - ``[116:112]``
+     - ``tag``
+     - Transfer tag inside the instance.
+   * - ``[119:117]``
+     - ``inst``
+     - Instance.
+   * - ``[127:120]``
+     - reserved
+     - Zero.
+
+Completion
+----------
+
+The engine returns one completion for every chunk that it took, in any order
+and after any delay. ``eng_cpl_data`` bits ``[7:0]`` echo the chunk's bits
+``[119:112]``, and bits ``[15:8]`` are ignored. A completion is counted
+against the transfer that the tag names, whichever engine returns it. At most
+eight chunks are outstanding on one engine.
+
+MMU request and response
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[26:0]``
+     - ``vpn``
+     - Virtual page number, VA bits ``[47:21]``.
+   * - ``[53:27]``
+     - ``pt_base_page``
+     - The instance's page-table base, bits ``[47:21]``.
+   * - ``[56:54]``
+     - ``inst``
+     - Instance.
+   * - ``[59:57]``
+     - ``miss_id``
+     - Request number, echoed in the response.
+   * - ``[63:60]``
+     - reserved
+     - Zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[26:0]``
+     - ``ppn``
+     - Physical page number, PA bits ``[47:21]``.
+   * - ``[27]``
+     - ``read_ok``
+     - The page may be read. Stored in the TLB.
+   * - ``[28]``
+     - ``write_ok``
+     - The page may be written. Stored in the TLB.
+   * - ``[29]``
+     - ``fault``
+     - No translation. The other fields are ignored.
+   * - ``[32:30]``
+     - ``miss_id``
+     - The request's ``miss_id``.
+   * - ``[63:33]``
+     - reserved
+     - Ignored.
+
+At most eight requests are outstanding, one for each ``miss_id``. Responses
+may return in any order. A response whose ``miss_id`` has no outstanding
+request is ignored.
+
+Semaphore write and fault report
+--------------------------------
+
+When a transfer retires, the block offers ``sem_inst``, ``sem_addr`` from the
+descriptor, and ``sem_data`` with the descriptor's payload in bits
+``[63:0]`` and, in bits ``[127:64]``, the number of clock cycles since reset
+ended, sampled when the record enters the port register. Semaphore writes of
+one instance leave in queue order. Writes of different instances may leave in
+any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``flt_code``
+     - Fault
+   * - 1
+     - The source page of a chunk has no translation. ``flt_va`` is the
+       source address of the chunk.
+   * - 2
+     - The destination page of a chunk has no translation. ``flt_va`` is the
+       destination address of the chunk.
+
+One report is made when an instance halts. Further faults of the same
+instance before its clear are not reported. ``flt_halted[i]`` is high from
+the cycle in which the report is first offered, or earlier, until the instance
+resumes after its clear packet.
+
+Faults
+------
+
+A translation fault halts its own instance and no other. From the cycle
+``flt_halted`` is set:
+
+- no new chunk of the instance enters an engine port register, and a chunk
+  already offered there stays offered until the engine takes it;
+- chunks of the instance that have not reached a port register are dropped,
+  without holding chunks of other instances;
+- descriptors for the instance are still accepted until its queue is full;
+- no transfer of the instance retires, and no semaphore of it is written.
+
+A configuration packet with ``clear_fault`` set resumes the instance once
+every chunk of it that was offered at a port has completed. The instance's
+translations are then invalidated, and copying starts again from the start of
+its oldest transfer that has not retired. Chunks that were copied before the
+fault may therefore be copied again. ``clear_fault`` on an instance that is
+not halted has no effect.
+
+Page-table base change
+----------------------
+
+A configuration packet with ``write_base`` set stores the new base at once
+and flushes the instance: it stops as after a fault but without a report and
+without ``flt_halted``, waits until its issued chunks have completed, drops
+the responses to its outstanding requests, invalidates its translations, and
+starts again from its oldest transfer that has not retired. A chunk first
+offered at a port five or more cycles after the cycle in which the packet
+moved is translated through the new base. Chunks offered before then stay
+offered until taken.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A descriptor write and a head read of the same queue in one cycle.
+     - The write is done. The read is repeated in the next cycle in which
+       that queue has no write.
+   * - A TLB refill and a lookup of the same set.
+     - The lookup waits while the refill reads and writes the set, then sees
+       the new entry.
+   * - Two engines pick the same instance in one cycle.
+     - One piece is handed out a cycle. The engine that gets it is chosen by
+       round robin over engines. The other engine picks again.
+   * - Completions of one transfer from several engines in one cycle.
+     - Each is counted once. The order in which they are counted is free.
+   * - A completion and a new chunk of one transfer in one cycle.
+     - Both are counted. The transfer retires only after its last chunk has
+       been cut and every chunk has completed.
+   * - A configuration packet for an instance with chunks in flight.
+     - Scheduling fields apply to later picks and pieces, and chunks in
+       flight are unchanged. ``write_base`` flushes the instance as above.
+   * - A clear packet and a descriptor for the same instance.
+     - Each takes effect in the order received. The descriptor is queued
+       behind the unretired transfers and copied after them.
+   * - Two faults of one instance.
+     - The first one is reported. The instance resumes from its oldest
+       unretired transfer, whichever faulted first.
+   * - A completion or an MMU response at the pins during reset.
+     - Ignored.
+
+Reset
+-----
+
+``rst_n`` is sampled at the east edge and reaches the logic two cycles later.
+While the logic is in reset, ``ing_ready`` and ``ing_cfg_ready`` are 0, every
+valid output is 0, and completions and responses at the pins are ignored.
+``ing_ready`` and ``ing_cfg_ready`` rise at the earliest at the second rising
+edge after the first edge at which ``rst_n`` is sampled high, so a packet
+offered in the first cycle after reset does not move until its ready rises. After reset the
+TLB clears both macros, which takes 256 cycles. Descriptors and configuration
+packets are accepted during the clear, and the first lookup waits for its end.
+Nothing issued before a reset is answered after it.

@@ -1,0 +1,567 @@
+KLADNO-CES specification
+========================
+
+KLADNO-CES is the copy-engine scheduler of a multi-instance GPU. Up to eight
+isolated GPU instances share eight copy engines through it. The host front end
+queues transfer descriptors for each instance, and the scheduler cuts every
+transfer into chunks that never cross a 2 MiB page, translates each chunk
+through a TLB shared by all instances, hands the chunks to the engines by
+deficit round robin, counts their completions, and writes one semaphore for
+each transfer in queue order. A translation fault halts only its own
+instance.
+
+The block is one flat level, ``kladno_ces``, in ASAP7 at 850 MHz, with about
+52,000 cells and 14 SRAM macros. The ports, packet formats and handshakes are
+given in the interface description (KLADNO-CES interface). This document gives
+the behaviour behind them, the pipeline, the memories, the clock and the
+floorplan.
+
+Clocking, reset and modes
+-------------------------
+
+There is one clock, ``clk``, with no other clock and no asynchronous input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 1.176 ns (850 MHz)
+     - 0
+     - Normal operation and scan capture
+   * - ``shift``
+     - 10.0 ns (100 MHz)
+     - 1
+     - Scan shift
+
+``rst_n`` is synchronous and active low. It is registered twice at the east
+edge, and the second register drives the internal reset of every unit.
+Control state (valid bits, pointers, counters, state machines, deficits and
+configuration) is reset. Datapath registers and the SRAM contents are not.
+The copy engines and the far end of the MMU port share ``rst_n``, so nothing
+issued before a reset is answered after it.
+
+The block is scanned in full: 64 chains of at most 300 flip-flops, built from
+mux-D scan flip-flops after synthesis. ASAP7's scan flip-flop has only an
+inverted output, so every chain inverts between scan flip-flops. Clock gates
+(``ces_clock_gate``, an integrated clock gate with its test enable on
+``scan_en``) sit on each engine's state and on each instance's state.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Copies
+     - Function
+   * - ``ces_ingress``
+     - 1
+     - Ingress pin registers, packet decode, ready generation, configuration
+       registers, queue writes.
+   * - ``ces_dq``
+     - 1
+     - The eight descriptor queues with their pointers and macros, the shared
+       read mux, each instance's cursor (head register), the block-wide grant
+       and the piece bus.
+   * - ``ces_arb``
+     - 8
+     - Deficit round robin across instances for one engine, one pick a cycle.
+   * - ``ces_chunker``
+     - 8
+     - Cuts pieces at 2 MiB pages, has each chunk translated, holds
+       ``CHUNK_BUF_DEPTH`` chunks, drives one engine port, counts that
+       engine's outstanding chunks.
+   * - ``ces_tlb``
+     - 1
+     - Four-way TLB in two macros, one lookup a cycle, misses to the MMU
+       port, refills, clearing and invalidation.
+   * - ``ces_cpl``
+     - 1
+     - Completion intake, chunk counts, in-order retirement, semaphore records
+       and writes, fault reports, and each instance's run, halt and flush
+       state.
+
+Every SRAM sits behind a wrapper (``ces_sram_dq``, ``ces_sram_tlb``,
+``ces_sram_cnt``, ``ces_sram_sem``) and every clock gate behind
+``ces_clock_gate``. Units instantiate only those wrappers.
+
+Normal operation
+----------------
+
+Ingress
+~~~~~~~
+
+Packets are captured in the ingress pin registers. Whether a packet moved is
+decided from the ready values that were driven in its cycle. A descriptor is
+written into its instance's queue in the following cycle. A configuration
+packet updates the instance's registers in the following cycle.
+
+``ing_ready[i]`` is high only when one more descriptor for instance ``i``,
+added to the descriptors already accepted and not yet written, still fits in
+the 64-entry queue. A queue's occupancy is counted from the write of a
+descriptor to its retirement, so a descriptor keeps its slot while its
+transfer is open or in flight. ``ing_cfg_ready`` is high whenever the block
+is out of reset: a configuration packet never waits for queue space.
+
+Descriptor queues and cursors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each instance has a 64-entry queue in its own ``fakeram7_64x256`` macro and
+three pointers of 7 bits: write, read (the next descriptor to open) and
+retire (the oldest transfer not yet retired). A transfer's tag is bit 4 to 0
+of its slot. At most 32 transfers of one instance are open or in flight,
+so that tags are unique: a descriptor is opened only while read minus retire
+is below 32.
+
+Each instance has one cursor, the open transfer: source, destination, bytes
+left, tag and a flag for its first piece. When the cursor is empty and the
+instance is running, a descriptor is read from its queue (one read a cycle
+over all queues, by round robin) and loaded into the cursor in the following
+cycle. At the same time the transfer's semaphore record (address and payload)
+is written to the semaphore macros under the instance and tag.
+
+The cursor hands out its transfer in pieces, one for each grant. A piece is
+``min(chunk size, bytes left)`` bytes long, and the cursor then moves by that
+step. The piece that empties the cursor carries the last flag. A transfer
+whose length is zero opens, hands out no piece, and is marked complete at
+once, so it retires in queue order.
+
+Arbitration
+~~~~~~~~~~~
+
+Each engine has an arbiter that keeps a signed deficit, in bytes, for every
+instance: that instance's credit on that engine. For engine ``e``, instance
+``i`` is
+
+- enabled when bit ``e`` of its mask is set and its weight is not zero;
+- backlogged when enabled, running, and it has an open transfer or a
+  descriptor that it may open;
+- pickable when enabled, running and its cursor holds bytes.
+
+In each cycle the arbiter picks, by round robin from the instance after its
+last granted one, a pickable instance whose deficit is above zero. When no
+backlogged instance has a deficit above zero, every backlogged instance's
+deficit is raised by its quantum (weight x 64 KiB) in that cycle, and nothing
+is picked. The deficit is charged with the piece's length when the pick is
+granted, and may go below zero. The pick is registered, so a pick takes one
+cycle.
+
+The block-wide grant takes one piece a cycle from the engines' picks, by
+round robin over engines, among engines whose chunker is free and whose
+picked instance is still pickable. The piece crosses to its chunker on the
+piece bus in a cycle of its own. The grant also sends a count event (instance,
+tag, the number of chunks that the piece will be cut into, first and last
+flags) to the completion unit.
+
+A backlogged instance is held back by no limit other than its deficit, its
+queue and the 32-transfer window. With all eight instances backlogged on all
+engines, each instance's share of the issued bytes is its weight over the sum
+of the weights.
+
+Chunking
+~~~~~~~~
+
+A chunker takes one piece at a time and cuts it at the 2 MiB page boundaries
+of its source and of its destination. Each chunk is
+``min(bytes left, 2 MiB - source offset, 2 MiB - destination offset)`` bytes
+long, so a piece gives one to three chunks and no chunk exceeds 64 KiB. For
+each chunk the chunker looks up the source page, then the destination page,
+and writes the chunk with both physical addresses into its buffer of
+``CHUNK_BUF_DEPTH`` entries, or straight into the port register when the
+buffer is empty. The first lookup of a piece is made from the piece bus in
+the cycle in which the piece arrives.
+
+A chunk enters the port register when the register is empty or the engine
+takes the chunk that it holds, and fewer than eight chunks of the engine are
+outstanding. A chunk counts as issued from the cycle in which it is offered
+with ``eng_chunk_valid`` high, and stays offered until the engine takes it.
+
+Translation
+~~~~~~~~~~~
+
+The TLB holds four ways in each of 256 sets. Set ``{inst, vpn[4:0]}`` gives
+every instance 32 sets of its own, and the tag is ``vpn[26:5]``. Ways 0 and 1
+are in ``u_tlb_ram[0]``, ways 2 and 3 in ``u_tlb_ram[1]``.
+
+One lookup is granted a cycle, by round robin over the chunkers. In the
+granted cycle the set address goes to both macros. In the next cycle the
+macros' read, the tag compare of all four ways and the hit select are done,
+and the result register is loaded at its end. This is the only path of the
+block that starts at a macro output and ends at a register through logic,
+and it holds at least 60 ps of setup slack. The result carries the way's
+``write_ok`` bit, which no logic reads yet. It is kept through synthesis so
+that a write-permission check can be added on this path.
+
+On a miss the chunker's own miss entry (one a chunker, so ``miss_id`` is the
+engine number) records the instance, page and side, and a request is sent on
+the MMU port, one at a time and by round robin. The chunker waits until the
+entry is free and then repeats the lookup. A response without a fault refills
+the TLB in two cycles: the set is read from both macros, then the macro that
+holds the chosen way is written with the new way and its partner way
+unchanged. The chosen way is the first invalid one, else a way given by a
+free-running two-bit counter. If the page is already present in the set, the
+refill writes nothing. Lookups wait during these two cycles. Responses are
+held in an eight-entry queue, so every response is taken.
+
+A response with its fault bit set raises a fault of the instance (see Faults)
+and refills nothing. A response to an entry that was dropped is discarded.
+
+After reset the TLB writes zero to all 256 words of both macros, one word a
+cycle, before it grants its first lookup. Invalidating an instance writes
+zero to its 32 sets in both macros in 32 cycles, with lookups held.
+
+Completion and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Completions are captured in the pin registers and queued in one eight-entry
+queue for each engine. Each transfer has a count word in the count macros
+(instances 0 to 3 in ``u_cnt_ram[0]``, 4 to 7 in ``u_cnt_ram[1]``, address
+``{inst[1:0], tag}``): a signed count of chunks cut but not completed, and a
+last flag. One update a cycle is made, completions first, then count events:
+
+- a count event adds its number of chunks and ORs in its last flag, and its
+  first flag restarts the word from zero;
+- a completion subtracts one, and frees one outstanding chunk of its engine.
+
+The update is a read, then a write of the new word in the next cycle. A read
+of the word that is being written in that cycle takes the written value, so
+completions of one transfer in the same or in consecutive cycles all count.
+When a word has its last flag and a count of zero, the transfer is complete.
+
+A transfer retires when it is its instance's oldest, it is complete, and its
+instance is running. One transfer retires a cycle, by round robin over
+instances: its semaphore record is read, and the semaphore write is offered on
+the semaphore port. Retirement frees the descriptor's queue slot.
+
+Counting chunks when they are cut, not when they issue, is what keeps a
+semaphore behind every byte: the count cannot reach zero while a chunk of the
+transfer waits in a chunker or for a translation.
+
+Faults, halts and flushes
+-------------------------
+
+Each instance is in one of four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Meaning
+   * - run
+     - Normal operation.
+   * - halt
+     - A translation fault was raised. The instance waits for a clear packet.
+   * - drain
+     - After a clear packet or a base change: waits until every chunk of the
+       instance that reached a port register has completed, and every count
+       event of it has been applied.
+   * - invalidate
+     - The TLB invalidates the instance's 32 sets.
+
+In every state but run the instance is stopped: its arbiters do not pick it,
+its pieces on the piece bus and in the chunkers are dropped, its chunks in the
+chunker buffers are removed where they stand, its outstanding misses are
+marked dropped, and nothing of it retires. A chunk already in a port register
+stays there until the engine takes it. Descriptors are still queued.
+
+A fault moves the instance from run to halt and queues one fault report.
+``flt_halted[i]`` is set. A clear packet moves it from halt to drain. A base
+change moves it from run or drain to drain, and from invalidate back to
+drain. After invalidate, the instance's read pointer returns to its retire
+pointer, its cursor is emptied, its completion marks are cleared,
+``flt_halted[i]`` falls, and it runs again. Every transfer that had not
+retired is then opened again from its start with its own tag, and its count
+word restarts with the first piece. A fault that arrives for a stopped
+instance is not reported.
+
+Rewinding to the oldest unretired transfer, rather than to the faulted chunk,
+covers chunks that were dropped before they issued, transfers whose
+descriptors the cursor had already passed, and chunks translated through an
+old page table. It copies some bytes twice, which the interface allows.
+
+Latency
+-------
+
+With TLB hits and no contention, the pipeline from a descriptor at the head
+of its queue to its first chunk at the engine port is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - Read of the head descriptor requested, queue macro address sampled at
+       the end of the cycle
+   * - 1
+     - Queue macro read, read mux, cursor loaded
+   * - 2
+     - Engine arbiter pick
+   * - 3
+     - Block-wide grant, piece bus register loaded
+   * - 4
+     - Piece at the chunker, cut computed, source lookup granted
+   * - 5
+     - TLB read, compare and hit select for the source; destination lookup
+       granted
+   * - 6
+     - TLB read, compare and hit select for the destination
+   * - 7
+     - Chunk assembled, port register loaded at the end of the cycle
+   * - 8
+     - ``eng_chunk_valid`` high
+
+From a last completion at the pins to its semaphore write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - Completion at the pins
+   * - 1
+     - Pin register, completion selected, count macro address sampled
+   * - 2
+     - Count read, new count written, transfer marked complete
+   * - 3
+     - Retirement picked, semaphore macro address sampled
+   * - 4
+     - Semaphore record read, port register loaded
+   * - 5
+     - ``sem_valid`` high
+
+Both stay within the requirements' bounds of 9 and 8 cycles.
+
+Throughput
+----------
+
+Each chunk needs two lookups, and the TLB takes one a cycle, so issue is
+limited to one chunk in two cycles over all engines. The requirement is one in
+three. An engine holds at most eight outstanding chunks. The copy engines are
+specified to complete a chunk 64 cycles after taking it, so eight engines can
+keep one chunk a cycle outstanding. The workload is also run at 100 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Instances
+     - Holds
+     - Address
+   * - ``fakeram7_64x256`` (1RW)
+     - 8
+     - ``u_dq_ram[0..7]``
+     - instance i's 64 descriptors
+     - slot
+   * - ``fakeram_256x128`` (1RW)
+     - 2
+     - ``u_tlb_ram[0..1]``
+     - ways 0 and 1, ways 2 and 3
+     - ``{inst, vpn[4:0]}``
+   * - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - ``u_cnt_ram[0..1]``
+     - count words of instances 0 to 3, 4 to 7
+     - ``{inst[1:0], tag}``
+   * - ``fakeram_256x64`` (1RW)
+     - 2
+     - ``u_sem_ram[0..1]``
+     - semaphore address, payload
+     - ``{inst, tag}``
+
+A queue macro is written by ingress and read by the cursor loader. When both
+want one macro in the same cycle, the write is done and the read waits.
+``u_sem_ram`` is written when a transfer opens and read when it retires; the
+write goes first, and the retirement waits a cycle. The write mask of the
+register files is tied high in their wrapper. The kit ships no usable model
+for ``fakeram7_64x256`` and ``fakeregfile_128x64``, so the project's own
+models, with the pins of their LEF, stand in ``rtl/models``.
+
+Sizing parameter
+----------------
+
+``CHUNK_BUF_DEPTH``, the depth of each chunker's buffer, may be 2 to 6. It
+moves the area more than any other parameter, at 1,024 flip-flops an entry
+over the eight engines. Its value is chosen from the first synthesis to bring
+the block nearest 52,000 cells, and is a parameter of ``kladno_ces``.
+
+Unit interfaces
+---------------
+
+Signals between units are named below from the driving unit. Arrays are
+indexed by instance (``[8]``) or engine (``[8]``). The types are those of
+``ces_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``rst``
+     - top, all
+     - Internal reset, active high, synchronous.
+   * - ``dq_wr_valid``, ``dq_wr_inst``, ``dq_wr_data``
+     - ingress, dq
+     - Write a descriptor at the instance's write pointer.
+   * - ``cfg_engine_mask[8]``, ``cfg_weight[8]``, ``cfg_chunk_code[8]``,
+       ``cfg_pt_base_page[8]``
+     - ingress, all
+     - Configuration registers.
+   * - ``cfg_base_write[8]``, ``cfg_clear_fault[8]``
+     - ingress, cpl
+     - One-cycle pulses of the packet's write bits.
+   * - ``dq_used[8]``
+     - dq, ingress
+     - Write pointer minus retire pointer, 0 to 64.
+   * - ``head_ready[8]``, ``inst_backlogged[8]``
+     - dq, arb
+     - Cursor holds bytes and the instance runs; the instance has work.
+   * - ``pick_valid``, ``pick_inst``
+     - arb, dq
+     - The engine's registered pick.
+   * - ``engine_free[8]``
+     - chunker, dq
+     - The chunker takes a piece in the next cycle.
+   * - ``grant[8]``, ``grant_len``
+     - dq, arb
+     - The engine's pick was granted, and the piece's length.
+   * - ``piece_valid[8]``, ``piece``
+     - dq, chunker
+     - Piece bus, registered.
+   * - ``count_ev_valid``, ``count_ev``, ``count_ev_ready``
+     - dq, cpl
+     - Count events, in grant order.
+   * - ``sem_rec_valid``, ``sem_rec``
+     - dq, cpl
+     - Semaphore record of a transfer that opens.
+   * - ``lk_req_valid[8]``, ``lk_req[8]``, ``lk_gnt[8]``
+     - chunker, tlb
+     - Lookup request, granted in the same cycle.
+   * - ``lk_rsp_valid``, ``lk_rsp``
+     - tlb, chunker
+     - Lookup result, the cycle after the grant.
+   * - ``miss_busy[8]``
+     - tlb, chunker
+     - The chunker's miss entry is in use.
+   * - ``fault_valid``, ``fault``
+     - tlb, cpl
+     - Translation fault.
+   * - ``tlb_inval_valid``, ``tlb_inval_inst``, ``tlb_inval_done``
+     - cpl, tlb
+     - Invalidate an instance's sets; done pulse.
+   * - ``issue_valid[8]``, ``issue_inst[8]``
+     - chunker, cpl
+     - A chunk entered the engine's port register.
+   * - ``cpl_free[8]``
+     - cpl, chunker
+     - One outstanding chunk of the engine was counted complete.
+   * - ``retire_valid``, ``retire_inst``
+     - cpl, dq
+     - The instance's oldest transfer retired.
+   * - ``inst_stop[8]``
+     - cpl, all
+     - The instance is not running.
+   * - ``rewind[8]``
+     - cpl, dq
+     - Return the read pointer to the retire pointer and empty the cursor.
+
+Unit protocols
+~~~~~~~~~~~~~~
+
+- Lookups. A chunker drives ``lk_req_valid`` and ``lk_req`` only while it
+  holds a chunk of a running instance and its ``miss_busy`` is low.
+  ``lk_gnt`` is given in the same cycle, to one chunker at most. The result
+  ``lk_rsp`` (``engine`` names the chunker) is valid in the next cycle. A miss
+  result comes with ``miss_busy`` of that chunker already high, and
+  ``miss_busy`` stays high until the refill has been written or the miss was
+  dropped. The chunker then repeats the lookup. A chunker ignores a result
+  that it is not waiting for.
+- A miss whose response carries a fault raises ``fault_valid`` once, and its
+  ``miss_busy`` stays high until ``inst_stop`` of its instance is high. A miss
+  of a stopped instance is marked dropped, and its response, when it comes,
+  is discarded and frees the entry.
+- Pieces. ``engine_free`` is high while the chunker holds no piece. The
+  block-wide grant never grants an engine whose ``piece_valid`` is high. The
+  chunker takes the piece at the end of the cycle in which ``piece_valid`` is
+  high, unless the piece's instance is stopped in that cycle.
+- Count events leave ``ces_dq`` in grant order, one a cycle, while
+  ``count_ev_ready`` is high. A transfer of length zero sends one event with
+  no chunks and both flags set.
+- ``issue_valid`` is high in the cycle after a chunk entered the port
+  register, that is, in the first cycle in which it is offered.
+- ``cpl_free`` is a one-cycle pulse for each completion of the engine that
+  has been applied to its count word. Until then the completion occupies the
+  engine's completion queue, so the queue never holds more than eight.
+- ``rewind`` is a one-cycle pulse in the last cycle in which ``inst_stop`` of
+  the instance is high. The instance runs from the next cycle.
+- ``retire_valid`` is a one-cycle pulse for each retirement.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wider than tall, sized for 52% starting
+utilisation of cells and macros, about 270 by 180 um. It is fixed at RTL
+freeze from the first synthesis.
+
+.. code-block:: text
+
+               north: flt_* (west)     ing_* (centre)        sem_* (east)
+      +-------------------------------------------------------------------+
+      |TLB0 | TLB pipe,  | DQ0> <DQ1  DQ2> <DQ3 | ingress,     | SEM0 SEM1 |
+      |     | miss queue,| DQ4> <DQ5  DQ6> <DQ7 | configuration| CNT0 CNT1 |
+    W |TLB1 | MMU regs   |  read mux, cursors, arbiters        | retire    | E
+      |     | chunker 0 | chunker 1 |  ...            | chunker 7          |
+      +-------------------------------------------------------------------+
+               south: eng 0 ... eng 7, each over its own slice
+
+- The TLB macros sit against the west edge, mirrored so their pins face
+  east, beside the MMU pin registers, because the MMU port leaves under
+  400 ps inside the block. The MMU pins run on a layer above the macros'
+  blockage.
+- The queue macros face each other in pairs across a shared channel, which
+  holds the first level of the read mux.
+- Each chunker sits over its own slice of the south edge, engine 0 at the
+  west, with its engine's pins in its slice's x range.
+- Clock, reset and scan pins are on the east edge.
+- Macros keep R0 or MY. Signals route on M1 to M7, and M8 and M9 carry the
+  power mesh.
+
+Timing plan
+-----------
+
+Setup is met at SS, 0.63 V, 100 C, with 5% on-chip variation and 35 ps of
+uncertainty; hold at SS, TT and FF with 8 ps. Port budgets are the
+requirements': 530 ps outside for ingress, 470 ps for the engine ports,
+590 ps for the semaphore and fault ports, 765 ps for the MMU port, and
+470 ps for clock, reset and scan, counted from the mean clock arrival at the
+port registers.
+
+The macros need 50 ps of hold at every input. Each macro is clocked from the
+register tree ahead of the flip-flops that drive it, which costs up to about
+57 ps of setup at SS on every path into a macro, and the hold buffers are
+counted at each layout.
+
+Power
+-----
+
+Rails run on M1 and M2, sparse straps up to M7, and a mesh on M8 and M9 with
+its pins as the feed. Static IR drop is held within 3% per rail, with the
+macros at the requirements' estimates: 3 mW for each 64x256 and 256x64 macro,
+5 mW for each 256x128 and 1.5 mW for each 128x64. These figures rest on
+abstract SRAM models and are estimates.
