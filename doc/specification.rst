@@ -192,9 +192,8 @@ are in ``u_tlb_ram[0]``, ways 2 and 3 in ``u_tlb_ram[1]``.
 One lookup is granted a cycle, by round robin over the chunkers. In the
 granted cycle the set address goes to both macros. In the next cycle the
 macros' read, the tag compare of all four ways and the hit select are done,
-and the result register is loaded at its end. This is the only path of the
-block that starts at a macro output and ends at a register through logic,
-and it holds at least 60 ps of setup slack. The result carries the way's
+and the result register is loaded at its end. This path holds at least
+60 ps of setup slack. The result carries the way's
 ``write_ok`` bit, which no logic reads yet. It is kept through synthesis so
 that a write-permission check can be added on this path.
 
@@ -223,7 +222,11 @@ Completions are captured in the pin registers and queued in one eight-entry
 queue for each engine. Each transfer has a count word in the count macros
 (instances 0 to 3 in ``u_cnt_ram[0]``, 4 to 7 in ``u_cnt_ram[1]``, address
 ``{inst[1:0], tag}``): a signed count of chunks cut but not completed, and a
-last flag. One update a cycle is made, completions first, then count events:
+last flag. One update a cycle is made, count events first, then completions
+by round robin over engines. A count event is applied in the cycle after its
+grant, before any chunk of its piece can complete. Completions that arrive
+while events are applied wait in their queues, and the engine's outstanding
+limit keeps each queue within eight:
 
 - a count event adds its number of chunks and ORs in its last flag, and its
   first flag restarts the word from zero;
@@ -235,7 +238,8 @@ completions of one transfer in the same or in consecutive cycles all count.
 When a word has its last flag and a count of zero, the transfer is complete.
 
 A transfer retires when it is its instance's oldest, it is complete, and its
-instance is running. One transfer retires a cycle, by round robin over
+instance is running. Its completion mark is cleared when it retires, so that
+the tag's next transfer starts unmarked. One transfer retires a cycle, by round robin over
 instances: its semaphore record is read, and the semaphore write is offered on
 the semaphore port. Retirement frees the descriptor's queue slot.
 
@@ -289,8 +293,11 @@ old page table. It copies some bytes twice, which the interface allows.
 Latency
 -------
 
-With TLB hits and no contention, the pipeline from a descriptor at the head
-of its queue to its first chunk at the engine port is:
+A descriptor that moves at the ingress pins in cycle P is written into its
+queue at the end of cycle P+1, and is at the head of its queue from cycle P+2
+when the queue held nothing else and the instance's cursor is empty. With TLB
+hits and no contention, the pipeline from a descriptor at the head of its
+queue to its first chunk at the engine port is:
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +462,7 @@ indexed by instance (``[8]``) or engine (``[8]``). The types are those of
      - Lookup request, granted in the same cycle.
    * - ``lk_rsp_valid``, ``lk_rsp``
      - tlb, chunker
-     - Lookup result, the cycle after the grant.
+     - Lookup result, two cycles after the grant.
    * - ``miss_busy[8]``
      - tlb, chunker
      - The chunker's miss entry is in use.
@@ -486,8 +493,9 @@ Unit protocols
 
 - Lookups. A chunker drives ``lk_req_valid`` and ``lk_req`` only while it
   holds a chunk of a running instance and its ``miss_busy`` is low.
-  ``lk_gnt`` is given in the same cycle, to one chunker at most. The result
-  ``lk_rsp`` (``engine`` names the chunker) is valid in the next cycle. A miss
+  ``lk_gnt`` is given in the same cycle, to one chunker at most. The macros
+  are read in the next cycle, and the result ``lk_rsp`` (``engine`` names the
+  chunker) is valid in the cycle after that, two cycles after the grant. A miss
   result comes with ``miss_busy`` of that chunker already high, and
   ``miss_busy`` stays high until the refill has been written or the miss was
   dropped. The chunker then repeats the lookup. A chunker ignores a result
