@@ -86,6 +86,10 @@ module ces_arb
     pick_inst_q <= winner;
   end
 
+  // a pick is registered in the cycle after its candidates were seen
+  pick_takes_one_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!rst && (|candidate)) |=> (pick_valid_q && (pick_inst_q == $past(winner))));
+
   assign pick_valid = pick_valid_q;
   assign pick_inst = pick_inst_q;
 

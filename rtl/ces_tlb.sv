@@ -82,6 +82,8 @@ module ces_tlb import ces_pkg::*; (
 
   // lookup grant and request register
   logic [NUM_ENG-1:0] lookup_request;
+  logic [NUM_ENG-1:0] lookup_dst_request;
+  logic [NUM_ENG-1:0] lookup_priority;
   logic [NUM_ENG-1:0] lookup_grant;
   logic               lookup_grant_any;
   logic [NUM_ENG-1:1] lookup_above_q;
@@ -125,6 +127,11 @@ module ces_tlb import ces_pkg::*; (
   logic [NUM_ENG-1:0]        entry_answer;
   logic [NUM_ENG-1:0]        entry_stopped;
   logic [NUM_ENG-1:0]        entry_in_port;
+  logic [NUM_ENG-1:0]        entry_leaving;
+  logic [NUM_ENG-1:0]        entry_outstanding;
+  logic                      req_ready_pin_q;
+  logic                      req_offered_q;
+  logic [ENG_W-1:0]          req_offered_id_q;
   logic [NUM_ENG-1:0]        entry_busy_q;
   logic [NUM_ENG-1:0]        entry_sent_q;
   logic [NUM_ENG-1:0]        entry_dropped_q;
@@ -244,11 +251,26 @@ module ces_tlb import ces_pkg::*; (
   // lookup grant
   assign lookup_request = lk_req_valid & ~entry_busy_q & {NUM_ENG{state_q == STATE_IDLE}};
 
-  assign lookup_grant = round_robin(lookup_request, {lookup_above_q, 1'b0});
+  // A chunker's destination lookup goes ahead of other chunkers' source lookups, so that a chunk's two
+  // lookups stay in consecutive cycles when several pieces start together.
+  always_comb begin
+    lookup_dst_request = '0;
+    for (int e = 0; e < NUM_ENG; e++) begin
+      lookup_dst_request[e] = lookup_request[e] && lk_req[e].is_dst;
+    end
+  end
+
+  assign lookup_priority = (lookup_dst_request != '0) ? lookup_dst_request : lookup_request;
+
+  assign lookup_grant = round_robin(lookup_priority, {lookup_above_q, 1'b0});
 
   assign lookup_grant_any = |lookup_request;
 
   assign lk_gnt = lookup_grant;
+
+  // macro read, tag compare and hit select in the one cycle after the grant
+  lookup_takes_one_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!$past(rst, 1) && !$past(rst, 2)) |-> ($past(lookup_grant_any, 2) == lookup_rsp_valid_q));
 
   always_comb begin
     grant_inst = '0;
@@ -417,12 +439,14 @@ module ces_tlb import ces_pkg::*; (
 
     assign entry_in_port[e] = mmu_req_valid_q && (mmu_req_miss_id_q == ENG_W'(e));
 
+    assign entry_leaving[e] = req_ready_pin_q && req_offered_q && (req_offered_id_q == ENG_W'(e));
+
     assign entry_answer[e] = (rsp_fault || rsp_refill) && (head_id == ENG_W'(e));
 
     // an entry dropped before its request left frees at once, since no response will come
     assign entry_free[e] = ((state_q == STATE_WRITE) && (refill_id_q == ENG_W'(e)))
                          || (rsp_discard && (head_id == ENG_W'(e)))
-                         || (entry_dropped_q[e] && !entry_sent_q[e] && !entry_in_port[e])
+                         || (entry_dropped_q[e] && !entry_sent_q[e] && !entry_in_port[e] && !entry_leaving[e])
                          || (entry_answered_q[e] && entry_stopped[e]);
 
     // the entry data loads on every lookup of its free chunker, which keeps the tag compare off the gate enable
@@ -463,7 +487,7 @@ module ces_tlb import ces_pkg::*; (
           if (entry_free[e]) begin
             entry_busy_q[e] <= 1'b0;
           end
-          if (entry_in_port[e]) begin
+          if (entry_leaving[e]) begin
             entry_sent_q[e] <= 1'b1;
           end
           if (entry_busy_q[e] && entry_stopped[e]) begin
@@ -480,7 +504,7 @@ module ces_tlb import ces_pkg::*; (
   assign miss_busy = entry_busy_q;
 
   // request selection
-  assign send_candidate = entry_busy_q & ~entry_sent_q & ~entry_dropped_q & ~entry_in_port;
+  assign send_candidate = entry_busy_q & ~entry_sent_q & ~entry_dropped_q & ~entry_in_port & ~entry_leaving;
 
   assign send_grant = round_robin(send_candidate, {send_above_q, 1'b0});
 
@@ -494,9 +518,23 @@ module ces_tlb import ces_pkg::*; (
   end
 
   // request port register
-  // An entry counts as sent from the cycle after it entered the port register, so that the ready pin drives
-  // nothing but the load enable; the request in the register is kept out of the next selection meanwhile.
+  // The ready pin drives only this load enable and its own pin register. The entry counts as sent one cycle
+  // after the handshake, from that pin register, and stays out of the selection until then.
   assign mmu_req_load = !mmu_req_valid_q || mmu_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_ready_pin_q <= 1'b0;
+      req_offered_q <= 1'b0;
+    end else begin
+      req_ready_pin_q <= mmu_req_ready;
+      req_offered_q <= mmu_req_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_offered_id_q <= mmu_req_miss_id_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -546,7 +584,10 @@ module ces_tlb import ces_pkg::*; (
   end
 
   // response queue
-  assign rsp_push = rsp_pin_valid_q && (rsp_count_q != 4'(RSP_DEPTH));
+  // a response counts only for a request that had moved before it arrived
+  assign entry_outstanding = entry_busy_q & entry_sent_q & ~entry_answered_q;
+
+  assign rsp_push = rsp_pin_valid_q && entry_outstanding[rsp_pin_q.miss_id] && (rsp_count_q != 4'(RSP_DEPTH));
 
   // Responses wait while an invalidation is asked for. A refill already taken from the queue finishes first,
   // and a queued response of the invalidated instance is discarded later because its entry is dropped.
@@ -579,7 +620,7 @@ module ces_tlb import ces_pkg::*; (
 
   assign head_id = rsp_head.miss_id;
 
-  assign head_outstanding = entry_busy_q[head_id] && entry_sent_q[head_id] && !entry_answered_q[head_id];
+  assign head_outstanding = entry_outstanding[head_id];
 
   assign head_dropped = entry_dropped_q[head_id] || entry_stopped[head_id];
 
