@@ -1,0 +1,108 @@
+SHELL := bash
+.DELETE_ON_ERROR:
+.SHELLFLAGS := -o pipefail -c
+
+TOP := kladno_ces
+design = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(*$(1))')
+RTL_FILES := $(call design,design["files"])
+BENCH_TOP := $(call design,[design["bench"]["top"]])
+BENCH_FILES := $(call design,design["bench"]["files"])
+BENCH_PLUSARGS := $(call design,design["bench"]["plusargs"][:1])
+MACRO_MODELS := $(sort $(wildcard rtl/models/*.sv))
+
+SDC_FUNC := constraints/kladno_ces_func.sdc
+SDC_SHIFT := constraints/kladno_ces_shift.sdc
+SIGNOFF_CONFIG := signoff/kladno_ces.toml
+
+# synthesis; CHUNK_BUF_DEPTH left empty keeps the default of the RTL
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC = $(SYNTH_DIR)/$(TOP).sdc
+CHUNK_BUF_DEPTH ?=
+SYNTH_PARAMETERS = $(if $(CHUNK_BUF_DEPTH),CHUNK_BUF_DEPTH=$(CHUNK_BUF_DEPTH))
+DEPTHS := 2 3 4 5 6
+
+# equivalence runs in the real folder behind the build link
+EQCHECK_DIR := build/eqcheck
+EQCHECK_INPUTS := $(EQCHECK_DIR)/in
+EQCHECK_BUDGET_S ?= 3600
+
+SEED ?= 1
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+# floorplan, place, cts, route, final, views (GDS, LEF, Liberty, netlist,
+# SPEF, SDC), signoff and ci come from flow/flow.mk
+LAYOUT_STEPS := floorplan place cts route final views signoff ci
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+.DEFAULT:
+	@echo "$(if $(filter $@,$(LAYOUT_STEPS)),$@: flow/flow.mk has no such step yet,no rule to make $@)" >&2
+	@exit 1
+
+# the flow points this at its placed DEF
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+.PHONY: help synth synth-depths eqcheck early check-design validate sim clean
+
+help:
+	@echo "synth         netlist, SDC copy and cell count in $(SYNTH_DIR)"
+	@echo "synth-depths  cell count for CHUNK_BUF_DEPTH = $(DEPTHS)"
+	@echo "eqcheck       proof of the synthesized netlist against the RTL"
+	@echo "early         constraints of both modes on $(EARLY_INPUT)"
+	@echo "check-design  lock and design.json"
+	@echo "sim           the bench on the RTL, $(BENCH_PLUSARGS)"
+	@echo "$(LAYOUT_STEPS): layout and sign-off, from flow/flow.mk"
+
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_timing.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN_SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(PNR_SYNTH_TIMING) > $(SYNTH_DIR)/timing.log
+	cat $(SYNTH_DIR)/cell_count.txt
+	grep -E '^(port|register|macro) to ' $(SYNTH_DIR)/timing.log
+
+$(SYNTH_SDC): $(SDC_FUNC)
+	mkdir -p $(SYNTH_DIR)
+	cp $< $@
+
+synth-depths:
+	for depth in $(DEPTHS); do \
+	  $(MAKE) --no-print-directory synth SYNTH_DIR=build/synth_depth/$$depth CHUNK_BUF_DEPTH=$$depth > /dev/null || exit 1; \
+	  echo "CHUNK_BUF_DEPTH $$depth: $$(cat build/synth_depth/$$depth/cell_count.txt)"; \
+	done
+
+# eqcheck refuses a path through a link and inputs in its own folder
+comma := ,
+space := $(subst x, ,x)
+EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)')))
+
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_INPUTS)
+	$(GATESYN_REF)
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_INPUTS)/stages
+	$(EQCHECK_NETLIST) $(SYNTH_NETLIST) > $(EQCHECK_INPUTS)/net.v
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK)
+
+early: $(EARLY_INPUT) $(SDC_FUNC) $(SDC_SHIFT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+check-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design
+
+validate:
+	signoff validate $(SIGNOFF_CONFIG)
+
+sim:
+	$(POPPY_SIM) --seed $(SEED) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_PLUSARGS)
+
+clean:
+	rm -rf $(SYNTH_DIR) build/synth_depth $(EQCHECK_DIR)
