@@ -1,0 +1,347 @@
+KLADNO-CES floorplan
+====================
+
+This note shows how the outline, the macro places, the pins, the power grid
+and the scan chains of ``kladno_ces`` follow from its data flow, and how each
+size and margin is derived. The plan it implements is in the KLADNO-CES
+specification (Floorplan, Power, Memories, Clocking); the ports are those of
+the KLADNO-CES interface (Ports). Every figure below is computed by the
+scripts in ``flow/`` from the netlist, the macros' LEF sizes and the settings
+in ``flow/config.mk``, and printed by the floorplan step. The figures quoted
+are those of the first full netlist (52,310 cells, 13,065 flip-flops, 112
+clock gates); they are recomputed at every run until RTL freeze, when the
+outline is written into ``flow/config.mk`` as ``CORE_AREA`` and ``DIE_AREA``.
+
+``make picture`` draws the placed design into ``build/flow/3_place.png``.
+
+Outline
+-------
+
+The core holds the standard cells and the 14 macros at 52% utilisation, as
+a 1.5:1 rectangle, wider than tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram7_64x256`` (queues)
+     - 33.25 x 46.80
+     - 8
+     - 12,448.8
+   * - ``fakeram_256x128`` (TLB)
+     - 16.72 x 84.00
+     - 2
+     - 2,809.0
+   * - ``fakeram_256x64`` (semaphores)
+     - 16.72 x 42.00
+     - 2
+     - 1,404.5
+   * - ``fakeregfile_128x64`` (counts)
+     - 8.36 x 33.60
+     - 2
+     - 561.8
+   * - Standard cells of the netlist
+     -
+     - 52,296
+     - 7,735.6
+
+The core area is (7,735.6 + 17,224.0) / 0.52 = 48,000 um2. A 1.5:1
+rectangle of that area is 268.33 x 178.89 um; the width is rounded up to the
+site (0.054 um) and the height to the row (0.27 um), which gives a core of
+268.380 x 179.010 um at 51.95%. The two TLB macros stack on the west edge,
+so the core must be at least 2 x 84 um plus two halos and four rows
+(174.1 um) tall; it is. The die adds a margin of at least 2 um on every
+side for the pins' wires and the end cells, rounded to the same grid:
+2.052 um on the west and east, 2.160 um on the south and north, for a die
+of 272.484 x 183.330 um.
+
+Scan flip-flops are larger than the plain ones (1.35 against 1.08 um wide),
+and the placement step adds port and repair buffers and taps, so the placed
+design sits at 55.2%. The floorplan check allows 52% +- 6 points.
+
+Macros
+------
+
+All pins of the four macros are on the left edge of their LEF, on M4, and
+the macros block M1 to M4 over their whole outline. R0 keeps the pins on
+the west side, MY turns them to the east; no macro is rotated.
+``flow/macros.tcl`` finds each macro by master and instance name
+(``u_tlb_ram``, ``u_dq_ram``, ``u_sem_ram``, ``u_cnt_ram``), places it and
+fixes it; the macro placer then finds nothing left to place.
+
+TLB
+  The MMU port leaves the block under 400 ps, so its pin registers, the
+  miss queue and the lookup pipe sit by the west edge. Both TLB macros are
+  flush with the west edge of the core, mirrored so that their pins face
+  that logic: ``u_tlb_ram[0]`` in the north-west corner, ``u_tlb_ram[1]`` in
+  the south-west corner. The 10.8 um between them is the channel that the
+  MMU pins face.
+
+Queues
+  Descriptors enter at the north edge, are written into one of eight queue
+  macros, and are read into the cursors, whose pieces go south to the
+  chunkers. The eight macros form two rows of two facing pairs in the upper
+  middle: in each pair the left macro is MY and the right one R0, so the
+  pins of both face a shared channel, which holds the first level of the
+  read mux. Queues 0 to 3 form the upper row, 4 to 7 the lower one. The
+  block is 4 x 33.25 + 2 x 12 (channels) + 2 x 2.5 (the halos between two
+  backs) = 162 um wide and is centred between the TLB column and the
+  semaphore column, which leaves 19.6 um of logic on each side.
+
+North strip
+  Above the queue macros a strip holds the ingress pin registers (261
+  input bits) and the write data register (256 bits): 517 scan flip-flops
+  of 0.3645 um2 at the placement density of 0.6 take 314 um2, which over
+  the 162 um of the block is 1.94 um, rounded up to 8 rows (2.16 um). With
+  the halo the strip is 4.66 um.
+
+Semaphores and counts
+  Retirement reads the semaphore record and drives the semaphore port, so
+  the semaphore and count macros sit in the upper east, below the north
+  strip, as two facing pairs flush with the east edge: ``u_sem_ram[0]`` MY
+  and ``u_sem_ram[1]`` R0 with the same 12 um channel between them, and the
+  count pair below them, both pairs' right macro on the east edge of the
+  core. Completions arrive from the south and count events from the
+  queues, so the count pair is the lower one.
+
+Engines
+  The 73 um high band south of the queue macros holds the read mux, the
+  cursors, the arbiters and the chunkers. Each chunker sits over its own
+  slice of the south edge (see Pins), engine 0 at the west.
+
+Keep-outs and channels
+----------------------
+
+Each macro has a halo of 2.5 um in which the rows are cut (``MACRO_HALO``,
+given to the tap step as ``MACRO_ROWS_HALO_X`` and ``_Y``), so no cell is
+placed against a macro edge and the pins keep room to leave on M4 and turn
+upwards.
+
+The channel between facing queue macros is sized by the read word that
+leaves it. The first mux level turns 2 x 256 read bits into 256, which
+leave the channel southwards on the vertical layers M5 (0.048 um pitch) and
+M7 (0.064 um pitch), 36.5 tracks a micron together. At 60% use of these
+tracks, 256 signals need 11.7 um, so the channel is 12 um
+(``MACRO_CHANNEL``), of which 7 um between the halos carry rows. Those rows
+hold 690 um2, against some 70 um2 for the 512 first-level mux cells of the
+two rows.
+
+The congestion map of a global route after a trial clock tree (0.2% of the die
+above the router's capacity, 107 overflowed tracks of 1.1 million, most on
+M6) puts the hot spots at the inner pin edges of the queue pairs (queue 1
+and 2, near x = 86 and 157 um), where the horizontal wires between the two
+channels cross over the macros on M6. Channels of 10 and 16 um and a halo of
+3 um moved the overflow between 99 and 139 tracks, within the change from
+one placement to the next, so the 12 um channel and the 2.5 um halo are
+kept.
+
+Pins
+----
+
+``flow/pins.tcl`` places and fixes every pin by query over the port names,
+spreading each group evenly over its part of an edge; the flow's pin placer
+then finds nothing to move. North and south pins alternate between M5 and
+M7, east pins between M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 14 46
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - North
+     - ``flt_*``, ``ing_*``, ``sem_*``
+     - 65, 270, 181
+     - Faults from the end of the TLB column to the queue block, ingress
+       over the queue block, semaphores from the block's end to the east
+       corner
+   * - South
+     - ``eng_*``
+     - 8 x 147
+     - Eight equal slices of 31.1 um from the end of the TLB column to the
+       east corner, engine 0 at the west. In its slice each engine has
+       ``eng_chunk_valid[e]``, ``eng_chunk_data[128e+127:128e]``,
+       ``eng_chunk_ready[e]``, ``eng_cpl_valid[e]`` and
+       ``eng_cpl_data[16e+15:16e]`` in that order, 0.2 um apart, 2% of the
+       slice free at each border
+   * - West
+     - ``mmu_*``
+     - 131
+     - On M6, above the TLB macros' M1 to M4 blockage, four tracks
+       (0.256 um) apart and centred on the channel between the two TLB
+       macros
+   * - East
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 131
+     - Below the count macros; each chain's input and output side by side,
+       clock, reset and scan enable in the middle
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid that the specification (Power) asks for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Share of the layer
+   * - M1, M2
+     - Rails along the rows
+     - 0.018
+     - 0.54
+     - rails only
+   * - M5
+     - Straps; over the macros
+     - 0.12
+     - 5.4; 1.35
+     - 4%; 18%
+   * - M6
+     - Straps
+     - 0.288
+     - 5.4
+     - 11%
+   * - M7
+     - Straps
+     - 0.544
+     - 10.8
+     - 10%
+   * - M8, M9
+     - Mesh; the M9 straps are the supply pins
+     - 1.6
+     - 21.6
+     - 15%
+
+M5 and M6 keep the kit's strap sizes; M7 doubles the pitch because it is the
+top signal layer; M8 and M9 carry no signal and take the widths known to pass
+the kit's rules, with 1 um between VDD and VSS straps as the grid generator
+requires for straps of the core's length. The macros' supply pins are
+horizontal M4 stripes every 0.768 um. A macro grid lays M5 straps over each
+macro at a quarter of the core's pitch (1.35 um) and joins them to the M4
+stripes and to the core's M6: with the core's M5 straps alone, the 8.36 um
+wide count macros got one or two straps and the largest drop of the block.
+The vias between M6 and M7 are given a cut pitch of 0.078 um and those
+between M8 and M9 0.114 um, since the generator's default arrays break the
+deck's via spacing there. The kit gives M8 and M9 no resistance;
+``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 ohm/um, the extraction rules'
+values, for every step. Signals route on M2 to M7 only
+(``MAX_ROUTING_LAYER``).
+
+A static estimate on the placed design, at TT and 0.7 V with the timer's
+default switching activity (84 mW, of which 39 mW in the macros) and every
+M9 strap as a feed, gives a worst drop of 11.5 mV (1.6%) on VDD and
+10.9 mV on VSS, at the count macros; with the core's M5 straps alone over
+the macros it was 17.8 mV (2.5%). The drop under the workload and the real
+feed points is measured at sign-off against the 3% budget.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every ``DFFHQNx<n>`` by
+``SDFHx<n>`` of the same drive, under the same name, with the same nets,
+and joins each SE pin to ``scan_en``; the masters differ in their pin count,
+so each flop is recreated. Synthesis uses no other flip-flop.
+
+After global placement, ``flow/scan_stitch.tcl`` orders the 13,064 scan
+flops along a Hilbert curve over the core and cuts the order into 64 pieces
+of 204 or 205 flops, below the limit of 300. Each piece ends at its flop
+nearer the east edge, because the path from the last flop to ``scan_out`` is
+timed in functional mode, and the pieces go to the chains in the order of
+their ends from south to north, the order of the ``scan_out`` pins. In each
+chain the SI of a flop takes the QN of the one before it, so the chain
+inverts at every flop. The RTL ties ``scan_out`` low: the tie cell behind
+each ``scan_out`` (and its port buffer) is found by walking back from the
+port, its load moves onto the chain's last QN net, and the tie is removed.
+The placement's repair step then buffers ``scan_en``: 758 buffers and
+inverters in 13 levels, no net driving more than 47 pins.
+
+Clock
+-----
+
+The RTL instantiates the clock gates (``ces_clock_gate``, ICGx1 with SE on
+``scan_en``): ten on each engine's state (its arbiter's deficits, the
+chunker's entries, piece, port and page registers, its completion queue and
+its TLB miss entry) and four on each instance's (two configuration
+registers, the queue cursor, the completion state). The flow keeps them all.
+
+The SRAM clock pins belong on the register tree, not on a macro tree of
+their own. ``flow/pre_cts.tcl`` takes the 16 macro clock pins off the clock
+before the tree is built, and ``flow/post_cts.tcl`` hangs each on the output
+of the nearest non-inverting buffer one level above the leaves of the
+ungated tree, never behind a clock gate; the SDC is then read again with the
+tree built and timing is repaired. On a trial tree built with the flow's
+default settings the macro clock pins arrived between 353 and 511 ps, and
+the flops between 353 and 553 ps (mean 382 ps) at SS. Bringing every macro
+ahead of the flops that drive it, as the specification (Timing plan) asks,
+is work for the clock tree step, which is not yet one of the flow's targets.
+
+Timing at placement
+-------------------
+
+``scripts/slack_classes.tcl`` reports the worst setup slack at SS with the
+functional SDC, by class of path, after global placement (before any
+repair) and after detailed placement, with the five worst paths of each
+class and the distance between their ends
+(``build/flow/reports/asap7/kladno_ces/base/slack_*.txt``). The aim at
+placement is no worse than -59 ps (5% of the period).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Global placement (ps)
+     - Detailed placement (ps)
+   * - Input ports
+     - 78.9
+     - 77.6
+   * - Output ports
+     - 71.5
+     - 56.3
+   * - Macro outputs
+     - 220.1
+     - 222.8
+   * - Macro inputs
+     - 66.0
+     - 69.0
+   * - Register to register
+     - -105.2
+     - 1.2
+
+After global placement the worst paths are the chunkers' address adders:
+the 48 bits of a chunker's source or destination address spread over up to
+90 um of the south band, which the repair of the placement step then
+buffers. After detailed placement the worst register path (queue 3's
+destination to the count event, 13 um) is logic depth. The paths that the
+floorplan drives are the MMU ready input, which loads a request register
+spread over 100 um of the TLB column, the MMU request outputs (56 ps), and
+the instance stop bits, which run from the completion unit in the east to
+the TLB macros' addresses in the west (233 um, 69 ps of slack). Every class
+is within the aim at both points but register to register after global
+placement, before any repair.
+
+Checks and figures
+------------------
+
+``make place-check`` runs ``scripts/place_check.py`` on the placed DEF with
+the settings of ``flow/config.mk``. It fails on utilisation off its target
+beyond the tolerance, an outline that is not 1.5:1 and wider than tall, a
+rotated macro or one outside its region or edge rule, a row or cell inside
+a macro's halo, a pin on the wrong edge or out of engine order, scan chains
+that are not 64 or are longer than 300 or leave a scan flop or SE pin out,
+and a routing layer setting above M7. ``make place-check-bad`` runs it on
+``tests/cases/place_check_bad``, a small DEF with one fault of each kind,
+and succeeds only when the check rejects it.
+
+The figures come from scripts that read the DEF:
+``scripts/floorplan_figures.py`` (outline, utilisation, threshold-voltage
+mix), ``scripts/clock_gates.py`` (gates and gated registers for each engine
+and instance) and ``scripts/scan_chains.py`` (chains, lengths and the
+``scan_en`` tree).

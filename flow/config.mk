@@ -1,0 +1,78 @@
+export DESIGN_NAME = kladno_ces
+export DESIGN_NICKNAME = kladno_ces
+export PLATFORM = asap7
+
+# the checkout, from the location of this file
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export PROJECT_SCRIPTS = $(PROJECT_DIR)/scripts
+
+# synthesis outputs, copied into the results folder by flow.mk
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/kladno_ces.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/kladno_ces_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# setup is closed at SS
+export CORNER = WC
+export ASAP7_USE_VT ?= RVT LVT SLVT
+
+# macros
+export MACRO_MASTERS = fakeram7_64x256 fakeram_256x128 fakeregfile_128x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
+
+# outline: derived from the netlist by flow/floorplan.tcl; at RTL freeze the
+# printed CORE_AREA and DIE_AREA are written here and kept
+export FLOORPLAN_UTILISATION = 52
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MARGIN = 2.0
+export FLOORPLAN_UTILISATION_TOLERANCE = 6
+export FLOORPLAN_ASPECT_TOLERANCE = 0.02
+
+# macro keep-outs and channels, in um
+export MACRO_HALO = 2.5
+export MACRO_CHANNEL = 12.0
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+
+# pins
+export PIN_LAYERS_NORTH_SOUTH = M5 M7
+export PIN_LAYERS_EAST = M4 M6
+export PIN_LAYERS_WEST = M6
+
+# scan
+export SCAN_CHAINS = 64
+export SCAN_CHAIN_MAX = 300
+
+# routing layers: M8 and M9 carry only the power mesh
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# hooks
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# stages rerun when a hook that they source changes
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+FLOW_GEOMETRY = $(FLOW_DIR)/geometry.tcl $(FLOW_DIR)/config.mk
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl $(FLOW_GEOMETRY)
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl $(FLOW_GEOMETRY)
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PROJECT_SCRIPTS)/slack_classes.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl $(PROJECT_SCRIPTS)/slack_classes.tcl

@@ -1,0 +1,3 @@
+source $::env(FLOW_DIR)/macro_clocks.tcl
+
+macro_clocks_disconnect
