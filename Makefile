@@ -35,7 +35,7 @@ include tools/tools.mk
 
 # floorplan, place, cts, route, final, views (GDS, LEF, Liberty, netlist,
 # SPEF, SDC), signoff and ci come from flow/flow.mk
-LAYOUT_STEPS := floorplan place cts route final views signoff ci
+LAYOUT_STEPS := floorplan place cts route final views signoff
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
@@ -47,7 +47,7 @@ endif
 # the flow points this at its placed DEF
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: help synth synth-depths eqcheck early check-design validate sim clean
+.PHONY: help synth synth-depths eqcheck early check-design validate sim clean ci ci-function ci-early ci-eqcheck
 
 help:
 	@echo "synth         netlist, SDC copy and cell count in $(SYNTH_DIR)"
@@ -82,12 +82,14 @@ comma := ,
 space := $(subst x, ,x)
 EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)')))
 
-eqcheck: $(SYNTH_NETLIST)
+EQCHECK_INPUT ?= $(SYNTH_NETLIST)
+
+eqcheck: $(EQCHECK_INPUT) $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_INPUTS)
 	$(GATESYN_REF)
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_INPUTS)/stages
-	$(EQCHECK_NETLIST) $(SYNTH_NETLIST) > $(EQCHECK_INPUTS)/net.v
+	$(EQCHECK_NETLIST) $(EQCHECK_INPUT) > $(EQCHECK_INPUTS)/net.v
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e "s|@THREADS@|$(THREADS)|" \
 	  -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK)
@@ -103,6 +105,39 @@ validate:
 
 sim:
 	$(POPPY_SIM) --seed $(SEED) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_PLUSARGS)
+
+# continuous integration: function and mutants, then the flow through
+# placement with its floorplan check, the early constraint check on the placed
+# design, and the proof of the placed netlist against the RTL
+CI_OUT := build/signoff/ci_function
+PLACED_NETLIST := build/flow/3_place.v
+
+CI_STEPS := ci-function place-check place-check-bad ci-early ci-eqcheck
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT) | tee build/ci_function.log
+	! grep -q '^SIGNOFF FAIL' build/ci_function.log
+
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.def -j $(THREADS) | tee build/ci_early.log
+	grep -q '^SIGNOFF PARTIAL' build/ci_early.log
+
+$(PLACED_NETLIST): build/flow/3_place.def
+	STAGE_ODB=$(abspath build/flow/results/asap7/$(TOP)/base/3_place.odb) STAGE_NETLIST=$(abspath $@) \
+	  $(PNR_SCRIPT) flow/write_netlist.tcl > build/flow/write_netlist.log
+
+ci-eqcheck: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQCHECK_INPUT=$(PLACED_NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) build/synth_depth $(EQCHECK_DIR)
