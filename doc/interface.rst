@@ -410,11 +410,12 @@ A translation fault halts its own instance and no other. From the cycle
 - no transfer of the instance retires, and no semaphore of it is written.
 
 A configuration packet with ``clear_fault`` set resumes the instance once
-every chunk of it that was offered at a port has completed. The instance's
-translations are then invalidated, and copying starts again from the start of
-its oldest transfer that has not retired. Chunks that were copied before the
-fault may therefore be copied again. ``clear_fault`` on an instance that is
-not halted has no effect.
+every chunk of it that was offered at a port has completed and its fault
+report has been taken on the fault port. The instance's translations are then
+invalidated, and copying starts again from the start of its oldest transfer
+that has not retired. Every such transfer is copied again in full before its
+semaphore write, including a transfer whose chunks had all completed before
+the fault. ``clear_fault`` on an instance that is not halted has no effect.
 
 Page-table base change
 ----------------------
@@ -423,7 +424,8 @@ A configuration packet with ``write_base`` set stores the new base at once
 and flushes the instance: it stops as after a fault but without a report and
 without ``flt_halted``, waits until its issued chunks have completed, drops
 the responses to its outstanding requests, invalidates its translations, and
-starts again from its oldest transfer that has not retired. A chunk first
+starts again from its oldest transfer that has not retired, which is copied
+again in full as after a clear. A chunk first
 offered at a port five or more cycles after the cycle in which the packet
 moved is translated through the new base. Chunks offered before then stay
 offered until taken.
