@@ -72,3 +72,5 @@ PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # simulation; the RTL's clock gates instantiate a kit cell
 CELL_MODELS := $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 POPPY_SIM = poppy sim --top $(BENCH_TOP) --threads $(THREADS)
+# gate-level runs take the cells' functions without their timing checks
+GATE_SIM = $(POPPY_SIM) -nospecify
