@@ -40,6 +40,14 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
+# own checks: scan flush, four-state reset check, protocol models
+ifneq ($(wildcard tests/tests.mk),)
+include tests/tests.mk
+endif
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
+
 .DEFAULT:
 	@echo "$(if $(filter $@,$(LAYOUT_STEPS)),$@: flow/flow.mk has no such step yet,no rule to make $@)" >&2
 	@exit 1
@@ -57,6 +65,9 @@ help:
 	@echo "check-design  lock and design.json"
 	@echo "sim           the bench on the RTL, $(BENCH_PLUSARGS)"
 	@echo "$(LAYOUT_STEPS): layout and sign-off, from flow/flow.mk"
+	@echo "scan-flush    shift through every chain of the placed netlist (scan-flush-bad: its bad case)"
+	@echo "xcheck        four-state reset check of RTL and netlist (xcheck-bad: its bad case)"
+	@echo "ci            the test command of continuous integration"
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
@@ -112,7 +123,7 @@ sim:
 CI_OUT := build/signoff/ci_function
 PLACED_NETLIST := build/flow/3_place.v
 
-CI_STEPS := ci-function place-check place-check-bad ci-early ci-eqcheck
+CI_STEPS := ci-function place-check place-check-bad ci-early ci-eqcheck scan-flush scan-flush-bad xcheck xcheck-bad
 
 ci:
 	@passed=0; failed=0; \

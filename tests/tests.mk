@@ -1,0 +1,96 @@
+CHECKS_BUILD ?= build/checks
+CHECK_TIMEOUT ?= 600
+CHECK_PYTHON ?= python3
+
+# The kit's cell models are read where they lie; empty.v declares the tap
+# cells, which have no pins. The models cover the RVT cells alone, so each
+# netlist is simulated from a copy whose LVT and SLVT cells name their RVT
+# twins.
+GATE_MODEL_DIR = $(ASAP7_DIR)/verilog/stdcell
+GATE_MODELS = $(sort $(wildcard $(GATE_MODEL_DIR)/asap7sc7p5t_*.v)) $(GATE_MODEL_DIR)/empty.v
+
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+.PHONY: scan-flush scan-flush-bad xcheck xcheck-bad
+
+# scan flush on the placed netlist, or on a later one:
+# make scan-flush SCAN_NETLIST=... SCAN_REPORT=...
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_REPORT ?= $(or $(FLOW_REPORTS),build/flow/reports/asap7/$(TOP)/base)/scan_chains.txt
+SCAN_OUT = $(CHECKS_BUILD)/scan_flush
+SCAN_BAD_CHAIN := 5
+
+scan-flush scan-flush-bad: BENCH_TOP := scan_flush_tb
+
+# $(1): netlist, $(2): folder of the run
+define scan_flush_run
+$(CHECK_PYTHON) scripts/scan_flush.py --netlist $(1) --report $(SCAN_REPORT) --models $(GATE_MODELS) \
+  --chains $(call flow_setting,SCAN_CHAINS) --longest $(call flow_setting,SCAN_CHAIN_MAX) \
+  --out $(2) --timeout $(CHECK_TIMEOUT) \
+  --simulate "$(GATE_SIM) $(GATE_MODELS) $(MACRO_MODELS) $(2)/netlist.v $(2)/scan_chains_pkg.sv tests/scan_flush_tb.sv"
+endef
+
+# The netlist is not a prerequisite: the flow that writes it is run on its own.
+scan-flush:
+	mkdir -p $(CHECKS_BUILD)
+	$(call scan_flush_run,$(SCAN_NETLIST),$(SCAN_OUT)) | tee $(CHECKS_BUILD)/scan_flush.log
+
+# each fault must fail its own chain and no other
+scan-flush-bad:
+	mkdir -p $(SCAN_OUT)_bad
+	for fault in enable bypass; do \
+	  $(CHECK_PYTHON) tests/cases/scan_flush_bad/break_chain.py --netlist $(SCAN_NETLIST) --models $(GATE_MODELS) \
+	    --fault $$fault --chain $(SCAN_BAD_CHAIN) --out $(SCAN_OUT)_bad/$$fault.v || exit 1; \
+	  if $(call scan_flush_run,$(SCAN_OUT)_bad/$$fault.v,$(SCAN_OUT)_bad/$$fault) > $(SCAN_OUT)_bad/$$fault.log; then \
+	    echo "scan-flush-bad: the $$fault fault passed the scan flush"; exit 1; \
+	  fi; \
+	  grep '^FAIL  chain' $(SCAN_OUT)_bad/$$fault.log | tee $(SCAN_OUT)_bad/$$fault.failed; \
+	  grep -q '^FAIL  chain  *$(SCAN_BAD_CHAIN) ' $(SCAN_OUT)_bad/$$fault.failed || exit 1; \
+	  ! grep -v '^FAIL  chain  *$(SCAN_BAD_CHAIN) ' $(SCAN_OUT)_bad/$$fault.failed || exit 1; \
+	  tail -n 1 $(SCAN_OUT)_bad/$$fault.log; \
+	done
+	@echo "scan-flush-bad: both faults fail chain $(SCAN_BAD_CHAIN) alone"
+
+# four-state reset check on the RTL and on the synthesized netlist, which is
+# not a prerequisite either: make synth writes it
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_OUT = $(CHECKS_BUILD)/xcheck
+XCHECK_BENCH := tests/xcheck_tb.sv
+
+# the bad case: the RTL with the reset of the fault port's valid removed
+XCHECK_BAD_FILE := rtl/ces_cpl.sv
+XCHECK_BAD_EDIT := /^ *flt_valid <= 1.b0;$$/d
+XCHECK_BAD_OUTPUT := flt_valid
+
+xcheck xcheck-bad: BENCH_TOP := xcheck_tb
+
+# $(1): folder of the logs, $(2): RTL files, $(3): further runs
+define xcheck_run
+$(CHECK_PYTHON) scripts/bench_run.py --tag xcheck --out $(1) --timeout $(CHECK_TIMEOUT) \
+  --require $(2) $(CELL_MODELS) \
+  --run "rtl=$(POPPY_SIM) $(CELL_MODELS) $(MACRO_MODELS) $(2) $(XCHECK_BENCH)" $(3)
+endef
+
+xcheck:
+	mkdir -p $(XCHECK_OUT)
+	test ! -f $(XCHECK_NETLIST) || $(CHECK_PYTHON) scripts/gate_netlist.py --netlist $(XCHECK_NETLIST) \
+	  --models $(GATE_MODELS) --out $(XCHECK_OUT)/netlist.v
+	$(call xcheck_run,$(XCHECK_OUT),$(RTL_FILES),--require $(XCHECK_NETLIST) \
+	  --run "netlist=$(GATE_SIM) $(GATE_MODELS) $(MACRO_MODELS) $(XCHECK_OUT)/netlist.v $(XCHECK_BENCH)") \
+	  | tee $(CHECKS_BUILD)/xcheck.log
+
+# the check must fail on the edited output and on nothing else
+xcheck-bad:
+	rm -rf $(XCHECK_OUT)_bad
+	mkdir -p $(XCHECK_OUT)_bad
+	cp --parents $(RTL_FILES) $(XCHECK_OUT)_bad/
+	sed -i -e '$(XCHECK_BAD_EDIT)' $(XCHECK_OUT)_bad/$(XCHECK_BAD_FILE)
+	! cmp -s $(XCHECK_BAD_FILE) $(XCHECK_OUT)_bad/$(XCHECK_BAD_FILE)
+	if $(call xcheck_run,$(XCHECK_OUT)_bad,$(addprefix $(XCHECK_OUT)_bad/,$(RTL_FILES))) > $(XCHECK_OUT)_bad/xcheck.log; then \
+	  echo "xcheck-bad: the RTL without the reset of $(XCHECK_BAD_OUTPUT) passed"; exit 1; \
+	fi
+	grep '^FAIL' $(XCHECK_OUT)_bad/xcheck.log | tee $(XCHECK_OUT)_bad/failed.txt
+	grep -q '^FAIL  rtl $(XCHECK_BAD_OUTPUT): ' $(XCHECK_OUT)_bad/failed.txt
+	! grep -v '^FAIL  rtl $(XCHECK_BAD_OUTPUT): ' $(XCHECK_OUT)_bad/failed.txt
+	tail -n 1 $(XCHECK_OUT)_bad/xcheck.log
+	@echo "xcheck-bad: the check fails on $(XCHECK_BAD_OUTPUT) alone"
