@@ -5,18 +5,19 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below was shown with
 a failing case and the plan was fixed. A second set of cases, found by reading
 the plan against the requirements, was taken in the same way (SR rows). The
-test or run named in the last column covers each row, and its result is kept
-with the run that produced it.
+test or run in the fifth column covers each row, and the last column gives
+its result with the run that produced it, recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 32 8 30 24
+   :widths: 6 28 7 24 18 17
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - Instance A (weight 1) and B (weight 8) share engine 0. A's 192 KiB
        transfer issues its first chunk, which completes while the other two
@@ -26,6 +27,7 @@ with the run that produced it.
      - A transfer retires only once its last piece has been cut, every cut
        chunk has completed and its instance runs (Completion and retirement).
      - Bench ``+test=completion``, case DR-1.
+     - Pass, run bench-df1da25.
    * - DR-2
      - Weights 8,1,...,1 with completions 100 cycles after issue. A
        per-instance credit of 16 chunks holds A to 0.16 chunk a cycle
@@ -35,6 +37,7 @@ with the run that produced it.
        outstanding a engine, sized from the engines' 64-cycle completion
        latency, and an eight-entry completion queue a engine.
      - Bench ``+test=workload`` at 64 and 100 cycles of completion latency.
+     - Pass: 2.000 cycles a chunk and 0.000% share error at both latencies, run bench-df1da25.
    * - DR-3
      - A 2,000-cycle window covers 3.5 rounds an engine, so a correct design
        shows about 15% share error.
@@ -42,6 +45,7 @@ with the run that produced it.
      - Share is measured over whole rounds, at least 40 an engine, with a
        quantum of weight x 64 KiB.
      - Bench workload runs print the rounds counted; a run at 4 KiB chunks.
+     - Pass: 40 rounds counted; 0.059% at 4 KiB chunks, run bench-df1da25.
    * - DR-4
      - Three chunks of one transfer complete on engines 0 to 2 in one cycle.
        The second read of the count sees the value before the first write,
@@ -49,6 +53,7 @@ with the run that produced it.
      - serious
      - A read of the word written in the same cycle takes the written value.
      - Bench ``+test=completion``, case DR-4; count pipeline model.
+     - Pass, run bench-df1da25.
    * - DR-5
      - TLB valid bits are never cleared. Stale words hit after power-up,
        after a base change, and after a write-permission fault is cleared.
@@ -58,6 +63,7 @@ with the run that produced it.
        before a base change are dropped.
      - Gate-level runs from random and all-ones starts; bench
        ``+test=translation`` base change mid-traffic.
+     - Bench part passes, run bench-df1da25; gate-level runs not yet made.
    * - DR-6
      - Chunk 4 of 8 faults after chunk 5 was cut. The count reaches zero and
        the transfer retires with half its bytes. A back-pressured buffer
@@ -68,6 +74,7 @@ with the run that produced it.
        clear. Only ``clear_fault`` clears a fault.
      - Bench ``+test=faults``, across four engines with engine 0
        back-pressured.
+     - Pass, run bench-df1da25.
    * - DR-7
      - A two-cycle reset in mid-traffic. An old chunk completes into a reused
        tag, an old MMU response is taken for another instance, and the
@@ -76,6 +83,7 @@ with the run that produced it.
      - ``rst_n`` also resets the engines and the MMU's far end, so nothing
        issued before a reset is answered after it.
      - Bench ``+test=reset``.
+     - Pass, run bench-df1da25.
    * - DR-8
      - Engine 7's chunker reads an instance's cursor, cuts and writes it back
        in one cycle across about 230 um: 1,405 ps against 1,176.
@@ -84,6 +92,7 @@ with the run that produced it.
        piece crosses on a registered piece bus; chunkers cut at pages.
      - Placed timing at SS; bench ``+test=pages`` with one instance on all
        eight engines.
+     - Bench passes (8 cycles) after the destination-first lookup fix, run bench-df1da25; placed setup at SS -1.0 ps, run place-146f7a5.
    * - DR-9
      - With ``eng_chunk_ready`` registered at the pin, the port register
        chooses its next value before it knows whether the current one was
@@ -92,12 +101,14 @@ with the run that produced it.
      - Each ready input drives its own port register's load enable.
      - Bench ``+test=backpressure``; sign-off port timing of the ready
        inputs.
+     - Pass, run bench-df1da25; sign-off port timing not yet run.
    * - DR-10
      - A queue holds 63, and a ready computed before the accepted packet is
        visible lets a 65th descriptor in.
      - minor
      - Ready counts the descriptors still in the ingress pipeline.
      - Bench ``+test=reset``, full-queue stream.
+     - Pass, run bench-df1da25.
    * - DR-11
      - The destination way's write permission has no load before the ECO, so
        synthesis removes it.
@@ -105,6 +116,7 @@ with the run that produced it.
      - The result register ``lookup_write_ok_q`` and its select are kept in
        synthesis, with a written reason.
      - Netlist query after synthesis.
+     - Kept in the synthesized netlist, run place-146f7a5; removed by the layout flow as unloaded, open.
    * - DR-12
      - The TLB macros cover 168 of 180 um of the west edge and block M4, the
        pin layer. Eight 34 um slices and the TLB column exceed 270 um.
@@ -112,6 +124,7 @@ with the run that produced it.
      - MMU pins on a layer above the macros' blockage; engine slices of
        about 30 um.
      - Floorplan check in CI; first global route.
+     - Floorplan check passes, run place-146f7a5; MMU pins on M6 in the gap between the TLB macros.
    * - DR-13
      - The macros have 2,824 inputs with a 50 ps hold, and the clock offset
        that meets it costs 45 to 57 ps at SS on every path into a macro.
@@ -119,6 +132,7 @@ with the run that produced it.
      - Register-file write masks tied high (2,696 inputs); the offset is
        budgeted on paths into the macros.
      - Hold buffers counted at each layout; SS paths into macro inputs.
+     - Open until the clock tree and hold repair run.
    * - SR-1
      - The last chunk is cut on a fast engine while an earlier chunk of the
        same transfer waits for a translation or for engine ready. Counting at
@@ -127,12 +141,14 @@ with the run that produced it.
      - Chunks are counted when cut, from the piece grant, so the count
        cannot reach zero while any chunk waits.
      - Bench ``+test=completion``, second-review case 1.
+     - Pass, run bench-df1da25.
    * - SR-2
      - A fault rewinds to the faulted chunk, skipping an earlier chunk that
        was dropped from a back-pressured buffer.
      - serious
      - The instance rewinds to the start of its oldest unretired transfer.
      - Bench ``+test=faults``, second-review case 2.
+     - Pass, run bench-df1da25.
    * - SR-3
      - A single-piece transfer faults after the next transfer has opened and
        freed the first one's queue slot, so the first cannot be resumed.
@@ -140,6 +156,7 @@ with the run that produced it.
      - A descriptor keeps its queue slot until its transfer retires. The
        rewind rereads every unretired transfer with its own tag.
      - Bench ``+test=faults``, second-review case 3.
+     - Pass, run bench-df1da25.
    * - SR-4
      - After a base change, chunks translated through the old table wait in
        a stalled engine's buffer and issue later; a chunk waiting on a
@@ -148,6 +165,7 @@ with the run that produced it.
      - A base change flushes the instance like a fault without a report:
        unissued chunks dropped, drain, invalidate, rewind.
      - Bench ``+test=translation``, second-review case 4.
+     - Pass, run bench-df1da25.
    * - SR-5
      - Configuration packets are said to be always accepted, but a clear
        packet waits behind a full queue's ready, and one offered in reset is
@@ -156,9 +174,11 @@ with the run that produced it.
      - A registered ``ing_cfg_ready``, low in reset and independent of queue
        space, moves configuration packets.
      - Bench ``+test=reset``, second-review case 5.
+     - Pass, run bench-df1da25.
    * - SR-6
      - A fault halt conflicts with a chunk already offered at a port.
      - minor
      - A chunk counts as issued once offered and stays offered until taken.
        Only chunks behind the port register are dropped.
      - Bench ``+test=faults``, second-review case 6.
+     - Pass, run bench-df1da25.
