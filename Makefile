@@ -55,7 +55,7 @@ endif
 # the flow points this at its placed DEF
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: help synth synth-depths eqcheck early check-design validate sim clean ci ci-function ci-early ci-eqcheck
+.PHONY: FORCE help synth synth-depths eqcheck early check-design validate sim clean ci ci-function ci-early ci-eqcheck
 
 help:
 	@echo "synth         netlist, SDC copy and cell count in $(SYNTH_DIR)"
@@ -71,7 +71,19 @@ help:
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_timing.tcl tools/tools.mk
+# A checkout is laid anew with fresh dates, so synthesis follows the content
+# of its inputs: the digest file changes only when an input's content does.
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_timing.tcl tools/tools.mk
+SYNTH_DIGEST = $(SYNTH_DIR)/inputs.sha256
+
+$(SYNTH_DIGEST): FORCE
+	mkdir -p $(SYNTH_DIR)
+	{ sha256sum $(SYNTH_INPUTS); echo "parameters $(SYNTH_PARAMETERS) threads $(THREADS)"; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(SYNTH_NETLIST): $(SYNTH_DIGEST)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN_SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	$(PNR_SYNTH_TIMING) > $(SYNTH_DIR)/timing.log
