@@ -335,6 +335,28 @@ module ces_cpl import ces_pkg::*; (
     end
   end
 
+  // report taken, seen one cycle later through a pin register of flt_ready
+  logic       flt_ready_pin_q;
+  logic       flt_offered_q;
+  logic [2:0] flt_offered_inst_q;
+  logic       flt_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flt_ready_pin_q <= 1'b0;
+      flt_offered_q <= 1'b0;
+    end else begin
+      flt_ready_pin_q <= flt_ready;
+      flt_offered_q <= flt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flt_offered_inst_q <= flt_inst;
+  end
+
+  assign flt_taken = flt_ready_pin_q && flt_offered_q;
+
   // invalidation, one instance at a time
   logic                inval_active;
   logic [2:0]          inval_inst;
@@ -515,13 +537,13 @@ module ces_cpl import ces_pkg::*; (
     assign flt_halted[i] = halted_q;
     assign rewind[i] = rewind_q;
 
-    // fault report waiting in the queue
+    // fault report not yet taken at the fault port
     always_ff @(posedge clk) begin
       if (rst) begin
         pending_q <= 1'b0;
       end else if (fault_here) begin
         pending_q <= 1'b1;
-      end else if (fault_pop && (fault_head.inst == 3'(i))) begin
+      end else if (flt_taken && (flt_offered_inst_q == 3'(i))) begin
         pending_q <= 1'b0;
       end
     end
