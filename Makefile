@@ -67,6 +67,7 @@ help:
 	@echo "$(LAYOUT_STEPS): layout and sign-off, from flow/flow.mk"
 	@echo "scan-flush    shift through every chain of the placed netlist (scan-flush-bad: its bad case)"
 	@echo "xcheck        four-state reset check of RTL and netlist (xcheck-bad: its bad case)"
+	@echo "model         the protocol models, outside CI"
 	@echo "ci            the test command of continuous integration"
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)

@@ -233,15 +233,19 @@ limit keeps each queue within eight:
 - a completion subtracts one, and frees one outstanding chunk of its engine.
 
 The update is a read, then a write of the new word in the next cycle. A read
-of the word that is being written in that cycle takes the written value, so
+whose address is sampled at the edge at which the previous update writes the
+same word takes the written value in place of the macro's output, so
 completions of one transfer in the same or in consecutive cycles all count.
 When a word has its last flag and a count of zero, the transfer is complete.
 
 A transfer retires when it is its instance's oldest, it is complete, and its
 instance is running. Its completion mark is cleared when it retires, so that
-the tag's next transfer starts unmarked. One transfer retires a cycle, by round robin over
-instances: its semaphore record is read, and the semaphore write is offered on
-the semaphore port. Retirement frees the descriptor's queue slot.
+the tag's next transfer starts unmarked. One transfer retires a cycle, by
+round robin over instances, and only in a cycle in which no semaphore record
+is written: its record is read in that cycle, and the semaphore write is then
+offered on the semaphore port. Retirement frees the descriptor's queue slot
+in the next cycle, so the tag's next transfer cannot overwrite the record
+before it is read.
 
 Counting chunks when they are cut, not when they issue, is what keeps a
 semaphore behind every byte: the count cannot reach zero while a chunk of the
@@ -264,8 +268,9 @@ Each instance is in one of four states.
      - A translation fault was raised. The instance waits for a clear packet.
    * - drain
      - After a clear packet or a base change: waits until every chunk of the
-       instance that reached a port register has completed, and every count
-       event of it has been applied.
+       instance that reached a port register has completed and its
+       completion has been applied to its count word, and every count event
+       of it has been applied.
    * - invalidate
      - The TLB invalidates the instance's 32 sets.
 
@@ -276,9 +281,12 @@ marked dropped, and nothing of it retires. A chunk already in a port register
 stays there until the engine takes it. Descriptors are still queued.
 
 A fault moves the instance from run to halt and queues one fault report.
-``flt_halted[i]`` is set. A clear packet moves it from halt to drain. A base
-change moves it from run or drain to drain, and from invalidate back to
-drain. After invalidate, the instance's read pointer returns to its retire
+``flt_halted[i]`` is set. A clear packet moves it from halt to drain, and its
+invalidation waits until its fault report has been taken. A base change moves it from run or drain to
+drain. A base change in invalidate lets the running invalidation finish
+without a rewind, and the instance then drains and invalidates again. A base
+change in halt only stores the base, since the clear brings an invalidation.
+After invalidate, the instance's read pointer returns to its retire
 pointer, its cursor is emptied, its completion marks are cleared,
 ``flt_halted[i]`` falls, and it runs again. Every transfer that had not
 retired is then opened again from its start with its own tag, and its count
@@ -497,8 +505,9 @@ Unit protocols
   are read in the next cycle, and the result ``lk_rsp`` (``engine`` names the
   chunker) is valid in the cycle after that, two cycles after the grant. A miss
   result comes with ``miss_busy`` of that chunker already high, and
-  ``miss_busy`` stays high until the refill has been written or the miss was
-  dropped. The chunker then repeats the lookup. A chunker ignores a result
+  ``miss_busy`` stays high until the refill has been written, or, for a miss
+  that was dropped, until its response has been discarded (at once, if its
+  request had not moved). The chunker then repeats the lookup. A chunker ignores a result
   that it is not waiting for.
 - A miss whose response carries a fault raises ``fault_valid`` once, and its
   ``miss_busy`` stays high until ``inst_stop`` of its instance is high. A miss
