@@ -60,6 +60,9 @@ module ces_flt_receiver
       if (flt_valid === 1'b1 && flt_ready) begin
         count_faults_taken++;
         model.epoch_faults_taken++;
+        if (!$isunknown(flt_inst)) begin
+          model.fault_taken(int'(flt_inst));
+        end
       end
       held = (flt_valid === 1'b1) && !flt_ready;
       held_word = {flt_inst, flt_code, flt_va};

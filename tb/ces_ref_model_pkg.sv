@@ -132,6 +132,8 @@ package ces_ref_model_pkg;
     longint resume_cycle;
     longint clear_cycle;
     bit reported;
+    bit report_taken;
+    longint coverage_start;
     int fault_responses;
     bit fault_vpn[longint];
     bit pages[longint];
@@ -153,6 +155,8 @@ package ces_ref_model_pkg;
       resume_cycle = -1;
       clear_cycle = -1;
       reported = 0;
+      report_taken = 0;
+      coverage_start = 0;
       fault_responses = 0;
       accepted = 0;
       retired = 0;
@@ -185,6 +189,24 @@ package ces_ref_model_pkg;
       return count;
     endfunction
   endclass
+
+  // copying starts again: only chunks first offered from the start cycle on count towards the coverage of
+  // the unretired transfers, except a leading run that completed before the bound and may have retired
+  function automatic void restart_coverage(instance_c state, longint start, longint bound);
+    bit keep;
+    keep = 1;
+    foreach (state.queue[k]) begin
+      if (keep && state.queue[k].covered >= state.queue[k].length && state.queue[k].outstanding == 0
+          && state.queue[k].last_completion_cycle < bound) begin
+        continue;
+      end
+      keep = 0;
+      state.queue[k].done_end.delete();
+      state.queue[k].covered = 0;
+      state.queue[k].last_completion_cycle = -1;
+    end
+    state.coverage_start = start;
+  endfunction
 
   // transaction-level model of the scheduler: what may be offered at each port, checked as it appears
   class ces_ref_model;
@@ -423,6 +445,7 @@ package ces_ref_model_pkg;
         foreach (state.queue[k]) begin
           state.queue[k].rewind_allowed = 1;
         end
+        restart_coverage(state, at + BASE_WINDOW, at + BASE_WINDOW);
       end
 
       if (data[254]) begin
@@ -604,12 +627,16 @@ package ces_ref_model_pkg;
         return;
       end
       t.outstanding--;
-      if (!t.done_end.exists(chunk.offset)) begin
-        t.covered += chunk.length;
-        t.done_end[chunk.offset] = chunk.offset + chunk.length;
-      end
-      else if (t.done_end[chunk.offset] < chunk.offset + chunk.length) begin
-        t.done_end[chunk.offset] = chunk.offset + chunk.length;
+
+      // a chunk offered before the instance's copying started again covers nothing
+      if (chunk.offer_cycle >= inst[chunk.inst].coverage_start) begin
+        if (!t.done_end.exists(chunk.offset)) begin
+          t.covered += chunk.length;
+          t.done_end[chunk.offset] = chunk.offset + chunk.length;
+        end
+        else if (t.done_end[chunk.offset] < chunk.offset + chunk.length) begin
+          t.done_end[chunk.offset] = chunk.offset + chunk.length;
+        end
       end
       if (at > t.last_completion_cycle) begin
         t.last_completion_cycle = at;
@@ -746,13 +773,27 @@ package ces_ref_model_pkg;
       if (!state.reported) begin
         fail($sformatf("flt_halted[%0d] fell with no fault report offered", i));
       end
+      else if (!state.report_taken) begin
+        fail($sformatf("flt_halted[%0d] fell before the fault report of the instance was taken", i));
+      end
       if (outstanding_of(i) != 0) begin
         fail($sformatf("instance %0d resumed with %0d chunks offered and not completed", i, outstanding_of(i)));
       end
+      restart_coverage(state, at, state.halt_cycle);
       state.halted = 0;
       state.resume_cycle = at;
       state.reported = 0;
+      state.report_taken = 0;
       state.fault_responses = 0;
+    endfunction
+
+    function void fault_taken(int i);
+      instance_c state;
+      state = inst[i];
+      if (!state.reported) begin
+        fail($sformatf("fault report of instance %0d taken with none offered", i));
+      end
+      state.report_taken = 1;
     endfunction
 
     // MMU port

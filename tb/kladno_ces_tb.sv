@@ -148,6 +148,10 @@ module kladno_ces_tb;
   longint head_to_chunk_max;
   longint cpl_to_sem_max;
   int latency_samples;
+  localparam int ROTATION_SKIP = 32;
+  localparam int ROTATION_CHUNKS = 64;
+  longint older_seq[8];
+  longint younger_seq[8];
 
   // clock
   initial begin
@@ -495,6 +499,130 @@ module kladno_ces_tb;
     end
   endtask
 
+  task automatic wait_accepted(int i, longint seq, longint timeout, string what);
+    longint waited;
+    waited = 0;
+    while (model.inst[i].accepted <= seq && error_count == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: descriptor %0d.%0d not accepted after %0d cycles", what, i, seq, timeout));
+        hold_on_error();
+      end
+    end
+    hold_on_error();
+  endtask
+
+  // on every instance an older 64 KiB transfer taken by a held engine (0 to 3) and a younger 1 MiB one
+  // completed on another engine (4 to 7): the younger transfer is complete and cannot retire yet
+  task automatic complete_behind_held(int region);
+    longint waited;
+    bit done;
+    for (int e = 0; e < 4; e++) begin
+      engine_hold[e] = 1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'(1 << (i % 4)), 2, 4);
+      older_seq[i] = send(i, page_va(i, region, 0), page_va(i, region + 1, 0), 64 * KIB);
+    end
+    waited = 0;
+    done = 0;
+    while (!done && error_count == 0) begin
+      tick(1);
+      waited++;
+      done = 1;
+      for (int e = 0; e < 4; e++) begin
+        if (engine_outstanding[e] != 2) begin
+          done = 0;
+        end
+      end
+      if (waited > 8000) begin
+        fail("older transfers not taken by the held engines");
+        hold_on_error();
+      end
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'(1 << (4 + i % 4)), 2, 4);
+      younger_seq[i] = send(i, page_va(i, region, 1), page_va(i, region + 1, 1), MIB);
+    end
+    waited = 0;
+    done = 0;
+    while (!done && error_count == 0) begin
+      tick(1);
+      waited++;
+      done = 1;
+      for (int i = 0; i < 8; i++) begin
+        if (!model.inst[i].history.exists(younger_seq[i])) begin
+          done = 0;
+        end
+        else if (model.inst[i].history[younger_seq[i]].covered < MIB || model.inst[i].history[younger_seq[i]].outstanding != 0) begin
+          done = 0;
+        end
+      end
+      if (waited > 8000) begin
+        fail("younger transfers not complete beside the held engines");
+        hold_on_error();
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (model.inst[i].retired > older_seq[i]) begin
+        fail($sformatf("transfer %0d.%0d retired with a chunk outstanding", i, older_seq[i]));
+      end
+    end
+  endtask
+
+  // after a rewind the younger transfer is copied again in full: its 16 chunks issued a second time
+  function automatic void check_copied_again(string what);
+    transfer_c t;
+    for (int i = 0; i < 8; i++) begin
+      t = model.inst[i].history[younger_seq[i]];
+      if (t.chunks_offered < 32) begin
+        fail($sformatf("%s: complete transfer %0d.%0d issued %0d chunks, expected its 16 again after the rewind",
+                       what, i, younger_seq[i], t.chunks_offered));
+      end
+    end
+  endfunction
+
+  // each engine alone with all eight instances at weight 2, two pieces of one chunk an instance and round:
+  // picks by round robin from the instance after the last granted one rotate 0, 1, ..., 7, 0, ...
+  // (at weight 1 the deficits alone force that order, so a damaged pointer only shows with two pieces)
+  task automatic check_round_robin(int code);
+    int order[$];
+    longint waited;
+    for (int e = 0; e < 8; e++) begin
+      for (int i = 0; i < 8; i++) begin
+        configure(i, 8'(1 << e), 2, code);
+      end
+      model.engine_log[e].delete();
+      model.log_engine = 1;
+      feeding = 1;
+      fork
+        feed(4 * chunk_size_of(code), 3);
+      join_none
+      waited = 0;
+      while (model.engine_log[e].size() < ROTATION_SKIP + ROTATION_CHUNKS && error_count == 0) begin
+        tick(1);
+        waited++;
+        if (waited > 40000) begin
+          fail($sformatf("round robin: engine %0d issued %0d chunks", e, model.engine_log[e].size()));
+          hold_on_error();
+        end
+      end
+      feeding = 0;
+      model.log_engine = 0;
+      order = model.engine_log[e];
+      for (int k = ROTATION_SKIP + 1; k < ROTATION_SKIP + ROTATION_CHUNKS; k++) begin
+        if (order[k] != (order[k - 1] + 1) % 8) begin
+          fail($sformatf("round robin: engine %0d chunk %0d of instance %0d follows instance %0d, expected %0d",
+                         e, k, order[k], order[k - 1], (order[k - 1] + 1) % 8));
+          break;
+        end
+      end
+      wait_quiet(40000, "round robin drain");
+    end
+  endtask
+
   function automatic void record_latency(int i, longint seq, bit head);
     transfer_c t;
     longint head_cycles;
@@ -580,6 +708,12 @@ module kladno_ces_tb;
       end
     end
     wait_quiet(10000, "workload warm-up");
+
+    // round robin order on each engine alone, then the workload's configuration again
+    check_round_robin(code);
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'hFF, weights[i], code);
+    end
 
     feeding = 1;
     fork
@@ -752,6 +886,7 @@ module kladno_ces_tb;
   // +test=translation: TLB sets, misses, refills, MMU order and ready, base changes
   task automatic test_translation();
     longint start_count;
+    longint seq;
 
     mmu_delay_low = 1;
     mmu_delay_high = 60;
@@ -830,6 +965,41 @@ module kladno_ces_tb;
     tick(200);
     set_base(1, 27'h7_0707);
     wait_quiet(60000, "base change beside another instance");
+
+    // a base change on every instance with a complete transfer behind an outstanding one: both copied again
+    complete_behind_held(30);
+    for (int i = 0; i < 8; i++) begin
+      set_base(i, 27'(rng.next()));
+    end
+    tick(150);
+    for (int i = 0; i < 8; i++) begin
+      if (model.inst[i].retired > older_seq[i]) begin
+        fail($sformatf("instance %0d retired a transfer while its base change waited for a held engine", i));
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      engine_hold[e] = 0;
+    end
+    wait_quiet(40000, "complete transfers copied again after a base change");
+    check_copied_again("base change");
+
+    // base changes 2 to 9 cycles after a descriptor moved to an idle instance with warm pages, so that
+    // they stop it around the grants of its first pieces, before any chunk reaches a port
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'hFF, 4, 4);
+    end
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int i = 0; i < 8; i++) begin
+        seq = send(i, page_va(i, 32, delay), page_va(i, 33, delay), 4 * KIB);
+        wait_retired(i, seq, 2000, "warm-up before a base change");
+        seq = send(i, page_va(i, 32, delay) + 4 * KIB * i, page_va(i, 33, delay) + 100, 192 * KIB);
+        wait_accepted(i, seq, 200, "descriptor before a base change");
+        tick(delay);
+        set_base(i, 27'(rng.next()));
+        tick(1);
+      end
+      wait_quiet(40000, "base changes after grants");
+    end
   endtask
 
   // +test=faults: DR-6, SR-2, SR-3, SR-6
@@ -972,6 +1142,60 @@ module kladno_ces_tb;
     clear_fault(2);
     void'(send(2, page_va(2, 5, 1), page_va(2, 6, 1), 40 * KIB));
     wait_quiet(20000, "clear followed by a descriptor");
+
+    // a fault on every instance with a complete transfer behind an outstanding one: both copied again
+    complete_behind_held(24);
+    for (int i = 0; i < 8; i++) begin
+      model.set_fault_page(i, vpn_of(page_va(i, 25, 5)), 1);
+      void'(send(i, page_va(i, 24, 5), page_va(i, 25, 5), 64 * KIB));
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_halted(i, 1, 8000, "fault behind a complete transfer");
+    end
+    for (int i = 0; i < 8; i++) begin
+      model.repair_instance(i);
+      clear_fault(i);
+    end
+    tick(200);
+    for (int i = 0; i < 8; i++) begin
+      if (!model.inst[i].halted) begin
+        fail($sformatf("instance %0d resumed with a chunk outstanding on a held engine", i));
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      engine_hold[e] = 0;
+    end
+    wait_quiet(40000, "complete transfers copied again after a clear");
+    check_copied_again("fault");
+
+    // every instance faults with the fault port held low: no instance resumes after its clear packet
+    // until its own report has been taken
+    flt_ready_pattern.set(READY_NEVER);
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'hFF, 3, 4);
+      model.set_fault_page(i, vpn_of(page_va(i, 27, 0)), 1);
+      void'(send(i, page_va(i, 26, 0), page_va(i, 27, 0), 256 * KIB));
+      void'(send(i, page_va(i, 26, 1), page_va(i, 28, 1), 128 * KIB));
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_halted(i, 1, 8000, "fault with the fault port held low");
+    end
+    for (int i = 0; i < 8; i++) begin
+      model.repair_instance(i);
+      clear_fault(i);
+    end
+    tick(400);
+    for (int i = 0; i < 8; i++) begin
+      if (!model.inst[i].halted) begin
+        fail($sformatf("instance %0d resumed while the fault port was held low", i));
+      end
+    end
+    if (count_faults_taken != count_faults_offered - 1) begin
+      fail("fault report taken while flt_ready was low");
+    end
+    flt_ready_pattern.set(READY_PULSE, 50, 40);
+    wait_quiet(40000, "reports taken one by one");
+    flt_ready_pattern.set(READY_ALWAYS);
   endtask
 
   // +test=completion: DR-1, DR-4, SR-1, out-of-order and held completions
@@ -1207,6 +1431,7 @@ module kladno_ces_tb;
   task automatic test_reset();
     longint waited;
     longint busy_engines;
+    int younger_tag[8];
 
     junk_in_reset = 1;
     mmu_delay_low = 40;
@@ -1275,38 +1500,72 @@ module kladno_ces_tb;
     end
     wait_quiet(40000, "traffic after the resets");
 
-    // DR-10: one instance streamed into a full queue
-    configure(7, 8'h00, 0, 4);
-    for (int k = 0; k < 70; k++) begin
-      void'(send(7, page_va(7, 1, 0) + k * 4 * KIB, page_va(7, 2, 0) + k * 4 * KIB, 4 * KIB));
+    // completed transfers behind an outstanding one on every instance at a reset, then transfers on the same tags
+    complete_behind_held(20);
+    for (int i = 0; i < 8; i++) begin
+      younger_tag[i] = model.inst[i].history[younger_seq[i]].tag;
     end
-    tick(400);
-    if (model.inst[7].accepted - model.inst[7].retired != 64 || host_descriptors[7].size() != 6 || ing_ready[7] !== 1'b0) begin
-      fail($sformatf("DR-10: %0d descriptors held in a 64-entry queue, ing_ready[7] %b",
-                     model.inst[7].accepted - model.inst[7].retired, ing_ready[7]));
+    apply_reset(2);
+    for (int e = 0; e < 4; e++) begin
+      engine_hold[e] = 0;
     end
-
-    // SR-5: configuration packets move while the queue is full
-    for (int k = 0; k < 4; k++) begin
-      if (k % 2 == 0) begin
-        idle_config(7);
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'hFF, 2, 4);
+      for (int k = 0; k <= younger_tag[i] + 1; k++) begin
+        void'(send(i, page_va(i, 22, k), page_va(i, 23, k), (k == younger_tag[i]) ? MIB : 64 * KIB));
       end
-      else begin
-        configure(7, 8'h00, 0, 4);
+    end
+    wait_quiet(40000, "transfers on the tags of completed transfers after a reset");
+
+    // DR-10: each instance streamed into its full queue, the host offering a descriptor in every cycle
+    host_blocked_offer_percent = 100;
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'h00, 0, 4);
+      for (int k = 0; k < 66; k++) begin
+        void'(send(i, page_va(i, 1, 0) + k * 4 * KIB, page_va(i, 2, 0) + k * 4 * KIB, 4 * KIB));
       end
       waited = 0;
-      while (host_configs.size() != 0 && error_count == 0) begin
+      while (model.inst[i].accepted - model.inst[i].retired < 64 && error_count == 0) begin
         tick(1);
         waited++;
-        if (waited > 4) begin
-          fail("configuration packet did not move while the instance's queue was full");
+        if (waited > 1000) begin
+          fail($sformatf("DR-10: %0d descriptors of instance %0d accepted into an empty queue",
+                         model.inst[i].accepted - model.inst[i].retired, i));
           break;
         end
       end
+      for (int k = 0; k < 100 && error_count == 0; k++) begin
+        tick(1);
+        if (ing_ready[i] !== 1'b0) begin
+          fail($sformatf("DR-10: ing_ready[%0d] high with 64 descriptors unretired", i));
+        end
+      end
+      if (model.inst[i].accepted - model.inst[i].retired != 64 || host_descriptors[i].size() != 2) begin
+        fail($sformatf("DR-10: %0d descriptors held in the 64-entry queue of instance %0d",
+                       model.inst[i].accepted - model.inst[i].retired, i));
+      end
+
+      // SR-5: configuration packets move while the queue is full
+      for (int k = 0; k < 2; k++) begin
+        if (k == 0) begin
+          idle_config(i);
+        end
+        else begin
+          configure(i, 8'h00, 0, 4);
+        end
+        waited = 0;
+        while (host_configs.size() != 0 && error_count == 0) begin
+          tick(1);
+          waited++;
+          if (waited > 4) begin
+            fail("configuration packet did not move while the instance's queue was full");
+            break;
+          end
+        end
+      end
+      configure(i, 8'hFF, 2, 4);
+      wait_quiet(20000, "full queue drained");
     end
-    configure(7, 8'h01, 1, 4);
-    engine_ready_pattern[0].set(READY_RANDOM, 30);
-    wait_quiet(40000, "full queue drained");
 
     // a queue held at its limit while it drains slowly
     engine_ready_pattern[0].set(READY_PULSE, 50, 6);
@@ -1316,6 +1575,7 @@ module kladno_ces_tb;
     end
     wait_quiet(60000, "queue at its limit");
     engine_ready_pattern[0].set(READY_ALWAYS);
+    host_blocked_offer_percent = 0;
   endtask
 
   // +test=random: random traffic, configuration, faults, base changes and ready patterns
@@ -1323,6 +1583,9 @@ module kladno_ces_tb;
     longint duration;
     longint roll;
     int i;
+    longint seen_accepted[8];
+    longint base_due[8];
+    longint base_last[8];
 
     if (!$value$plusargs("cycles=%d", duration)) begin
       duration = 12000;
@@ -1346,9 +1609,29 @@ module kladno_ces_tb;
     auto_clear = 1;
     for (int k = 0; k < 8; k++) begin
       random_config(k, 0);
+      seen_accepted[k] = 0;
+      base_due[k] = -1;
+      base_last[k] = 0;
     end
 
     for (longint c = 0; c < duration && error_count == 0; c++) begin
+      // now and then a base change 2 to 8 cycles after a descriptor moved, near the grants of its pieces
+      for (int k = 0; k < 8; k++) begin
+        if (model.inst[k].accepted != seen_accepted[k]) begin
+          seen_accepted[k] = model.inst[k].accepted;
+          if (base_due[k] < 0 && cycle - base_last[k] > 300 && rng.percent(10)) begin
+            base_due[k] = cycle + rng.below(7);
+          end
+        end
+        if (base_due[k] >= 0 && cycle >= base_due[k]) begin
+          base_due[k] = -1;
+          if (model.fault_page_count(k) == 0 && !model.inst[k].halted) begin
+            set_base(k, 27'(rng.next()));
+            base_last[k] = cycle;
+          end
+        end
+      end
+
       if (rng.percent(25)) begin
         i = int'(rng.below(8));
         if (host_descriptors[i].size() < 3 && sent[i] - model.inst[i].retired < 48) begin
