@@ -136,6 +136,8 @@ module ces_tlb import ces_pkg::*; (
   logic [NUM_ENG-1:0]        entry_sent_q;
   logic [NUM_ENG-1:0]        entry_dropped_q;
   logic [NUM_ENG-1:0]        entry_answered_q;
+  logic [NUM_ENG-1:0]        entry_queued_q;
+  logic [NUM_ENG-1:0]        entry_queue_push;
   logic [NUM_ENG-1:0][2:0]   entry_inst_q;
   logic [NUM_ENG-1:0]        entry_is_dst_q;
   logic [NUM_ENG-1:0][47:0]  entry_va_q;
@@ -476,6 +478,7 @@ module ces_tlb import ces_pkg::*; (
       entry_sent_q <= '0;
       entry_dropped_q <= '0;
       entry_answered_q <= '0;
+      entry_queued_q <= '0;
     end else begin
       for (int e = 0; e < NUM_ENG; e++) begin
         if (entry_alloc[e]) begin
@@ -483,6 +486,7 @@ module ces_tlb import ces_pkg::*; (
           entry_sent_q[e] <= 1'b0;
           entry_dropped_q[e] <= 1'b0;
           entry_answered_q[e] <= 1'b0;
+          entry_queued_q[e] <= 1'b0;
         end else begin
           if (entry_free[e]) begin
             entry_busy_q[e] <= 1'b0;
@@ -495,6 +499,9 @@ module ces_tlb import ces_pkg::*; (
           end
           if (entry_answer[e]) begin
             entry_answered_q[e] <= 1'b1;
+          end
+          if (entry_queue_push[e]) begin
+            entry_queued_q[e] <= 1'b1;
           end
         end
       end
@@ -587,7 +594,15 @@ module ces_tlb import ces_pkg::*; (
   // a response counts only for a request that had moved before it arrived
   assign entry_outstanding = entry_busy_q & entry_sent_q & ~entry_answered_q;
 
-  assign rsp_push = rsp_pin_valid_q && entry_outstanding[rsp_pin_q.miss_id] && (rsp_count_q != 4'(RSP_DEPTH));
+  // The first response queued for a request is its answer; a second one, while the first waits in the
+  // queue, has no outstanding request and is ignored, so the queue never holds more than one a request.
+  assign rsp_push = rsp_pin_valid_q && entry_outstanding[rsp_pin_q.miss_id] && !entry_queued_q[rsp_pin_q.miss_id]
+                  && (rsp_count_q != 4'(RSP_DEPTH));
+
+  always_comb begin
+    entry_queue_push = '0;
+    entry_queue_push[rsp_pin_q.miss_id] = rsp_push;
+  end
 
   // Responses wait while an invalidation is asked for. A refill already taken from the queue finishes first,
   // and a queued response of the invalidated instance is discarded later because its entry is dropped.
