@@ -3,7 +3,8 @@ KLADNO-CES floorplan
 
 This note shows how the outline, the macro places, the pins, the power grid
 and the scan chains of ``kladno_ces`` follow from its data flow, and how each
-size and margin is derived. The plan it implements is in the KLADNO-CES
+size and margin is derived; its last sections give the clock tree, the
+timing repair, the routing and the hand-off views, with what was measured. The plan it implements is in the KLADNO-CES
 specification (Floorplan, Power, Memories, Clocking); the ports are those of
 the KLADNO-CES interface (Ports). Every figure below is computed by the
 scripts in ``flow/`` from the netlist, the macros' LEF sizes and the settings
@@ -273,15 +274,8 @@ its TLB miss entry) and four on each instance's (two configuration
 registers, the queue cursor, the completion state). The flow keeps them all.
 
 The SRAM clock pins belong on the register tree, not on a macro tree of
-their own. ``flow/pre_cts.tcl`` takes the 16 macro clock pins off the clock
-before the tree is built, and ``flow/post_cts.tcl`` hangs each on the output
-of the nearest non-inverting buffer one level above the leaves of the
-ungated tree, never behind a clock gate; the SDC is then read again with the
-tree built and timing is repaired. On a trial tree built with the flow's
-default settings the macro clock pins arrived between 353 and 511 ps, and
-the flops between 353 and 553 ps (mean 382 ps) at SS. Bringing every macro
-ahead of the flops that drive it, as the specification (Timing plan) asks,
-is work for the clock tree step, which is not yet one of the flow's targets.
+their own, and each macro is clocked ahead of the flip-flops that drive it;
+the section Clock tree below gives how and what was measured.
 
 Timing at placement
 -------------------
@@ -345,3 +339,173 @@ The figures come from scripts that read the DEF:
 mix), ``scripts/clock_gates.py`` (gates and gated registers for each engine
 and instance) and ``scripts/scan_chains.py`` (chains, lengths and the
 ``scan_en`` tree).
+
+Clock tree
+----------
+
+``make cts`` builds one tree from ``clk`` over the 13,069 flip-flops, the
+112 clock gates and the 16 macro clock pins (``flow/config.mk``,
+``CTS_ARGS``). It uses one cell, BUFx12 in LVT, at the root and at every
+level, so that a level has one delay wherever it stands, and bounds the
+skew at 25 ps: the registers on port paths must stay close to the mean
+arrival that the port budgets count from. The tree balances the gated
+branches against the free ones; no clock gate is copied.
+
+Each macro is clocked ahead of the flip-flops that drive it, as the
+specification (Timing plan) asks. ``flow/pre_cts.tcl`` sets a latency of
+-50 ps (``MACRO_CLOCK_LEAD``) on the macros' clock pins before the tree is
+built; the tree builder builds that lead as skew in the tree and then
+removes the latency from the pins, so the SDC and the sign-off see a plain
+propagated clock. The lead is set at SS and shrinks with the cell delays at
+the other corners. Three other ways were measured and dropped (run records
+``layout-r01`` and ``layout-r06``): macro pins taken off before
+the tree and hung on a branch buffer after it (skew 124 ps at SS, 3,879 hold
+buffers), macros balanced with the flip-flops (hold missed by 8 ps at the
+queue macros' inputs at FF once extracted), and each macro's leaf buffer
+moved one or two levels up the tree by hand (skew 46 ps, run
+``layout-trial-f`` in ``runs/runs.csv``).
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` once for each
+corner, each in a session of its own, on a stage
+(``REPORT_STAGE``, default ``6_final``) with its parasitics
+(``REPORT_PARASITICS``: ``placement``, ``global_routing``, ``extract`` or a
+SPEF file). It writes ``build/flow/reports/asap7/kladno_ces/base/
+clock_STAGE/CORNER.txt``. A latency is the mean of the early and late
+arrival, as the port budgets take it. On the final layout, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Behind a clock gate / free tree (ps)
+     - Port registers from the mean (ps)
+     - Largest slew at a register (ps)
+     - Macro lead (ps)
+   * - SS
+     - 341.3
+     - 24.8
+     - 331.4-356.2 / 333.3-353.7
+     - 12.4
+     - 52.5
+     - 41.1-60.8
+   * - TT
+     - 254.8
+     - 23.7
+     - 246.2-267.2 / 249.0-269.9
+     - 15.1
+     - 39.8
+     - 29.1-47.0
+   * - FF
+     - 205.8
+     - 25.1
+     - 197.0-217.1 / 200.6-222.1
+     - 16.4
+     - 36.5
+     - 22.3-40.9
+
+The macro lead is the mean latency of the registers that drive a macro's
+inputs less the latest of its clock pins; from the earliest of those
+registers it is at least 34.8 ps at SS and 14.4 ps at FF. The clock gates
+arrive 90 ps before the registers at SS.
+
+Timing repair
+-------------
+
+From the tree on, every stage times SS and FF together (``CORNERS``, set by
+``flow/flow.mk`` for those stages alone, so that placement stays at SS).
+Setup is repaired at SS with a margin of 5 ps, hold at SS and FF with 6 ps,
+on top of the SDC's 8 ps of hold uncertainty; TT lies between them and is
+checked by the clock report and at sign-off.
+
+- Estimates follow the kit's extraction rules from the tree step on
+  (``flow/extraction_rc.tcl``). With the per-layer values alone the tree
+  came about 30 ps later at SS than extracted and its branches moved by
+  different amounts, which hid hold misses at the macro inputs.
+- After the tree, ``flow/post_cts.tcl`` reads the functional SDC again with
+  the tree built, so that the port budgets count from the mean arrival at
+  the registers; ``flow/global_route.tcl`` does the same before global
+  routing.
+- Hold repair mends only the ends that miss the margin
+  (``flow/repair.tcl``); otherwise it pads ends that meet it, 2,995 buffers
+  for 239 failing ends after global routing. The hold delay cells HB1xp67 to
+  HB4xp67 are freed for these stages.
+- The SDC holds ``scan_en`` at 0, which leaves its nets without a slew for
+  the repairs. The scan enable tree is repaired with the case analysis lifted
+  after the tree and before global routing: the SE pins of 42 clock gates
+  had reached 350 ps at SS against Liberty's 320 ps.
+- An output port whose net also drives logic gets a buffer of its own
+  (``flow/port_buffers.tcl``): the scan stitch hangs some ``scan_out`` ports
+  on a flip-flop's QN net.
+
+Every input port has a hold budget of 0 ps from the mean arrival, against
+registers clocked up to 25 ps later and 5% of on-chip variation on a tree of
+340 ps, so most hold buffers sit on input paths. The clock report counts
+the hold buffers by the ends they delay. On the final layout there are
+1,283 (92.6 um2): 633 before registers loaded from input ports, 650 before
+scan inputs, where a chain joins flip-flops on different leaves, and none
+before a macro input or another register. With the macros balanced with
+their flip-flops instead (``layout-r08``, and the same with the margin of
+6 ps), the flow gave 974 and 1,141 hold buffers and still missed hold at a
+queue macro's input at sign-off, by 1.1 ps; the count moves by some hundred
+from one placement to the next.
+
+Routing
+-------
+
+Signals route on M2 to M7 and reach the cells' pins on M1, the clock on M4
+to M7; M8 and M9 carry only the power mesh. Global routing keeps the
+platform's reduction of 25% on every layer. It ends with 176 tracks over the
+reduced capacity on 172 gcell edges, all with free tracks left, the
+tightest at the inner pin edges of the queue pairs (108% of what detailed
+routing can fill), as at placement.
+
+The count and semaphore macros need one change before routing
+(``flow/macro_pin_access.tcl``). Their pins are 24 nm squares on M4 at one
+edge, on the same rows as their supply stripes, which begin 24 nm inside the
+pins. The router reaches each pin through a via to M5 on the nearest M5
+track and extends the M4 under the via towards +x for minimum area. At the
+west-facing count macro an M5 track lies inside the pin column, so the
+extension ran onto the stripes: 244 shorts and spacing faults. M5 is
+blocked over such a pin column, where a track lies inside it and a stripe
+begins within one pitch, and the router takes the track outside; the
+blockage is not written to the final DEF. Detailed routing then ends with no
+violation.
+
+Filler and decap cells fill every row after routing; the kit has no metal
+fill and no antenna rules. The GDS takes the cells' layouts and leaves the
+macros, which have none, empty (``GDS_ALLOW_EMPTY``).
+
+``make eco`` runs one ECO round (``flow/eco.tcl``) on the routed and filled
+database, timed on its own extraction at SS and FF, while an end is within
+the repair margins or over a slew or capacitance limit: the repairs, the new
+and resized cells placed with the rest locked, the wires of every touched
+net removed and routed again, fill and supply connections again. The final
+DEF, netlist, SPEF and GDS follow from its database. On the final layout it
+found hold at 5.2 ps at FF, inserted 12 hold buffers and 8 slew buffers,
+routed 59 nets again with no violation left, and ended at 6.1 ps.
+
+Views and sign-off
+------------------
+
+``make views`` writes the hand-off views into ``build/views``: the GDS, an
+abstract LEF, a Liberty model and a SPEF for SS, TT and FF, each corner in a
+session of its own, the final netlist, and the SDC of both modes. The
+Liberty models come from a copy of the functional SDC without
+``set_driving_cell``, whose driver delay would otherwise be counted into
+every arc. ASAP7 has one set of extraction rules, so the three SPEF files
+come from the same rules.
+
+``make signoff`` runs the whole sign-off on ``build/flow/6_final.def`` and
+the final GDS (``signoff/kladno_ces.toml``, ``[files]``), with at most 8
+jobs, after the ECO round. The final layout passed every check: setup
+slack 29.8 ps and hold slack 2.2 ps over both modes and all corners, 9,382
+um2 of cells, 92.4 mW. Its figures are recorded in ``runs/signoff.csv``
+(``make signoff SIGNOFF_ARGS=--record``, after a change that moves them),
+and the runs that led to it in ``runs/``.
+
+From the placed design to the GDS the flow takes about 1.5 minutes on 8
+threads (clock tree 18 s, global routing 15 s, detailed routing 16 s, final
+report 6 s, GDS 10 s), the ECO round about 1 minute, the views 3 minutes and
+the sign-off 26 to 30 minutes.

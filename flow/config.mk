@@ -76,3 +76,33 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl $(FLOW_GEOMETRY
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PROJECT_SCRIPTS)/slack_classes.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl $(PROJECT_SCRIPTS)/slack_classes.tcl
+
+# Corners from the clock tree on: setup is repaired at SS, hold at SS and FF.
+# flow.mk sets CORNERS for those stages alone, so that placement stays at SS.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 6
+
+# Liberty's slew limit of 320 ps binds at SS, where the scan enable tree
+# reached 350 ps at the clock gates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
+# clock tree: one buffer size, the skew bounded for the port budgets, and
+# the macros clocked ahead of their registers by MACRO_CLOCK_LEAD ps at SS
+export CLOCK_TREE_BUFFER = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_LEAD = 50
+export CTS_ARGS = -buf_list $(CLOCK_TREE_BUFFER) -root_buf $(CLOCK_TREE_BUFFER) \
+  -max_skew 25 -latency_as_skew
+
+# routing, fill and GDS; the kit has no antenna rules, and the fake macros
+# have no layout
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export GDS_ALLOW_EMPTY = fake.*
+
+# stages from the clock tree on rerun when a hook that they source changes
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/extraction_rc.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/post_cts.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/macro_pin_access.tcl

@@ -76,3 +76,125 @@ picture: place
 	  FLOW_PICTURE_PNG=$(FLOW_WORK)/3_place.png \
 	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_LOGS)/picture.log
 	@echo "picture: $(FLOW_BUILD)/3_place.png"
+
+# From the clock tree on, the flow times and repairs at SS and FF. Each stage
+# first brings the earlier ones up to date without the corners, so that a
+# changed hook reruns placement as it runs alone.
+# The hold delay cells HB1xp67 to HB4xp67 are freed there too: the
+# platform's *xp* bars them with the weak cells, and an input needs about
+# 50 ps of hold delay at SS.
+FLOW_LATE_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_CORNERS = CORNERS="slow fast" DONT_USE_CELLS="$(FLOW_LATE_DONT_USE)" \
+  LAYER_PARASITICS_FILE=$(abspath flow/extraction_rc.tcl)
+
+.PHONY: cts grt route final
+
+# The stages run on FLOW_THREADS threads (make route FLOW_THREADS=8); THREADS
+# is part of synthesis's digest and is best left alone.
+
+cts: place
+	$(FLOW_ORFS) $(FLOW_CORNERS) cts
+	$(call flow_write_def,4_cts)
+
+# global route alone, to judge a change before detailed routing
+grt: cts
+	$(FLOW_ORFS) $(FLOW_CORNERS) grt
+	$(call flow_write_def,5_1_grt)
+
+route: grt
+	$(FLOW_ORFS) $(FLOW_CORNERS) route
+	$(call flow_write_def,5_route)
+
+# final database, DEF, netlist, SPEF and GDS; sign-off reads the DEF here
+# after the ECO round
+final: route
+	$(FLOW_ORFS) $(FLOW_CORNERS) finish
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/6_final.def
+
+# Liberty of one corner, SS, TT or FF, in the three thresholds, and the macros'
+flow_corner_libs = $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(MACRO_LIBS)
+FLOW_REPORT_CORNERS := SS TT FF
+
+# clock and slack report of a stage at each corner, one corner a session:
+# make clock-report REPORT_STAGE=4_cts REPORT_PARASITICS=placement
+REPORT_STAGE ?= 6_final
+REPORT_PARASITICS ?= extract
+REPORT_DIR = $(FLOW_REPORTS)/clock_$(REPORT_STAGE)
+
+.PHONY: clock-report
+
+clock-report:
+	rm -rf $(REPORT_DIR)
+	$(MAKE) --no-print-directory $(foreach corner,$(FLOW_REPORT_CORNERS),$(REPORT_DIR)/$(corner).txt)
+	grep -h '^summary' $(foreach corner,$(FLOW_REPORT_CORNERS),$(REPORT_DIR)/$(corner).txt)
+
+$(REPORT_DIR)/%.txt:
+	mkdir -p $(REPORT_DIR)
+	REPORT_CORNER=$* REPORT_LIBS="$(call flow_corner_libs,$*)" \
+	  REPORT_ODB=$(FLOW_RESULTS)/$(REPORT_STAGE).odb REPORT_SDC=$(abspath $(FLOW_SDC)) \
+	  REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_FILE=$@ \
+	  PLATFORM_DIR=$(ASAP7_DIR) FLOW_DIR=$(abspath flow) \
+	  $(FLOW_PNR_SCRIPT) scripts/clock_report.tcl > $(REPORT_DIR)/$*.log
+
+# hand-off views: GDS, abstract LEF, Liberty and SPEF of each corner, the
+# final netlist and the SDC of each mode. ASAP7 has one set of extraction
+# rules, so the three SPEF files come from the same rules.
+VIEWS_DIR := build/views
+VIEWS_MODEL_SDC = $(VIEWS_DIR)/$(DESIGN_TOP)_func_model.sdc
+DESIGN_TOP := kladno_ces
+
+.PHONY: views
+
+views: eco
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
+	cp $(FLOW_SDC) $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
+	cp $(or $(SDC_SHIFT),constraints/kladno_ces_shift.sdc) $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
+	grep -v 'set_driving_cell' $(FLOW_SDC) > $(VIEWS_MODEL_SDC)
+	$(MAKE) --no-print-directory $(foreach corner,$(FLOW_REPORT_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_RESULTS)/6_final.odb
+	VIEWS_CORNER=$* VIEWS_LIBS="$(call flow_corner_libs,$*)" VIEWS_ODB=$< \
+	  VIEWS_SDC=$(abspath $(VIEWS_MODEL_SDC)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  DESIGN_NAME=$(DESIGN_TOP) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(FLOW_PNR_SCRIPT) flow/views.tcl > $(VIEWS_DIR)/$*.log
+
+# The whole sign-off on the final DEF and GDS. It needs most of the memory:
+# nothing else heavy runs beside it. SIGNOFF_ARGS=--record renews the
+# figures in runs/signoff.csv after a change that moves them.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# One ECO round on each new routed database for the last slew, setup and
+# hold misses on its extraction; the final files follow from its result.
+.PHONY: eco
+
+eco: final
+	test $(FLOW_RESULTS)/6_eco.done -nt $(FLOW_RESULTS)/5_route.odb || { \
+	  ( $(FLOW_ORFS) $(FLOW_CORNERS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ) && \
+	  ( $(FLOW_ORFS) $(FLOW_CORNERS) finish ) && \
+	  cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/6_final.def && \
+	  touch $(FLOW_RESULTS)/6_eco.done; }
+
+# the small picture of the routed block for the run record
+FLOW_PICTURE_RESOLUTION ?= 0.45
+
+runs/kladno_ces.png: $(FLOW_BUILD)/6_final.def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_WORK)/6_final.def \
+	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
+	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/final_picture.tcl > $(FLOW_LOGS)/final_picture.log
+	ls -l $@
