@@ -55,7 +55,7 @@ endif
 # the flow points this at its placed DEF
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: FORCE help synth synth-depths eqcheck early check-design validate sim clean ci ci-function ci-early ci-eqcheck
+.PHONY: FORCE help synth synth-depths eqcheck early check-design validate sim clean ci ci-function ci-early ci-eqcheck keep-check keep-check-bad
 
 help:
 	@echo "synth         netlist, SDC copy and cell count in $(SYNTH_DIR)"
@@ -136,7 +136,7 @@ sim:
 CI_OUT := build/signoff/ci_function
 PLACED_NETLIST := build/flow/3_place.v
 
-CI_STEPS := ci-function place-check place-check-bad ci-early ci-eqcheck scan-flush scan-flush-bad xcheck xcheck-bad
+CI_STEPS := ci-function place-check place-check-bad ci-early ci-eqcheck keep-check keep-check-bad scan-flush scan-flush-bad xcheck xcheck-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -159,6 +159,20 @@ ci-early: place
 $(PLACED_NETLIST): build/flow/3_place.def
 	STAGE_ODB=$(abspath build/flow/results/asap7/$(TOP)/base/3_place.odb) STAGE_NETLIST=$(abspath $@) \
 	  $(PNR_SCRIPT) flow/write_netlist.tcl > build/flow/write_netlist.log
+
+# the TLB's write-permission result register, kept for the write check
+KEPT_REGISTER := u_tlb.lookup_write_ok_q
+
+keep-check:
+	for netlist in $(SYNTH_NETLIST) $(PLACED_NETLIST); do \
+	  grep -q '$(KEPT_REGISTER)' $$netlist || { echo "FAIL  $(KEPT_REGISTER) missing from $$netlist"; exit 1; }; \
+	  echo "pass  $(KEPT_REGISTER) in $$netlist"; \
+	done
+
+keep-check-bad:
+	mkdir -p build/keep_check_bad
+	grep -v '$(KEPT_REGISTER)' $(SYNTH_NETLIST) > build/keep_check_bad/synth.v
+	! $(MAKE) --no-print-directory keep-check SYNTH_NETLIST=build/keep_check_bad/synth.v
 
 ci-eqcheck: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQCHECK_INPUT=$(PLACED_NETLIST)

@@ -21,8 +21,11 @@ export MACRO_MASTERS = fakeram7_64x256 fakeram_256x128 fakeregfile_128x64 fakera
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
 
-# outline: derived from the netlist by flow/floorplan.tcl; at RTL freeze the
-# printed CORE_AREA and DIE_AREA are written here and kept
+# outline: derived from the netlist by flow/floorplan.tcl, and frozen at RTL
+# freeze from that derivation: 268.11 x 178.74 um core, 52% of cells and
+# macros
+export CORE_AREA = 2.052 2.160 270.162 180.900
+export DIE_AREA = 0 0 272.214 183.060
 export FLOORPLAN_UTILISATION = 52
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 2.0

@@ -26,3 +26,17 @@ if { [env_var_exists_and_non_empty CORE_AREA] && [env_var_exists_and_non_empty D
   set ::env(CORE_AREA) $derived_core
   set ::env(DIE_AREA) $derived_die
 }
+
+# The TLB's write-permission result register has no load until the
+# write-permission check is added, so the dead-logic sweep of the floorplan
+# step would remove it. It is held here and released before the scan swap.
+set write_ok_kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match "u_tlb.lookup_write_ok_q*" [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr write_ok_kept
+  }
+}
+if { $write_ok_kept != 1 } {
+  error "expected one u_tlb.lookup_write_ok_q register, found $write_ok_kept"
+}

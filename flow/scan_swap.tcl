@@ -6,6 +6,13 @@
 proc scan_swap_flops { } {
   set db [ord::get_db]
   set block [ord::get_db_block]
+
+  # the register held through the floorplan step is swapped like the others
+  foreach inst [$block getInsts] {
+    if { [string match "u_tlb.lookup_write_ok_q*" [$inst getName]] } {
+      $inst setDoNotTouch 0
+    }
+  }
   set scan_en [[$block findBTerm scan_en] getNet]
   set swapped 0
   set kept {}
