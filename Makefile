@@ -130,7 +130,7 @@ validate:
 sim:
 	$(POPPY_SIM) --seed $(SEED) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_PLUSARGS)
 
-# continuous integration: function and mutants, then the flow through
+# continuous integration: function, coverage and mutants, then the flow through
 # placement with its floorplan check, the early constraint check on the placed
 # design, and the proof of the placed netlist against the RTL
 CI_OUT := build/signoff/ci_function
@@ -148,11 +148,13 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT) | tee build/ci_function.log
+	mkdir -p build
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT) | tee build/ci_function.log
 	! grep -q '^SIGNOFF FAIL' build/ci_function.log
 
 
 ci-early: place
+	mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.def -j $(THREADS) | tee build/ci_early.log
 	grep -q '^SIGNOFF PARTIAL' build/ci_early.log
 
