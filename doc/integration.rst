@@ -82,3 +82,47 @@ multicycle path, no maximum delay and no clock group. The KLADNO-CES
 specification (Clocking, reset and modes) gives one clock and no
 asynchronous input, and ``rst_n`` is registered twice at the east edge and
 timed as data.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``kladno_ces.gds``
+     - Layout, with the macros as the kit's abstracts
+   * - ``kladno_ces.lef``
+     - Abstract: outline, pins and blockages
+   * - ``kladno_ces_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models, each written in a session with its corner alone, from
+       the ``func`` constraints without their driving cells
+   * - ``kladno_ces.v``
+     - Final netlist, with the scan chains
+   * - ``kladno_ces_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of each corner; ASAP7 has one set of extraction rules, so
+       the three differ only in their headers
+   * - ``kladno_ces_func.sdc``, ``kladno_ces_shift.sdc``
+     - Constraints of both modes
+
+Integration
+-----------
+
+- ``clk`` enters on the east edge and drives one tree inside the block. The
+  block has no other clock, and a parent that balances its own tree against
+  the block's should take the insertion delay from the timing models.
+- ``rst_n`` is synchronous and is registered twice at the east edge. The
+  copy engines and the MMU's far end must share it, since the block answers
+  nothing that was issued before a reset.
+- The ports are registered at the block's edge, with the ready inputs
+  driving their own port registers' load enables. The outside budgets of the
+  table above are those that the block was closed against.
+- Signals use M1 to M7. M8 and M9 carry the power mesh, whose M9 straps are
+  the block's supply pins.
+- In scan shift, ``scan_en`` is 1 and the 64 chains run from ``scan_in[k]``
+  to ``scan_out[k]``. Each scan flip-flop has only an inverted output, so a
+  chain inverts its data once for each flip-flop.
