@@ -125,4 +125,5 @@ Integration
   the block's supply pins.
 - In scan shift, ``scan_en`` is 1 and the 64 chains run from ``scan_in[k]``
   to ``scan_out[k]``. Each scan flip-flop has only an inverted output, so a
-  chain inverts its data once for each flip-flop.
+  chain inverts its data once for each flip-flop and for each inverter that
+  repair placed on it; ``make scan-flush`` traces both.
