@@ -55,7 +55,7 @@ endif
 # the flow points this at its placed DEF
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: FORCE help synth synth-depths eqcheck early check-design validate sim clean ci ci-function ci-early ci-eqcheck keep-check keep-check-bad
+.PHONY: FORCE help synth synth-depths eqcheck early check-design validate sim clean ci ci-function ci-early ci-eqcheck keep-check keep-check-bad tlb-path
 
 help:
 	@echo "synth         netlist, SDC copy and cell count in $(SYNTH_DIR)"
@@ -161,6 +161,17 @@ ci-early: place
 $(PLACED_NETLIST): build/flow/3_place.def
 	STAGE_ODB=$(abspath build/flow/results/asap7/$(TOP)/base/3_place.odb) STAGE_NETLIST=$(abspath $@) \
 	  $(PNR_SCRIPT) flow/write_netlist.tcl > build/flow/write_netlist.log
+
+# setup slack at SS of the TLB lookup on the final layout, the path that the
+# write-permission check lengthens
+TLB_PATH_REPORT := build/flow/tlb_path.txt
+
+tlb-path:
+	REPORT_LIBS="$(call flow_corner_libs,SS)" REPORT_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  REPORT_SDC=$(abspath $(SDC_FUNC)) REPORT_SPEF=$(abspath build/flow/tlb_path.spef) \
+	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(PNR_SCRIPT) scripts/tlb_path.tcl > $(TLB_PATH_REPORT)
+	grep '^tlb ' $(TLB_PATH_REPORT)
 
 # the TLB's write-permission result register, kept for the write check
 KEPT_REGISTER := u_tlb.lookup_write_ok_q
