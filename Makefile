@@ -169,7 +169,7 @@ TLB_PATH_REPORT := build/flow/tlb_path.txt
 tlb-path:
 	REPORT_LIBS="$(call flow_corner_libs,SS)" REPORT_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  REPORT_SDC=$(abspath $(SDC_FUNC)) REPORT_SPEF=$(abspath build/flow/tlb_path.spef) \
-	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(ASAP7_DIR) \
+	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(ASAP7_DIR) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
 	  $(PNR_SCRIPT) scripts/tlb_path.tcl > $(TLB_PATH_REPORT)
 	grep '^tlb ' $(TLB_PATH_REPORT)
 

@@ -5,6 +5,7 @@ export PLATFORM = asap7
 # the checkout, from the location of this file
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR = $(PROJECT_DIR)/flow
+export PNR_OPTIONS_TCL = $(PROJECT_DIR)/tools/pnr_options.tcl
 export PROJECT_SCRIPTS = $(PROJECT_DIR)/scripts
 
 # synthesis outputs, copied into the results folder by flow.mk
@@ -96,8 +97,9 @@ export CAP_MARGIN = 10
 # the macros clocked ahead of their registers by MACRO_CLOCK_LEAD ps at SS
 export CLOCK_TREE_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_LEAD = 50
+include $(PROJECT_DIR)/tools/pnr_options.mk
 export CTS_ARGS = -buf_list $(CLOCK_TREE_BUFFER) -root_buf $(CLOCK_TREE_BUFFER) \
-  -max_skew 25 -latency_as_skew
+  $(PNR_CTS_OPTIONS)
 
 # routing, fill and GDS; the kit has no antenna rules, and the fake macros
 # have no layout
@@ -107,5 +109,5 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export GDS_ALLOW_EMPTY = fake.*
 
 # stages from the clock tree on rerun when a hook that they source changes
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/extraction_rc.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/post_cts.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/macro_pin_access.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/macro_clocks.tcl $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/extraction_rc.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/post_cts.tcl $(PNR_OPTIONS_TCL) $(PROJECT_DIR)/tools/pnr_options.mk
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/macro_pin_access.tcl $(PNR_OPTIONS_TCL)

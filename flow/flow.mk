@@ -140,7 +140,7 @@ $(REPORT_DIR)/%.txt:
 	REPORT_CORNER=$* REPORT_LIBS="$(call flow_corner_libs,$*)" \
 	  REPORT_ODB=$(FLOW_RESULTS)/$(REPORT_STAGE).odb REPORT_SDC=$(abspath $(FLOW_SDC)) \
 	  REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_FILE=$@ \
-	  PLATFORM_DIR=$(ASAP7_DIR) FLOW_DIR=$(abspath flow) \
+	  PLATFORM_DIR=$(ASAP7_DIR) FLOW_DIR=$(abspath flow) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
 	  $(FLOW_PNR_SCRIPT) scripts/clock_report.tcl > $(REPORT_DIR)/$*.log
 
 # hand-off views: GDS, abstract LEF, Liberty and SPEF of each corner, the

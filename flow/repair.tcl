@@ -1,12 +1,8 @@
 # Hold repair mends only the ends that miss the hold margin. By default it
 # also pads ends that meet it narrowly: after global routing that took 2,991
 # buffers for 239 failing ends, against 244 without.
-if { [info commands repair_timing_helper_stock] == "" } {
-  rename repair_timing_helper repair_timing_helper_stock
-  proc repair_timing_helper { args } {
-    repair_timing_helper_stock -hold_missed_only {*}$args
-  }
-}
+source $::env(PNR_OPTIONS_TCL)
+pnr_hold_repair_missed_only
 
 # The functional SDC holds scan_en at 0, and the timer then gives its nets
 # no slew, so a plain repair leaves the scan enable tree alone: 42 clock gate
