@@ -65,3 +65,13 @@ Sign-off (27 minutes)
 
      N/A   record       18 figures were written to runs/signoff.csv, not compared
      SIGNOFF PASS kladno_ces: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Rebuild
+  ``make signoff`` after the last edits of ``flow/config.mk`` and
+  ``flow/flow.mk`` rebuilt the layout from the floorplan (about 3 minutes,
+  ECO round included) and gave the same figures to the last digit:
+
+  .. code-block:: text
+
+     PASS  record       20 of 20 items passed
+     SIGNOFF PASS kladno_ces: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

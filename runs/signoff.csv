@@ -5,15 +5,15 @@ kladno_ces,bench_cycles_per_chunk,2
 kladno_ces,bench_head_to_chunk_cycles,8
 kladno_ces,bench_rounds,40
 kladno_ces,bench_share_error_pct,0
-kladno_ces,cell_area_um2,9382.13
+kladno_ces,cell_area_um2,9369.98
 kladno_ces,core_area_um2,47922
 kladno_ces,die_area_um2,49831.5
 kladno_ces,excepted_endpoints,0
 kladno_ces,exceptions,2
-kladno_ces,hold_slack_ns,0.002157
+kladno_ces,hold_slack_ns,0.004414
 kladno_ces,period_ns,1.176
-kladno_ces,power_mw,92.4112
-kladno_ces,setup_slack_ns,0.029849
-kladno_ces,synth_cells,52231
-kladno_ces,timed_endpoints,60384
-kladno_ces,wire_length_um,634883
+kladno_ces,power_mw,92.3882
+kladno_ces,setup_slack_ns,0.031462
+kladno_ces,synth_cells,52376
+kladno_ces,timed_endpoints,60420
+kladno_ces,wire_length_um,633629
