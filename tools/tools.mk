@@ -57,8 +57,8 @@ GATESYN_REF = gatesyn ref \
   $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
   --remove-port scan_out \
   --threads $(THREADS) \
-  --findings $(EQCHECK_INPUTS)/ref.findings \
-  -o $(EQCHECK_INPUTS)/ref.v \
+  --findings $(EQUIV_DIR)/in/ref.findings \
+  -o $(EQUIV_DIR)/in/ref.v \
   $(RTL_FILES)
 EQCHECK = eqcheck --config job.yaml
 # a copy of the netlist without the scan outputs, which the reference lacks too
@@ -74,3 +74,30 @@ CELL_MODELS := $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 POPPY_SIM = poppy sim --top $(BENCH_TOP) --threads $(THREADS)
 # gate-level runs take the cells' functions without their timing checks
 GATE_SIM = $(POPPY_SIM) -nospecify
+
+# The proof runs in the real folder behind the build link, with its inputs
+# one folder below, since eqcheck refuses a path through a link and inputs in
+# its own folder. Only its exit 0 passes.
+comma := ,
+space := $(subst x, ,x)
+EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)')))
+
+equivalence: $(EQUIV_INPUT) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN_REF)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(EQCHECK_NETLIST) $(EQUIV_INPUT) > $(EQUIV_DIR)/in/net.v
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK)
+
+# every tool that the project runs must be on this machine
+PROJECT_TOOLS := signoff gatesyn laypnr poppy eqcheck openroad verilator python3
+
+tools-check:
+	for tool in $(PROJECT_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	test -d $(ASAP7_DIR) || { echo "missing ASAP7 platform: $(ASAP7_DIR)"; exit 1; }
+	@echo "tools present: $(PROJECT_TOOLS)"
