@@ -22,10 +22,10 @@ CHUNK_BUF_DEPTH ?=
 SYNTH_PARAMETERS = $(if $(CHUNK_BUF_DEPTH),CHUNK_BUF_DEPTH=$(CHUNK_BUF_DEPTH))
 DEPTHS := 2 3 4 5 6
 
-# equivalence runs in the real folder behind the build link
-EQCHECK_DIR := build/eqcheck
-EQCHECK_INPUTS := $(EQCHECK_DIR)/in
-EQCHECK_BUDGET_S ?= 3600
+# equivalence of a netlist with the RTL (make equivalence, in tools/tools.mk)
+EQUIV_DIR := build/equivalence
+EQUIV_BUDGET_S ?= 3600
+EQUIV_INPUT ?= $(SYNTH_NETLIST)
 
 SEED ?= 1
 
@@ -55,12 +55,12 @@ endif
 # the flow points this at its placed DEF
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: FORCE help synth synth-depths eqcheck early check-design validate sim clean ci ci-function ci-early ci-eqcheck keep-check keep-check-bad tlb-path
+.PHONY: FORCE help synth synth-depths equivalence early check-design validate sim clean ci ci-function ci-early ci-equivalence keep-check keep-check-bad tlb-path
 
 help:
 	@echo "synth         netlist, SDC copy and cell count in $(SYNTH_DIR)"
 	@echo "synth-depths  cell count for CHUNK_BUF_DEPTH = $(DEPTHS)"
-	@echo "eqcheck       proof of the synthesized netlist against the RTL"
+	@echo "equivalence   proof of the synthesized netlist against the RTL"
 	@echo "early         constraints of both modes on $(EARLY_INPUT)"
 	@echo "check-design  lock and design.json"
 	@echo "sim           the bench on the RTL, $(BENCH_PLUSARGS)"
@@ -74,12 +74,12 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 # A checkout is laid anew with fresh dates, so synthesis follows the content
 # of its inputs: the digest file changes only when an input's content does.
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_timing.tcl tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_timing.tcl
 SYNTH_DIGEST = $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_DIGEST): FORCE
 	mkdir -p $(SYNTH_DIR)
-	{ sha256sum $(SYNTH_INPUTS); echo "parameters $(SYNTH_PARAMETERS) threads $(THREADS)"; } > $@.new
+	{ sha256sum $(SYNTH_INPUTS); echo '$(GATESYN_SYNTH)'; echo '$(PNR_SYNTH_TIMING)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -101,23 +101,6 @@ synth-depths:
 	  echo "CHUNK_BUF_DEPTH $$depth: $$(cat build/synth_depth/$$depth/cell_count.txt)"; \
 	done
 
-# eqcheck refuses a path through a link and inputs in its own folder
-comma := ,
-space := $(subst x, ,x)
-EQCHECK_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)')))
-
-EQCHECK_INPUT ?= $(SYNTH_NETLIST)
-
-eqcheck: $(EQCHECK_INPUT) $(SYNTH_NETLIST)
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_INPUTS)
-	$(GATESYN_REF)
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_INPUTS)/stages
-	$(EQCHECK_NETLIST) $(EQCHECK_INPUT) > $(EQCHECK_INPUTS)/net.v
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e "s|@THREADS@|$(THREADS)|" \
-	  -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK)
-
 early: $(EARLY_INPUT) $(SDC_FUNC) $(SDC_SHIFT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
@@ -136,7 +119,7 @@ sim:
 CI_OUT := build/signoff/ci_function
 PLACED_NETLIST := build/flow/3_place.v
 
-CI_STEPS := ci-function place-check place-check-bad ci-early ci-eqcheck keep-check keep-check-bad scan-flush scan-flush-bad xcheck xcheck-bad
+CI_STEPS := tools-check ci-function place-check place-check-bad ci-early ci-equivalence keep-check keep-check-bad scan-flush scan-flush-bad xcheck xcheck-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -187,8 +170,8 @@ keep-check-bad:
 	grep -v '$(KEPT_REGISTER)' $(SYNTH_NETLIST) > build/keep_check_bad/synth.v
 	! $(MAKE) --no-print-directory keep-check SYNTH_NETLIST=build/keep_check_bad/synth.v
 
-ci-eqcheck: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck EQCHECK_INPUT=$(PLACED_NETLIST)
+ci-equivalence: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQUIV_INPUT=$(PLACED_NETLIST)
 
 clean:
-	rm -rf $(SYNTH_DIR) build/synth_depth $(EQCHECK_DIR)
+	rm -rf $(SYNTH_DIR) build/synth_depth $(EQUIV_DIR)
