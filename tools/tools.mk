@@ -29,7 +29,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* \
   DFF*_SL ICG*_SL
 
 # synthesis
-GATESYN_SYNTH = gatesyn tools/synth.tcl \
+SYNTH_RUN = gatesyn tools/synth.tcl \
   -out $(SYNTH_DIR) \
   -sdc $(SDC_FUNC) \
   -libs "$(SLOW_LIBS)" \
@@ -42,7 +42,7 @@ GATESYN_SYNTH = gatesyn tools/synth.tcl \
   -files "$(RTL_FILES)"
 
 # setup slack by class of path, with the buffer trees that the layout adds
-PNR_SYNTH_TIMING = TIMING_TOP=$(TOP) \
+SYNTH_TIMING_RUN = TIMING_TOP=$(TOP) \
   TIMING_NETLIST=$(SYNTH_NETLIST) \
   TIMING_SDC=$(SDC_FUNC) \
   TIMING_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
@@ -71,9 +71,9 @@ PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 # simulation; the RTL's clock gates instantiate a kit cell
 CELL_MODELS := $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-POPPY_SIM = poppy sim --top $(BENCH_TOP) --threads $(THREADS)
+SIM_RUN = poppy sim --top $(BENCH_TOP) --threads $(THREADS)
 # gate-level runs take the cells' functions without their timing checks
-GATE_SIM = $(POPPY_SIM) -nospecify
+GATE_SIM = $(SIM_RUN) -nospecify
 
 # The proof runs in the real folder behind the build link, with its inputs
 # one folder below, since eqcheck refuses a path through a link and inputs in
