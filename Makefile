@@ -79,15 +79,15 @@ SYNTH_DIGEST = $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_DIGEST): FORCE
 	mkdir -p $(SYNTH_DIR)
-	{ sha256sum $(SYNTH_INPUTS); echo '$(GATESYN_SYNTH)'; echo '$(PNR_SYNTH_TIMING)'; } > $@.new
+	{ sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_RUN)'; echo '$(SYNTH_TIMING_RUN)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
 
 $(SYNTH_NETLIST): $(SYNTH_DIGEST)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN_SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	$(PNR_SYNTH_TIMING) > $(SYNTH_DIR)/timing.log
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTH_TIMING_RUN) > $(SYNTH_DIR)/timing.log
 	cat $(SYNTH_DIR)/cell_count.txt
 	grep -E '^(port|register|macro) to ' $(SYNTH_DIR)/timing.log
 
@@ -111,7 +111,7 @@ validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
 sim:
-	$(POPPY_SIM) --seed $(SEED) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_PLUSARGS)
+	$(SIM_RUN) --seed $(SEED) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_PLUSARGS)
 
 # continuous integration: function, coverage and mutants, then the flow through
 # placement with its floorplan check, the early constraint check on the placed

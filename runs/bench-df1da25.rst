@@ -3,7 +3,7 @@ Run bench-df1da25: the twelve bench runs and the function checks
 
 The bench was built in Verilator from the RTL of commit ``df1da25`` and run
 once for each plusargs entry of ``design.json``; the same runs passed in the
-simulator Poppy from the same files. ``signoff run --only
+four-state simulator from the same files. ``signoff run --only
 lock,design,bench,coverage,mutants`` was then run on the same RTL.
 
 .. list-table::

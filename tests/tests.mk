@@ -68,7 +68,7 @@ xcheck xcheck-bad: BENCH_TOP := xcheck_tb
 define xcheck_run
 $(CHECK_PYTHON) scripts/bench_run.py --tag xcheck --out $(1) --timeout $(CHECK_TIMEOUT) \
   --require $(2) $(CELL_MODELS) \
-  --run "rtl=$(POPPY_SIM) $(CELL_MODELS) $(MACRO_MODELS) $(2) $(XCHECK_BENCH)" $(3)
+  --run "rtl=$(SIM_RUN) $(CELL_MODELS) $(MACRO_MODELS) $(2) $(XCHECK_BENCH)" $(3)
 endef
 
 xcheck:
