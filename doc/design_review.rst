@@ -63,7 +63,7 @@ its result with the run that produced it, recorded under ``runs/``.
        before a base change are dropped.
      - Gate-level runs from random and all-ones starts; bench
        ``+test=translation`` base change mid-traffic.
-     - Pass: bench run bench-df1da25; gate-level runs of the synthesized and final netlists from three random starts and all ones, run signoff-4d22611.
+     - Pass: bench run bench-df1da25; gate-level runs of the synthesized and final netlists from three random starts and all ones, run signoff-b1eb6e7.
    * - DR-6
      - Chunk 4 of 8 faults after chunk 5 was cut. The count reaches zero and
        the transfer retires with half its bytes. A back-pressured buffer
@@ -92,7 +92,7 @@ its result with the run that produced it, recorded under ``runs/``.
        piece crosses on a registered piece bus; chunkers cut at pages.
      - Placed timing at SS; bench ``+test=pages`` with one instance on all
        eight engines.
-     - Pass: bench 8 cycles after the destination-first lookup fix, run bench-df1da25; routed setup at SS +31.5 ps, run signoff-4d22611.
+     - Pass: bench 8 cycles after the destination-first lookup fix, run bench-df1da25; routed setup at SS +31.5 ps, run signoff-b1eb6e7.
    * - DR-9
      - With ``eng_chunk_ready`` registered at the pin, the port register
        chooses its next value before it knows whether the current one was
@@ -101,7 +101,7 @@ its result with the run that produced it, recorded under ``runs/``.
      - Each ready input drives its own port register's load enable.
      - Bench ``+test=backpressure``; sign-off port timing of the ready
        inputs.
-     - Pass: bench run bench-df1da25; port timing and port skew, run signoff-4d22611.
+     - Pass: bench run bench-df1da25; port timing and port skew, run signoff-b1eb6e7.
    * - DR-10
      - A queue holds 63, and a ready computed before the accepted packet is
        visible lets a 65th descriptor in.
@@ -116,7 +116,7 @@ its result with the run that produced it, recorded under ``runs/``.
      - The result register ``lookup_write_ok_q`` and its select are kept in
        synthesis, with a written reason.
      - Netlist query after synthesis.
-     - Pass: the floorplan step removed it as unloaded until its hook held it; in every netlist of run signoff-4d22611, checked in CI.
+     - Pass: the floorplan step removed it as unloaded until its hook held it; in every netlist of run signoff-b1eb6e7, checked in CI.
    * - DR-12
      - The TLB macros cover 168 of 180 um of the west edge and block M4, the
        pin layer. Eight 34 um slices and the TLB column exceed 270 um.
@@ -124,7 +124,7 @@ its result with the run that produced it, recorded under ``runs/``.
      - MMU pins on a layer above the macros' blockage; engine slices of
        about 30 um.
      - Floorplan check in CI; first global route.
-     - Pass: floorplan check in CI; MMU pins on M6 in the gap between the TLB macros, routed with no violation, run signoff-4d22611.
+     - Pass: floorplan check in CI; MMU pins on M6 in the gap between the TLB macros, routed with no violation, run signoff-b1eb6e7.
    * - DR-13
      - The macros have 2,824 inputs with a 50 ps hold, and the clock offset
        that meets it costs 45 to 57 ps at SS on every path into a macro.
@@ -132,7 +132,7 @@ its result with the run that produced it, recorded under ``runs/``.
      - Register-file write masks tied high (2,696 inputs); the offset is
        budgeted on paths into the macros.
      - Hold buffers counted at each layout; SS paths into macro inputs.
-     - Pass: macros clocked 30.8 ps ahead at SS and 15.2 ps at FF, 1,356 hold buffers, none at macro inputs, hold slack +4.4 ps at FF, run signoff-4d22611.
+     - Pass: macros clocked 30.8 ps ahead at SS and 15.2 ps at FF, 1,356 hold buffers, none at macro inputs, hold slack +4.4 ps at FF, run signoff-b1eb6e7.
    * - SR-1
      - The last chunk is cut on a fast engine while an earlier chunk of the
        same transfer waits for a translation or for engine ready. Counting at

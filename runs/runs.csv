@@ -15,5 +15,5 @@ layout-r08b,1bbee64,final,24.7,0.0,0.0,56,0,9503
 layout-trial-l,1bbee64,final,13.2,0.0,1.8,,0,
 layout-r09,1bbee64,final,16.6,0.0,6.1,176,0,9548
 signoff-r09,1bbee64,sign-off,29.8,0.0,2.2,,0,9382
-layout-4d22611,4d22611,final,21.1,0.0,6.0,138,0,9370
-signoff-4d22611,4d22611,sign-off,31.5,0.0,4.4,,0,9370
+layout-b1eb6e7,b1eb6e7,final,21.1,0.0,6.0,138,0,9370
+signoff-b1eb6e7,b1eb6e7,sign-off,31.5,0.0,4.4,,0,9370

@@ -1,8 +1,9 @@
-Run signoff-4d22611: the frozen design from a clean clone, SIGNOFF PASS
+Run signoff-b1eb6e7: the frozen design from a clean clone, SIGNOFF PASS
 =======================================================================
 
-The run is a clean clone of commit ``4d22611``, the RTL freeze, beside the
-locked limits: ``make eco FLOW_THREADS=6`` from synthesis to the ECO round
+The run is a clean clone of commit ``b1eb6e7``, the RTL freeze, beside the
+locked limits (the clone was made when the same tree carried the hash
+``4d22611``, before an earlier commit message was reworded): ``make eco FLOW_THREADS=6`` from synthesis to the ECO round
 (3 min 40 s), ``make views``, ``make clock-report``, then ``signoff run
 signoff/kladno_ces.toml -j 8 --record`` (27 min). It is the first layout of
 the RTL with the TLB's one-answer rule for MMU responses and the completion

@@ -11,15 +11,15 @@ ASAP7 at 850 MHz, with about 52,000 cells and 14 SRAM macros.
 
 ![Routed layout](runs/kladno_ces.png)
 
-The picture is the routed block of run `signoff-4d22611`: the TLB macros on
+The picture is the routed block of run `signoff-b1eb6e7`: the TLB macros on
 the west edge, the eight descriptor-queue macros in facing pairs, the
 semaphore and count macros on the east, the clock tree, and the chunkers
 along the engine ports on the south.
 
 ## Targets and results
 
-All figures come from run `signoff-4d22611`, a clean clone of commit
-`4d22611` (RTL freeze), unless another run is named.
+All figures come from run `signoff-b1eb6e7`, a clean clone of commit
+`b1eb6e7` (RTL freeze), unless another run is named.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -45,13 +45,13 @@ estimated power. Run records are in `runs/`, with the table of runs in
 
 ## Status
 
-The frozen design is signed off: run `signoff-4d22611` gave SIGNOFF PASS,
+The frozen design is signed off: run `signoff-b1eb6e7` gave SIGNOFF PASS,
 and the project's own checks (scan flush, four-state reset check, floorplan
 check, kept-register check) pass on it. The RTL was frozen at commit
-`4d22611`, which also fixes the outline: core 268.11 x 178.74 um
+`b1eb6e7`, which also fixes the outline: core 268.11 x 178.74 um
 (47,922 um2), die 272.214 x 183.06 um, 1.5:1 and wider than tall, from 52%
 starting utilisation of cells and macros. A later RTL change needs a reason
-from a report, a review or a failing test. Commits after `4d22611` move the
+from a report, a review or a failing test. Commits after `b1eb6e7` move the
 router's own options into `tools/` without changing them (the final DEF was
 rebuilt byte for byte) and add documents and reports.
 
