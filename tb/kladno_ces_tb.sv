@@ -152,6 +152,13 @@ module kladno_ces_tb;
   localparam int ROTATION_CHUNKS = 64;
   longint older_seq[8];
   longint younger_seq[8];
+  bit port_log;
+  logic [63:0] mmu_log_data[$];
+  longint mmu_log_cycle[$];
+  logic [127:0] take_log_data[$];
+  longint take_log_cycle[$];
+  longint halted_fall_cycle[8][$];
+  logic [7:0] halted_seen;
 
   // clock
   initial begin
@@ -216,6 +223,39 @@ module kladno_ces_tb;
     end
   end
 
+  // MMU requests, chunks taken and falls of flt_halted, logged for the directed cases
+  always @(posedge clk) begin
+    if (port_log && !reset_window && checks_on) begin
+      if (mmu_req_valid === 1'b1 && mmu_req_ready === 1'b1) begin
+        mmu_log_data.push_back(mmu_req_data);
+        mmu_log_cycle.push_back(cycle);
+      end
+      for (int e = 0; e < 8; e++) begin
+        if (eng_chunk_valid[e] === 1'b1 && eng_chunk_ready[e] === 1'b1) begin
+          take_log_data.push_back(eng_chunk_data[128*e +: 128]);
+          take_log_cycle.push_back(cycle);
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (halted_seen[i] === 1'b1 && flt_halted[i] === 1'b0) begin
+          halted_fall_cycle[i].push_back(cycle);
+        end
+      end
+    end
+    halted_seen <= flt_halted;
+  end
+
+  function automatic void clear_port_log();
+    mmu_log_data.delete();
+    mmu_log_cycle.delete();
+    take_log_data.delete();
+    take_log_cycle.delete();
+    for (int i = 0; i < 8; i++) begin
+      halted_fall_cycle[i].delete();
+    end
+    port_log = 1;
+  endfunction
+
   // stimulus helpers
 
   function automatic longint page_va(int i, int region, longint page);
@@ -226,14 +266,20 @@ module kladno_ces_tb;
     return va[47:21];
   endfunction
 
-  function automatic longint send(int i, longint src, longint dst, longint length);
+  function automatic longint send(int i, longint src, longint dst, longint length,
+                                   bit own_payload = 0, logic [63:0] payload = '0);
     packet_t packet;
     logic [47:0] sem_address;
+    logic [63:0] sem_payload;
     sem_serial++;
     sem_address = {16'(rng.next()), 32'(sem_serial)};
+    sem_payload = rng.next();
+    if (own_payload) begin
+      sem_payload = payload;
+    end
     packet.priv = 1'b0;
     packet.inst = 3'(i);
-    packet.data = make_descriptor(src, dst, length, sem_address, rng.next(), 16'(rng.next()));
+    packet.data = make_descriptor(src, dst, length, sem_address, sem_payload, 16'(rng.next()));
     host_descriptors[i].push_back(packet);
     sent[i]++;
     return sent[i] - 1;
@@ -1000,6 +1046,97 @@ module kladno_ces_tb;
       end
       wait_quiet(40000, "base changes after grants");
     end
+
+    dropped_miss_then_new_miss();
+  endtask
+
+  // a miss dropped by a base change while its response is held: the chunker sends no second request on
+  // its miss_id until the response, then misses again under the new base, and the stale response refills
+  // nothing
+  task automatic dropped_miss_then_new_miss();
+    longint seq;
+    longint waited;
+    longint held_cycle;
+    longint src_va;
+    logic [26:0] new_base;
+    logic [63:0] request;
+    logic [127:0] chunk;
+    bit new_request_seen;
+    int chunks_of_a;
+
+    mmu_spurious_percent = 0;
+    mmu_random_permissions = 0;
+    mmu_ready_pattern.set(READY_ALWAYS);
+    configure(0, 8'h01, 1, 4);
+    wait_moved(100, "dropped miss: configuration");
+    wait_quiet(2000, "dropped miss: idle");
+    clear_port_log();
+
+    // respond to the first request only after 200 cycles
+    mmu_delay_low = 200;
+    mmu_delay_high = 200;
+    src_va = page_va(0, 48, 3);
+    seq = send(0, src_va, page_va(0, 49, 3), 4 * KIB);
+    waited = 0;
+    while (mmu_log_data.size() == 0 && error_count == 0) begin
+      tick(1);
+      waited++;
+      if (waited > 500) begin
+        fail("dropped miss: no MMU request for descriptor A");
+        hold_on_error();
+      end
+    end
+    request = mmu_log_data[0];
+    held_cycle = mmu_log_cycle[0];
+    if (request[59:57] != 3'd0 || request[56:54] != 3'd0 || request[26:0] != vpn_of(src_va)) begin
+      fail($sformatf("dropped miss: first request id %0d inst %0d vpn %h, expected id 0 inst 0 vpn %h",
+                     request[59:57], request[56:54], request[26:0], vpn_of(src_va)));
+    end
+    mmu_delay_low = 2;
+    mmu_delay_high = 12;
+    new_base = 27'h4_2424;
+    set_base(0, new_base);
+    wait_retired(0, seq, 3000, "dropped miss: descriptor A");
+    wait_quiet(3000, "dropped miss: drain");
+
+    // no request on miss_id 0 while the held one is open, and a new one for A's source page under the new base
+    new_request_seen = 0;
+    foreach (mmu_log_data[k]) begin
+      request = mmu_log_data[k];
+      if (k > 0 && request[59:57] == 3'd0 && mmu_log_cycle[k] <= held_cycle + 200) begin
+        fail($sformatf("dropped miss: request with miss_id 0 in cycle %0d while the request of cycle %0d was unanswered",
+                       mmu_log_cycle[k], held_cycle));
+      end
+      if (k > 0 && request[56:54] == 3'd0 && request[26:0] == vpn_of(src_va)) begin
+        if (request[53:27] != new_base) begin
+          fail($sformatf("dropped miss: request for A's source page in cycle %0d with base %h, expected %h",
+                         mmu_log_cycle[k], request[53:27], new_base));
+        end
+        else if (mmu_log_cycle[k] > held_cycle + 200) begin
+          new_request_seen = 1;
+        end
+      end
+    end
+    if (!new_request_seen) begin
+      fail("dropped miss: A's source page not requested again under the new base after the held response");
+    end
+
+    // A's chunk carries the new base's translation
+    chunks_of_a = 0;
+    foreach (take_log_data[k]) begin
+      chunk = take_log_data[k];
+      if (chunk[119:117] == 3'd0) begin
+        chunks_of_a++;
+        if (chunk[47:21] != model.translate(0, new_base, vpn_of(src_va))) begin
+          fail($sformatf("dropped miss: A's chunk with source page %h, expected %h under the new base",
+                         chunk[47:21], model.translate(0, new_base, vpn_of(src_va))));
+        end
+      end
+    end
+    if (chunks_of_a != 1 || model.inst[0].history[seq].semaphore_cycle < 0) begin
+      fail($sformatf("dropped miss: %0d chunks of A taken, expected 1 and its semaphore", chunks_of_a));
+    end
+    port_log = 0;
   endtask
 
   // +test=faults: DR-6, SR-2, SR-3, SR-6
@@ -1196,6 +1333,135 @@ module kladno_ces_tb;
     flt_ready_pattern.set(READY_PULSE, 50, 40);
     wait_quiet(40000, "reports taken one by one");
     flt_ready_pattern.set(READY_ALWAYS);
+
+    base_change_during_invalidate();
+    count_event_behind_completions();
+  endtask
+
+  // a base change 10 cycles after a clear packet, inside the 32-cycle invalidation: the instance drains and
+  // invalidates again before it runs, and copies A once under the new base
+  task automatic base_change_during_invalidate();
+    longint seq;
+    longint src_va;
+    longint clear_moved;
+    longint base_moved;
+    logic [26:0] new_base;
+    logic [63:0] request;
+    logic [127:0] chunk;
+    longint faults_before;
+    bit new_request_seen;
+    int chunks_of_a;
+
+    configure(0, 8'h01, 1, 4);
+    wait_moved(100, "base change in invalidate: configuration");
+    wait_quiet(2000, "base change in invalidate: idle");
+    faults_before = count_faults_offered;
+    clear_port_log();
+    src_va = page_va(0, 50, 2);
+    model.set_fault_page(0, vpn_of(src_va), 1);
+    seq = send(0, src_va, page_va(0, 51, 2), 4 * KIB);
+    wait_halted(0, 1, 2000, "base change in invalidate: fault");
+    while (!model.inst[0].report_taken && error_count == 0) begin
+      tick(1);
+    end
+    model.set_fault_page(0, vpn_of(src_va), 0);
+    clear_fault(0);
+    wait_moved(20, "base change in invalidate: clear packet");
+    clear_moved = cycle - 1;
+    tick(8);
+    new_base = 27'h5_0505;
+    set_base(0, new_base);
+    wait_moved(20, "base change in invalidate: base change");
+    base_moved = cycle - 1;
+    wait_retired(0, seq, 3000, "base change in invalidate: transfer A");
+    wait_quiet(3000, "base change in invalidate");
+
+    if (count_faults_offered != faults_before + 1) begin
+      fail($sformatf("base change in invalidate: %0d fault reports, expected 1", count_faults_offered - faults_before));
+    end
+    if (halted_fall_cycle[0].size() != 1) begin
+      fail($sformatf("base change in invalidate: flt_halted[0] fell %0d times, expected once", halted_fall_cycle[0].size()));
+    end
+    else if (halted_fall_cycle[0][0] < base_moved + 32) begin
+      fail($sformatf("base change in invalidate: clear in cycle %0d, base change in cycle %0d, flt_halted[0] fell in cycle %0d, before a second invalidation of 32 cycles",
+                     clear_moved, base_moved, halted_fall_cycle[0][0]));
+    end
+    new_request_seen = 0;
+    foreach (mmu_log_data[k]) begin
+      request = mmu_log_data[k];
+      if (request[56:54] == 3'd0 && request[26:0] == vpn_of(src_va) && mmu_log_cycle[k] > base_moved) begin
+        if (request[53:27] == new_base) begin
+          new_request_seen = 1;
+        end
+      end
+    end
+    if (!new_request_seen) begin
+      fail("base change in invalidate: A's source page not requested under the new base");
+    end
+    chunks_of_a = 0;
+    foreach (take_log_data[k]) begin
+      chunk = take_log_data[k];
+      if (chunk[119:117] == 3'd0) begin
+        chunks_of_a++;
+        if (chunk[47:21] != model.translate(0, new_base, vpn_of(src_va))) begin
+          fail($sformatf("base change in invalidate: A's chunk with source page %h, expected %h under the new base",
+                         chunk[47:21], model.translate(0, new_base, vpn_of(src_va))));
+        end
+      end
+    end
+    if (chunks_of_a != 1) begin
+      fail($sformatf("base change in invalidate: %0d chunks of A taken, expected 1", chunks_of_a));
+    end
+    port_log = 0;
+  endtask
+
+  // A's first chunk completes at once, its second faults; after the clear, seven engines release 56 held
+  // completions ahead of A's new completions: A's semaphore waits for both of its chunks
+  task automatic count_event_behind_completions();
+    longint seq;
+    longint dst_va;
+    int offered_before;
+    transfer_c t;
+
+    mmu_delay_low = 2;
+    mmu_delay_high = 2;
+    configure(0, 8'h01, 1, 0);
+    configure(1, 8'hFE, 15, 0);
+    wait_moved(100, "count event: configuration");
+    for (int e = 1; e < 8; e++) begin
+      engine_hold[e] = 1;
+    end
+    for (int k = 0; k < 28; k++) begin
+      void'(send(1, page_va(1, 11, k % 4) + (k / 4) * 8 * KIB, page_va(1, 12, k % 4) + (k / 4) * 8 * KIB, 8 * KIB));
+    end
+    wait_held_settled("count event");
+
+    engine_latency[0] = 1;
+    dst_va = page_va(0, 13, 1) - 4 * KIB;
+    model.set_fault_page(0, vpn_of(dst_va + 4 * KIB), 1);
+    seq = send(0, page_va(0, 14, 0), dst_va, 8 * KIB);
+    wait_halted(0, 1, 2000, "count event: fault on the second page");
+    while (!model.inst[0].report_taken && error_count == 0) begin
+      tick(1);
+    end
+    model.set_fault_page(0, vpn_of(dst_va + 4 * KIB), 0);
+    t = model.inst[0].history[seq];
+    offered_before = t.chunks_offered;
+    clear_fault(0);
+    wait_moved(20, "count event: clear packet");
+    tick(19);
+    for (int e = 1; e < 8; e++) begin
+      engine_hold[e] = 0;
+    end
+    wait_retired(0, seq, 3000, "count event: transfer A");
+    if (t.chunks_offered < offered_before + 2) begin
+      fail($sformatf("count event: %0d chunks of A offered after the clear packet, expected 2",
+                     t.chunks_offered - offered_before));
+    end
+    wait_quiet(5000, "count event behind completions");
+    engine_latency[0] = cpl_latency;
+    mmu_delay_low = 2;
+    mmu_delay_high = 20;
   endtask
 
   // +test=completion: DR-1, DR-4, SR-1, out-of-order and held completions
@@ -1208,6 +1474,8 @@ module kladno_ces_tb;
     int seen_a;
     int engine_log[$];
     transfer_c t;
+
+    completion_mark_after_retirement();
 
     // DR-1: A at weight 1 and B at weight 8 share engine 0
     configure(1, 8'h01, 1, 4);
@@ -1361,6 +1629,170 @@ module kladno_ces_tb;
     engine_hold[2] = 0;
     engine_hold[5] = 0;
     wait_quiet(40000, "held completions released");
+
+    consecutive_updates_one_tag();
+    drain_waits_for_applied_completions();
+  endtask
+
+  // 32 zero-length transfers retire, then the 33rd, on the tag of the first, waits for its own completion
+  task automatic completion_mark_after_retirement();
+    longint seq;
+    transfer_c t;
+
+    configure(0, 8'h01, 1, 4);
+    for (int k = 0; k < 32; k++) begin
+      seq = send(0, page_va(0, 3, 0), page_va(0, 4, 0), 0, 1, 64'(k));
+    end
+    wait_retired(0, seq, 5000, "zero-length transfers");
+    engine_latency[0] = 100;
+    seq = send(0, page_va(0, 3, 0), page_va(0, 4, 0), 4 * KIB, 1, 64'd32);
+    wait_retired(0, seq, 5000, "transfer on the tag of a retired one");
+    t = model.inst[0].history[seq];
+    if (t.tag != model.inst[0].history[0].tag) begin
+      fail("completion mark: transfer 32 not on the tag of transfer 0");
+    end
+    if (t.semaphore_cycle <= t.last_completion_cycle || t.last_completion_cycle < 0) begin
+      fail($sformatf("completion mark: semaphore of transfer 0.%0d in cycle %0d, its completion in cycle %0d",
+                     seq, t.semaphore_cycle, t.last_completion_cycle));
+    end
+    engine_latency[0] = cpl_latency;
+    wait_quiet(5000, "transfer on the tag of a retired one");
+  endtask
+
+  // four completions of one transfer from two engines in one cycle and the next, then one completion
+  // 1 to 5 cycles after its take
+  task automatic consecutive_updates_one_tag();
+    longint seq;
+    longint taken;
+    longint waited;
+    transfer_c t;
+
+    configure(1, 8'h03, 1, 0);
+    void'(send(1, page_va(1, 7, 0), page_va(1, 8, 0), 4 * KIB));
+    wait_quiet(5000, "consecutive updates: warm-up");
+    engine_hold[0] = 1;
+    engine_hold[1] = 1;
+    taken = model.inst[1].chunks_taken;
+    seq = send(1, page_va(1, 7, 0) + 8 * KIB, page_va(1, 8, 0) + 8 * KIB, 16 * KIB);
+    waited = 0;
+    while (model.inst[1].chunks_taken < taken + 4 && error_count == 0) begin
+      tick(1);
+      waited++;
+      if (waited > 2000) begin
+        fail("consecutive updates: four chunks not taken by engines 0 and 1");
+        hold_on_error();
+      end
+    end
+    tick(cpl_latency + 2);
+    if (engine_outstanding[0] == 0 || engine_outstanding[1] == 0) begin
+      note($sformatf("consecutive updates: chunks split %0d and %0d over engines 0 and 1",
+                     engine_outstanding[0], engine_outstanding[1]));
+    end
+    engine_hold[0] = 0;
+    engine_hold[1] = 0;
+    wait_retired(1, seq, 1000, "consecutive updates of one tag");
+    t = model.inst[1].history[seq];
+    if (t.semaphore_cycle - t.last_completion_cycle > 8) begin
+      fail($sformatf("consecutive updates: semaphore %0d cycles after the fourth completion",
+                     t.semaphore_cycle - t.last_completion_cycle));
+    end
+
+    for (int latency = 1; latency <= 5; latency++) begin
+      engine_latency[0] = latency;
+      engine_latency[1] = latency;
+      seq = send(1, page_va(1, 7, 0) + latency * 4 * KIB, page_va(1, 8, 0) + latency * 4 * KIB, 4 * KIB);
+      wait_retired(1, seq, 1000, "completion right after the take");
+      t = model.inst[1].history[seq];
+      if (t.semaphore_cycle - t.last_completion_cycle > 8) begin
+        fail($sformatf("consecutive updates: semaphore %0d cycles after a completion %0d cycles after its take",
+                       t.semaphore_cycle - t.last_completion_cycle, latency));
+      end
+    end
+    engine_latency[0] = cpl_latency;
+    engine_latency[1] = cpl_latency;
+    wait_quiet(5000, "consecutive updates");
+  endtask
+
+  // engines 1 to 7 hold their completions: waits until they hold eight chunks each, or until no more is taken
+  // (28 transfers of two chunks, since at most 32 transfers of an instance are open)
+  task automatic wait_held_settled(string what);
+    longint waited;
+    longint still;
+    int held;
+    int previous;
+    waited = 0;
+    still = 0;
+    previous = -1;
+    while (still < 100 && error_count == 0) begin
+      tick(1);
+      waited++;
+      held = 0;
+      for (int e = 1; e < 8; e++) begin
+        held += engine_outstanding[e];
+      end
+      if (held == 56) begin
+        break;
+      end
+      still = (held == previous) ? still + 1 : 0;
+      previous = held;
+      if (waited > 4000) begin
+        fail($sformatf("%s: engines 1 to 7 still taking chunks after %0d cycles", what, waited));
+        hold_on_error();
+      end
+    end
+    if (held < 56) begin
+      note($sformatf("%s: engines 1 to 7 hold %0d chunks", what, held));
+    end
+  endtask
+
+  // a base change while completions of seven engines queue ahead of one of the instance's own: the
+  // instance restarts only once that completion is applied, and its transfer is copied again
+  task automatic drain_waits_for_applied_completions();
+    longint seq;
+    longint waited;
+    int offered_before;
+    transfer_c t;
+
+    configure(0, 8'h01, 1, 0);
+    configure(1, 8'hFE, 15, 0);
+    wait_moved(100, "drain: configuration");
+    for (int e = 0; e < 8; e++) begin
+      engine_hold[e] = 1;
+    end
+    for (int k = 0; k < 28; k++) begin
+      void'(send(1, page_va(1, 9, k % 4) + (k / 4) * 8 * KIB, page_va(1, 10, k % 4) + (k / 4) * 8 * KIB, 8 * KIB));
+    end
+    wait_held_settled("drain");
+    seq = send(0, page_va(0, 9, 0), page_va(0, 10, 0), 8 * KIB);
+    waited = 0;
+    while (engine_outstanding[0] == 0 && error_count == 0) begin
+      tick(1);
+      waited++;
+      if (waited > 2000) begin
+        fail("drain: engine 0 took no chunk of A");
+        hold_on_error();
+      end
+    end
+    tick(cpl_latency + 2);
+
+    // seven engines release eight completions each, one a cycle; the base change follows, then engine 0
+    for (int e = 1; e < 8; e++) begin
+      engine_hold[e] = 0;
+    end
+    tick(1);
+    set_base(0, 27'h3_1313);
+    wait_moved(20, "drain: base change");
+    t = model.inst[0].history[seq];
+    offered_before = t.chunks_offered;
+    engine_latency[0] = 1;
+    engine_hold[0] = 0;
+    wait_retired(0, seq, 3000, "drain: transfer A");
+    if (t.chunks_offered < offered_before + 2) begin
+      fail($sformatf("drain: %0d chunks of A offered after the base change, expected its 2 again",
+                     t.chunks_offered - offered_before));
+    end
+    engine_latency[0] = cpl_latency;
+    wait_quiet(5000, "drain with a completion queued");
   endtask
 
   // +test=backpressure: DR-9, semaphore and fault ports held low
@@ -1425,6 +1857,58 @@ module kladno_ces_tb;
     wait_quiet(40000, "fault port released");
     host_gap_percent = 0;
     host_blocked_offer_percent = 0;
+    flt_ready_pattern.set(READY_ALWAYS);
+    auto_clear = 0;
+
+    semaphore_record_overwritten(1);
+    semaphore_record_overwritten(0);
+  endtask
+
+  // 33 zero-length transfers of instance 0, the last on the tag of the first, and 20 of instance 1 that open
+  // while instance 0's retire: every semaphore carries its own descriptor's address and payload
+  task automatic semaphore_record_overwritten(bit hold_port);
+    longint seq_first;
+    longint seq;
+    longint waited;
+    longint start_count;
+
+    configure(0, 8'h01, 1, 4);
+    configure(1, 8'h01, 1, 4);
+    wait_moved(100, "semaphore records: configuration");
+    wait_quiet(2000, "semaphore records: idle");
+    if (hold_port) begin
+      sem_ready_pattern.set(READY_NEVER);
+    end
+    start_count = count_semaphores_offered;
+    seq_first = sent[0];
+    for (int k = 0; k < 33; k++) begin
+      seq = send(0, page_va(0, 15, 0), page_va(0, 16, 0), 0);
+    end
+    if (hold_port) begin
+      tick(200);
+      sem_ready_pattern.set(READY_ALWAYS);
+    end
+    else begin
+      waited = 0;
+      while (count_semaphores_offered == start_count && error_count == 0) begin
+        tick(1);
+        waited++;
+        if (waited > 1000) begin
+          fail("semaphore records: no semaphore of instance 0");
+          hold_on_error();
+        end
+      end
+    end
+
+    // instance 1 opens its transfers while instance 0 retires
+    for (int k = 0; k < 20; k++) begin
+      void'(send(1, page_va(1, 15, 0), page_va(1, 16, 0), 0));
+    end
+    wait_retired(0, seq, 3000, "semaphore records: instance 0");
+    wait_quiet(3000, "semaphore records");
+    if (model.inst[0].history[seq].tag != model.inst[0].history[seq_first].tag) begin
+      fail("semaphore records: the last transfer of instance 0 not on the tag of its first");
+    end
   endtask
 
   // +test=reset: DR-7, DR-10, SR-5
@@ -1719,6 +2203,8 @@ module kladno_ces_tb;
     finishing = 0;
     feeding = 0;
     auto_clear = 0;
+    port_log = 0;
+    halted_seen = '0;
     resets_applied = 0;
     sem_serial = 0;
     head_to_chunk_max = 0;
