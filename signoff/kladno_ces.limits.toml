@@ -101,3 +101,8 @@ max = 9
 [[goal]]
 figure = "bench_max_cpl_to_sem_cycles"   # last chunk completion to semaphore write
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                  # outline fixed at RTL freeze: die 272.214 x 183.060 um (core 268.11 x 178.74, 1.5:1, 52% starting utilization)
+min = 49831
+max = 49832
