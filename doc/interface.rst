@@ -141,7 +141,8 @@ Ports
    * - ``flt_va``
      - out
      - 48
-     - Virtual address whose translation faulted.
+     - Virtual address whose translation faulted, or whose page may not be
+       written (code 3).
    * - ``flt_halted``
      - out
      - 8
@@ -353,7 +354,8 @@ MMU request and response
      - The page may be read. Stored in the TLB.
    * - ``[28]``
      - ``write_ok``
-     - The page may be written. Stored in the TLB.
+     - The page may be written. Stored in the TLB, and checked for
+       destination pages in revision B.
    * - ``[29]``
      - ``fault``
      - No translation. The other fields are ignored.
@@ -390,6 +392,11 @@ any order.
    * - 2
      - The destination page of a chunk has no translation. ``flt_va`` is the
        destination address of the chunk.
+   * - 3
+     - Revision B only. The destination page of a chunk is translated with
+       ``write_ok`` clear, so it may not be written. ``flt_va`` is the
+       destination address of the chunk. In revision A this code is never
+       reported, and such a chunk issues.
 
 One report is made when an instance halts. Further faults of the same
 instance before its clear are not reported. ``flt_halted[i]`` is high from
@@ -399,8 +406,14 @@ resumes after its clear packet.
 Faults
 ------
 
-A translation fault halts its own instance and no other. From the cycle
-``flt_halted`` is set:
+A translation fault halts its own instance and no other. In revision B a
+chunk whose destination page is translated with ``write_ok`` clear halts its
+instance in the same way (code 3), whether the translation was in the TLB or
+has just been returned by the MMU. No such chunk is offered at an engine
+port. Chunks of the same transfer on writable pages that were cut before it
+may have issued, and are copied again after the clear. A source page with
+``write_ok`` clear is no fault. ``read_ok`` is not checked in either
+revision. From the cycle ``flt_halted`` is set:
 
 - no new chunk of the instance enters an engine port register, and a chunk
   already offered there stays offered until the engine takes it;
@@ -415,7 +428,8 @@ report has been taken on the fault port. The instance's translations are then
 invalidated, and copying starts again from the start of its oldest transfer
 that has not retired. Every such transfer is copied again in full before its
 semaphore write, including a transfer whose chunks had all completed before
-the fault. ``clear_fault`` on an instance that is not halted has no effect.
+the fault. Because the translations are invalidated, a page that the host
+made writable before the clear is translated afresh by the MMU. ``clear_fault`` on an instance that is not halted has no effect.
 
 Page-table base change
 ----------------------
@@ -461,7 +475,13 @@ Ordering where requests meet
        behind the unretired transfers and copied after them.
    * - Two faults of one instance.
      - The first one is reported. The instance resumes from its oldest
-       unretired transfer, whichever faulted first.
+       unretired transfer, whichever faulted first. In revision B, where an
+       MMU fault response and a write fault of the same instance are found in
+       one cycle, the MMU's fault is reported.
+   * - In revision B, an MMU fault response for one instance and a write
+       fault of another in one cycle.
+     - Both instances halt and both faults are reported. The write fault is
+       reported a few cycles after the MMU's.
    * - A completion or an MMU response at the pins during reset.
      - Ignored.
 

@@ -193,9 +193,26 @@ One lookup is granted a cycle, by round robin over the chunkers. In the
 granted cycle the set address goes to both macros. In the next cycle the
 macros' read, the tag compare of all four ways and the hit select are done,
 and the result register is loaded at its end. This path holds at least
-60 ps of setup slack. The result carries the way's
-``write_ok`` bit, which no logic reads yet. It is kept through synthesis so
-that a write-permission check can be added on this path.
+60 ps of setup slack. The result carries the way's ``read_ok`` and
+``write_ok`` bits. No logic reads ``read_ok``.
+
+In revision A the ``write_ok`` bit of the result (``lookup_write_ok_q``) is
+read by no logic, and it is kept through synthesis for the write-permission
+check of revision B. In revision B a destination lookup that hits a way whose
+``write_ok`` bit is clear is denied. The check is made in the same cycle as
+the read, compare and hit select: for a denied lookup the result register is
+loaded with no hit and with ``lookup_write_ok_q`` clear, and for every other
+lookup ``lookup_write_ok_q`` is set. In the next cycle a denied result is
+neither a hit nor a miss. The TLB offers a write fault of the instance (code
+3, with the looked-up destination address) to the fault logic in that cycle,
+and the chunker, which has no translation, repeats the destination lookup.
+The repeated lookup is denied again until the fault stops the instance and
+the piece is dropped, so no chunk is cut from a denied translation. A source
+lookup ignores ``write_ok``, so a read-only page can be a source. A page that
+the MMU returns read-only is refilled with ``write_ok`` clear like any other,
+and the repeated lookup then hits and is denied. The TLB offers one fault a
+cycle. A fault response of the MMU offered in the same cycle goes first, and
+the denied lookup is then found again by its repeated lookup.
 
 On a miss the chunker's own miss entry (one a chunker, so ``miss_id`` is the
 engine number) records the instance, page and side, and a request is sent on
@@ -280,7 +297,9 @@ chunker buffers are removed where they stand, its outstanding misses are
 marked dropped, and nothing of it retires. A chunk already in a port register
 stays there until the engine takes it. Descriptors are still queued.
 
-A fault moves the instance from run to halt and queues one fault report.
+A fault is a translation fault of the MMU (codes 1 and 2) or, in revision B,
+a write fault of a denied destination lookup (code 3). All three are handled
+alike. A fault moves the instance from run to halt and queues one fault report.
 ``flt_halted[i]`` is set. A clear packet moves it from halt to drain, and its
 invalidation waits until its fault report has been taken. A base change moves it from run or drain to
 drain. A base change in invalidate lets the running invalidation finish
@@ -582,3 +601,19 @@ its pins as the feed. Static IR drop is held within 3% per rail, with the
 macros at the requirements' estimates: 3 mW for each 64x256 and 256x64 macro,
 5 mW for each 256x128 and 1.5 mW for each 128x64. These figures rest on
 abstract SRAM models and are estimates.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Revision
+     - Change
+   * - A
+     - The frozen design, signed off at RTL freeze.
+   * - B
+     - A chunk whose destination translation has its ``write_ok`` bit clear
+       faults its instance with code 3 instead of issuing (see Translation).
+       The change is made as an ECO on the signed-off layout of revision A.
