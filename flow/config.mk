@@ -86,7 +86,11 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.tcl $(PROJECT_SCRIPT
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 6
+
+# Sign-off reads hold at FF up to 3.2 ps worse than the flow's extraction on
+# its 200 worst endpoints (make slack-correlation), so the flow repairs to
+# 10 ps for about 6 ps at sign-off.
+export HOLD_SLACK_MARGIN = 10
 
 # Liberty's slew limit of 320 ps binds at SS, where the scan enable tree
 # reached 350 ps at the clock gates

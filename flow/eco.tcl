@@ -28,8 +28,7 @@ proc eco_figures { label } {
 
 eco_extract
 set before [eco_figures "before"]
-# sign-off read hold about 3 ps worse than this extraction: the round runs
-# while an end is within the flow's margins
+# the round runs while an end is within the flow's margins
 if { [dict get $before setup_wns] >= $::env(SETUP_SLACK_MARGIN)
      && [dict get $before hold_wns] >= $::env(HOLD_SLACK_MARGIN)
      && [dict get $before slew] == 0 && [dict get $before capacitance] == 0 } {

@@ -139,9 +139,21 @@ $(REPORT_DIR)/%.txt:
 	mkdir -p $(REPORT_DIR)
 	REPORT_CORNER=$* REPORT_LIBS="$(call flow_corner_libs,$*)" \
 	  REPORT_ODB=$(FLOW_RESULTS)/$(REPORT_STAGE).odb REPORT_SDC=$(abspath $(FLOW_SDC)) \
-	  REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_FILE=$@ \
+	  REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_FILE=$@ REPORT_ENDPOINTS=$(REPORT_DIR)/$*.endpoints \
 	  PLATFORM_DIR=$(ASAP7_DIR) FLOW_DIR=$(abspath flow) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
 	  $(FLOW_PNR_SCRIPT) scripts/clock_report.tcl > $(REPORT_DIR)/$*.log
+
+# The flow's endpoint slack at FF against the last sign-off run's, for the
+# hold margin of the repair (after make clock-report)
+SIGNOFF_TIMING := build/signoff/kladno_ces/timing/func
+
+.PHONY: slack-correlation
+
+slack-correlation:
+	$(FLOW_PYTHON) scripts/slack_correlation.py --side min \
+	  --flow $(REPORT_DIR)/FF.endpoints --signoff $(SIGNOFF_TIMING)/FF/sta.tsv
+	$(FLOW_PYTHON) scripts/slack_correlation.py --side max \
+	  --flow $(REPORT_DIR)/SS.endpoints --signoff $(SIGNOFF_TIMING)/SS/sta.tsv
 
 # hand-off views: GDS, abstract LEF, Liberty and SPEF of each corner, the
 # final netlist and the SDC of each mode. ASAP7 has one set of extraction

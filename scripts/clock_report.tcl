@@ -226,3 +226,14 @@ close $stream
 # the worst setup and hold paths in full
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(REPORT_FILE)
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $::env(REPORT_FILE)
+
+# every endpoint's worst setup and hold slack, for comparison with sign-off
+if { [info exists ::env(REPORT_ENDPOINTS)] && $::env(REPORT_ENDPOINTS) != "" } {
+  set endpoints [open $::env(REPORT_ENDPOINTS) w]
+  foreach side {max min} {
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+      puts $endpoints [join [list $side [get_full_name [$end pin]] [format %.6f [expr { [$end slack] * 1e9 }]]] \t]
+    }
+  }
+  close $endpoints
+}
