@@ -182,3 +182,67 @@ its result with the run that produced it, recorded under ``runs/``.
        Only chunks behind the port register are dropped.
      - Bench ``+test=faults``, second-review case 6.
      - Pass, run bench-df1da25.
+
+Revision B
+----------
+
+The write-permission change (revision B of the specification) was reviewed
+before its patch by a reviewer who had no part in it and read the
+requirements, the specification and the revision. Six cases were worked
+through it: a piece cut into two chunks across a page boundary with only the
+second destination page read-only; a read-only destination found while
+another chunk of the transfer is offered at a port; one physical page
+read-only for one instance and writable for another; the clear after the
+page table is fixed; a write fault and an MMU fault in one cycle; reset in
+mid-fault. All six hold in the revision as fixed, with the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - ER-1
+     - The revision kept the code 3 fault's instance and address nowhere.
+       The request register is overwritten by the next grant, and the miss
+       entry does not load while busy: a source miss followed by a denied
+       destination of the same chunk would report code 1 with the source
+       address.
+     - moderate
+     - The fault registers load the request register of the lookup being
+       read in every cycle without an MMU fault, so the result cycle finds
+       the denied lookup's instance and address there (Translation).
+     - ECO bench, case of a source miss with a read-only destination.
+     - Open until the ECO bench runs.
+   * - ER-2
+     - An MMU fault of one instance and a write fault of another in one
+       cycle were said to both be reported within a few cycles, but the
+       write fault is dropped and found again only by the repeated lookup,
+       after an invalidation or a refill that may change the outcome.
+     - minor
+     - The interface states the real outcome: the MMU's fault is reported,
+       and the chunk's destination is translated again under the ordinary
+       rules. No chunk reaches a page that its translation marks read-only.
+     - ECO bench, random runs with read-only pages and MMU faults.
+     - Open until the ECO bench runs.
+   * - ER-3
+     - A fault and a base change of the same instance in one cycle had no
+       stated outcome, and code 3 makes the meeting common.
+     - minor
+     - The fault wins: the instance halts and reports, and the new base is
+       stored and used from the clear on (interface, ordering table).
+     - ECO bench, base change during read-only faults.
+     - Open until the ECO bench runs.
+   * - ER-4
+     - The interface allowed only chunks cut before the denied one to issue,
+       while chunks of other pieces can be offered until ``flt_halted``
+       rises; the specification still called every fault a translation
+       fault and left the denied result out of the unit protocols.
+     - minor
+     - Wording fixed in both documents.
+     - Reading of the documents.
+     - Fixed.

@@ -410,8 +410,9 @@ A translation fault halts its own instance and no other. In revision B a
 chunk whose destination page is translated with ``write_ok`` clear halts its
 instance in the same way (code 3), whether the translation was in the TLB or
 has just been returned by the MMU. No such chunk is offered at an engine
-port. Chunks of the same transfer on writable pages that were cut before it
-may have issued, and are copied again after the clear. A source page with
+port. Other chunks of the instance on writable pages may still be offered
+until ``flt_halted`` rises, and every unretired transfer is copied again
+after the clear. A source page with
 ``write_ok`` clear is no fault. ``read_ok`` is not checked in either
 revision. From the cycle ``flt_halted`` is set:
 
@@ -480,8 +481,16 @@ Ordering where requests meet
        one cycle, the MMU's fault is reported.
    * - In revision B, an MMU fault response for one instance and a write
        fault of another in one cycle.
-     - Both instances halt and both faults are reported. The write fault is
-       reported a few cycles after the MMU's.
+     - The MMU's fault is reported and its instance halts. The write fault
+       is dropped, and the chunk's destination is translated again: if it is
+       still read-only the instance faults then with code 3, if the page has
+       been made writable meanwhile the chunk issues, and if the instance
+       has stopped for another reason the chunk is dropped. No chunk is
+       offered to a page that its translation marks read-only.
+   * - A fault of an instance and a ``write_base`` packet for it in one
+       cycle.
+     - The fault wins: the instance halts and reports, the new base is
+       stored, and it is used from the clear on.
    * - A completion or an MMU response at the pins during reset.
      - Ignored.
 

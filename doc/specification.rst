@@ -193,8 +193,8 @@ One lookup is granted a cycle, by round robin over the chunkers. In the
 granted cycle the set address goes to both macros. In the next cycle the
 macros' read, the tag compare of all four ways and the hit select are done,
 and the result register is loaded at its end. This path holds at least
-60 ps of setup slack. The result carries the way's ``read_ok`` and
-``write_ok`` bits. No logic reads ``read_ok``.
+60 ps of setup slack. The result carries the way's ``read_ok`` bit, which
+no logic reads.
 
 In revision A the ``write_ok`` bit of the result (``lookup_write_ok_q``) is
 read by no logic, and it is kept through synthesis for the write-permission
@@ -206,13 +206,20 @@ lookup ``lookup_write_ok_q`` is set. In the next cycle a denied result is
 neither a hit nor a miss. The TLB offers a write fault of the instance (code
 3, with the looked-up destination address) to the fault logic in that cycle,
 and the chunker, which has no translation, repeats the destination lookup.
+The fault's instance and address come from the TLB's fault registers: in
+every cycle in which no MMU fault response is taken they load the request
+register of the lookup being read, so in the result cycle they hold the
+denied lookup's instance and destination address, whatever lookup follows
+and whether or not the chunker's miss entry is free.
 The repeated lookup is denied again until the fault stops the instance and
 the piece is dropped, so no chunk is cut from a denied translation. A source
 lookup ignores ``write_ok``, so a read-only page can be a source. A page that
 the MMU returns read-only is refilled with ``write_ok`` clear like any other,
 and the repeated lookup then hits and is denied. The TLB offers one fault a
 cycle. A fault response of the MMU offered in the same cycle goes first, and
-the denied lookup is then found again by its repeated lookup.
+the denied lookup is then dropped. Its chunker repeats the lookup, whose
+result is decided afresh: denied again (a write fault), a miss if a refill
+has replaced the way meanwhile, or nothing if the instance has stopped.
 
 On a miss the chunker's own miss entry (one a chunker, so ``miss_id`` is the
 engine number) records the instance, page and side, and a request is sent on
@@ -282,7 +289,7 @@ Each instance is in one of four states.
    * - run
      - Normal operation.
    * - halt
-     - A translation fault was raised. The instance waits for a clear packet.
+     - A fault was raised. The instance waits for a clear packet.
    * - drain
      - After a clear packet or a base change: waits until every chunk of the
        instance that reached a port register has completed and its
@@ -489,13 +496,15 @@ indexed by instance (``[8]``) or engine (``[8]``). The types are those of
      - Lookup request, granted in the same cycle.
    * - ``lk_rsp_valid``, ``lk_rsp``
      - tlb, chunker
-     - Lookup result, two cycles after the grant.
+     - Lookup result, two cycles after the grant: a hit, a miss, or in
+       revision B a denied destination lookup (neither hit nor miss).
    * - ``miss_busy[8]``
      - tlb, chunker
      - The chunker's miss entry is in use.
    * - ``fault_valid``, ``fault``
      - tlb, cpl
-     - Translation fault.
+     - Translation fault from an MMU response, or in revision B a write
+       fault from a denied lookup; one a cycle.
    * - ``tlb_inval_valid``, ``tlb_inval_inst``, ``tlb_inval_done``
      - cpl, tlb
      - Invalidate an instance's sets; done pulse.
@@ -528,6 +537,9 @@ Unit protocols
   that was dropped, until its response has been discarded (at once, if its
   request had not moved). The chunker then repeats the lookup. A chunker ignores a result
   that it is not waiting for.
+- In revision B a denied result comes with ``miss_busy`` low, and the chunker
+  repeats the lookup at once. The TLB raises ``fault_valid`` with code 3 in
+  the result cycle, unless an MMU fault takes that cycle.
 - A miss whose response carries a fault raises ``fault_valid`` once, and its
   ``miss_busy`` stays high until ``inst_stop`` of its instance is high. A miss
   of a stopped instance is marked dropped, and its response, when it comes,
