@@ -1,19 +1,19 @@
 run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
-place-146f7a5,146f7a5,detailed placement,-1.0,-1.2,,,,
-layout-r01,bd4ca65,clock tree,9.1,0.0,4.0,,,
-layout-r02,bd4ca65,clock tree,9.9,0.0,6.6,,,
-layout-r03,bd4ca65,global route,,,,132,,9975
-layout-r04,bd4ca65,global route,1.5,0.0,4.3,87,,9774
-layout-trial-d,bd4ca65,global route,12.6,0.0,1.2,,,
-layout-trial-e,bd4ca65,global route,27.6,0.0,3.7,,,
-layout-trial-f,bd4ca65,global route,20.2,0.0,0.7,,,
-layout-r05,bd4ca65,detailed route,,,,76,244,9529
+place-146f7a5,146f7a5,detailed placement,-1.0,-1.2,not measured,not measured,not measured,not measured
+layout-r01,bd4ca65,clock tree,9.1,0.0,4.0,not measured,not measured,not measured
+layout-r02,bd4ca65,clock tree,9.9,0.0,6.6,not measured,not measured,not measured
+layout-r03,bd4ca65,global route,not measured,not measured,not measured,132,not measured,9975
+layout-r04,bd4ca65,global route,1.5,0.0,4.3,87,not measured,9774
+layout-trial-d,bd4ca65,global route,12.6,0.0,1.2,not measured,not measured,not measured
+layout-trial-e,bd4ca65,global route,27.6,0.0,3.7,not measured,not measured,not measured
+layout-trial-f,bd4ca65,global route,20.2,0.0,0.7,not measured,not measured,not measured
+layout-r05,bd4ca65,detailed route,not measured,not measured,not measured,76,244,9529
 layout-r06,bd4ca65,final,31.2,0.0,-8.0,101,0,9534
 layout-r07,bd4ca65,final,33.4,0.0,0.5,56,0,9568
 layout-r08,0bc6dcf,final,25.8,0.0,2.0,73,0,9518
 layout-r08b,1bbee64,final,24.7,0.0,0.0,56,0,9503
-layout-trial-l,1bbee64,final,13.2,0.0,1.8,,0,
+layout-trial-l,1bbee64,final,13.2,0.0,1.8,not measured,0,not measured
 layout-r09,1bbee64,final,16.6,0.0,6.1,176,0,9548
-signoff-r09,1bbee64,sign-off,29.8,0.0,2.2,,0,9382
+signoff-r09,1bbee64,sign-off,29.8,0.0,2.2,not measured,0,9382
 layout-b1eb6e7,b1eb6e7,final,21.1,0.0,6.0,138,0,9370
-signoff-b1eb6e7,b1eb6e7,sign-off,31.5,0.0,4.4,,0,9370
+signoff-b1eb6e7,b1eb6e7,sign-off,31.5,0.0,4.4,not measured,0,9370
