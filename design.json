@@ -44,9 +44,8 @@
     "data": [],
     "plusargs": [
       "+test=latency",
-      "+test=workload",
-      "+test=workload +cpl_latency=100",
-      "+test=workload +chunk_kib=4",
+      "+test=workload +seed=1",
+      "+test=aligned",
       "+test=pages",
       "+test=translation",
       "+test=faults",

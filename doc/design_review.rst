@@ -36,8 +36,11 @@ its result with the run that produced it, recorded under ``runs/``.
      - The credit is the deficit of each engine and instance. Eight chunks
        outstanding a engine, sized from the engines' 64-cycle completion
        latency, and an eight-entry completion queue a engine.
-     - Bench ``+test=workload`` at 64 and 100 cycles of completion latency.
-     - Pass: 2.000 cycles a chunk and 0.000% share error at both latencies, run bench-df1da25.
+     - Bench ``+test=aligned`` at 64 and 100 cycles of completion latency;
+       ``+test=workload +seed=1`` with latencies drawn from 64 to 100.
+     - Pass: 2.000 cycles a chunk and 0.000% share error at both latencies,
+       run bench-df1da25; 2.000 and 0.687% in the drawn workload, run
+       bench-CR1COMMIT.
    * - DR-3
      - A 2,000-cycle window covers 3.5 rounds an engine, so a correct design
        shows about 15% share error.
@@ -45,7 +48,8 @@ its result with the run that produced it, recorded under ``runs/``.
      - Share is measured over whole rounds, at least 40 an engine, with a
        quantum of weight x 64 KiB.
      - Bench workload runs print the rounds counted; a run at 4 KiB chunks.
-     - Pass: 40 rounds counted; 0.059% at 4 KiB chunks, run bench-df1da25.
+     - Pass: 40 rounds counted; 0.059% at 4 KiB chunks, run bench-df1da25;
+       40 rounds an engine in the drawn workload, run bench-CR1COMMIT.
    * - DR-4
      - Three chunks of one transfer complete on engines 0 to 2 in one cycle.
        The second read of the count sees the value before the first write,

@@ -390,7 +390,8 @@ Each chunk needs two lookups, and the TLB takes one a cycle, so issue is
 limited to one chunk in two cycles over all engines. The requirement is one in
 three. An engine holds at most eight outstanding chunks. The copy engines are
 specified to complete a chunk 64 cycles after taking it, so eight engines can
-keep one chunk a cycle outstanding. The workload is also run at 100 cycles.
+keep one chunk a cycle outstanding. The bench's sustained workload draws each
+chunk's completion latency between 64 and 100 cycles.
 
 Memories
 --------

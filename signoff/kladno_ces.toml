@@ -23,6 +23,12 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# power over the drawn workload's throughput window
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kladno_ces_func.sdc"]

@@ -69,6 +69,9 @@ module ces_engine_model
         end
       end
       held = (chunk_valid === 1'b1) && !chunk_ready;
+      if (held) begin
+        count_chunk_waits++;
+      end
       held_data = chunk_data;
     end
 

@@ -236,6 +236,24 @@ package ces_ref_model_pkg;
     longint engine_inst_bytes[8][8];
     bit engine_done[8];
 
+    // deficit round robin of each engine, followed from the pieces it offers
+    bit drr_active;
+    longint drr_quantum[8];
+    longint drr_deficit[8][8];
+    longint drr_round_deficit[8][8];
+    int drr_round[8];
+    int drr_first_round;
+    int drr_last_round;
+    longint drr_start_cycle[8];
+    longint drr_end_cycle[8];
+    longint drr_bytes[8][8];
+    longint drr_carry[8][8];
+    longint drr_offer_cycle[$];
+    int drr_piece_chunks[8];
+    longint drr_pieces_of[4];
+    longint drr_page_cuts;
+    longint drr_short_chunks;
+
     // handshakes since the last reset
     longint epoch_offered;
     longint epoch_taken;
@@ -260,6 +278,7 @@ package ces_ref_model_pkg;
       clears_without_halt = 0;
       log_engine = 0;
       share_active = 0;
+      drr_active = 0;
       reset(0);
     endfunction
 
@@ -554,6 +573,7 @@ package ces_ref_model_pkg;
       end
       chunk.transfer = t;
       chunk.offset = offset;
+      drr_chunk(e, i, t, offset, length, at);
 
       if (length > t.largest_chunk) begin
         fail($sformatf("chunk of %0d bytes longer than the chunk size %0d of instance %0d", length, t.largest_chunk, i));
@@ -854,6 +874,107 @@ package ces_ref_model_pkg;
     function bit share_finished();
       for (int e = 0; e < 8; e++) begin
         if (!engine_done[e]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Each engine's arbiter is followed from the pieces it offers, with every instance backlogged on it. A piece
+    // starts at a multiple of its chunk size inside its transfer and is charged its length. A piece whose
+    // instance has no credit left shows that the credit was raised since the engine's last piece: every other
+    // instance must then be out of credit too, and every instance is raised by its quantum. Rounds are counted
+    // from these raises, and the bytes of rounds first to last - 1 are summed for each engine and instance.
+    function void drr_start(longint quantum[8], longint deficit[8][8], int first_round, int last_round);
+      drr_active = 1;
+      drr_first_round = first_round;
+      drr_last_round = last_round;
+      drr_offer_cycle.delete();
+      drr_page_cuts = 0;
+      drr_short_chunks = 0;
+      for (int k = 0; k < 4; k++) begin
+        drr_pieces_of[k] = 0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        drr_quantum[i] = quantum[i];
+      end
+      for (int e = 0; e < 8; e++) begin
+        drr_round[e] = 0;
+        drr_piece_chunks[e] = 0;
+        drr_start_cycle[e] = -1;
+        drr_end_cycle[e] = -1;
+        for (int i = 0; i < 8; i++) begin
+          drr_deficit[e][i] = deficit[e][i];
+          drr_round_deficit[e][i] = 0;
+          drr_bytes[e][i] = 0;
+          drr_carry[e][i] = 0;
+        end
+      end
+    endfunction
+
+    function void drr_chunk(int e, int i, transfer_c t, longint offset, longint length, longint at);
+      bit raise;
+      if (!drr_active) begin
+        return;
+      end
+      if (!t.exact_cut) begin
+        fail($sformatf("engine %0d: transfer %0d.%0d changed chunk size while its deficits were followed", e, i, t.seq));
+        return;
+      end
+      if (offset % t.chunk_bytes == 0) begin
+        if (drr_deficit[e][i] <= 0) begin
+          raise = 1;
+          for (int j = 0; j < 8; j++) begin
+            if (drr_deficit[e][j] > 0) begin
+              raise = 0;
+              fail($sformatf("engine %0d: piece of instance %0d at deficit %0d while instance %0d still holds %0d",
+                             e, i, drr_deficit[e][i], j, drr_deficit[e][j]));
+            end
+          end
+          if (raise) begin
+            drr_round[e]++;
+            for (int j = 0; j < 8; j++) begin
+              drr_round_deficit[e][j] = drr_deficit[e][j];
+              drr_deficit[e][j] += drr_quantum[j];
+            end
+            if (drr_round[e] == drr_first_round) begin
+              drr_start_cycle[e] = at;
+              for (int j = 0; j < 8; j++) begin
+                drr_carry[e][j] = drr_round_deficit[e][j];
+              end
+            end
+            if (drr_round[e] == drr_last_round) begin
+              drr_end_cycle[e] = at;
+              for (int j = 0; j < 8; j++) begin
+                drr_carry[e][j] -= drr_round_deficit[e][j];
+              end
+            end
+          end
+        end
+        drr_deficit[e][i] -= minimum(t.chunk_bytes, t.length - offset);
+      end
+      if (drr_round[e] >= drr_first_round && drr_round[e] < drr_last_round) begin
+        drr_bytes[e][i] += length;
+
+        // cuts: chunks of each piece, chunks that start at a page, chunks below the chunk size
+        if (offset % t.chunk_bytes == 0) begin
+          drr_pieces_of[minimum(drr_piece_chunks[e], 3)]++;
+          drr_piece_chunks[e] = 0;
+        end
+        else begin
+          drr_page_cuts++;
+        end
+        drr_piece_chunks[e]++;
+        if (length < t.chunk_bytes) begin
+          drr_short_chunks++;
+        end
+      end
+      drr_offer_cycle.push_back(at);
+    endfunction
+
+    function bit drr_finished();
+      for (int e = 0; e < 8; e++) begin
+        if (drr_round[e] < drr_last_round) begin
           return 0;
         end
       end

@@ -715,9 +715,8 @@ module kladno_ces_tb;
     $display("FIGURE cpl_to_sem_cycles %0d", cpl_to_sem_max);
   endtask
 
-  // +test=workload: eight instances backlogged on eight engines at weights 8,1,...,1
-  task automatic test_workload();
-    int code;
+  // one aligned window: eight instances backlogged on eight engines at weights 8,1,...,1, pieces of whole chunks
+  task automatic aligned_window(int code, int latency, bit round_robin);
     int weights[8];
     int weight_sum;
     longint transfer_bytes;
@@ -731,12 +730,11 @@ module kladno_ces_tb;
     real worst;
     real cycles_per_chunk;
     string shares;
+    string what;
 
-    code = 4;
-    for (int k = 0; k < 4; k++) begin
-      if ((4 << k) == chunk_kib) begin
-        code = k;
-      end
+    what = $sformatf("aligned %0d KiB, latency %0d", chunk_size_of(code) / KIB, latency);
+    for (int e = 0; e < 8; e++) begin
+      engine_latency[e] = latency;
     end
     transfer_bytes = (code == 4) ? MIB : 256 * KIB;
     backlog = (code == 4) ? 6 : 4;
@@ -747,18 +745,20 @@ module kladno_ces_tb;
       configure(i, 8'hFF, weights[i], code);
     end
 
-    // warm TLB: every page the workload uses
+    // warm TLB: every page the window uses
     for (int i = 0; i < 8; i++) begin
       for (int page = 0; page < 4; page++) begin
         void'(send(i, page_va(i, 1, page), page_va(i, 2, page), 4 * KIB));
       end
     end
-    wait_quiet(10000, "workload warm-up");
+    wait_quiet(10000, "aligned warm-up");
 
-    // round robin order on each engine alone, then the workload's configuration again
-    check_round_robin(code);
-    for (int i = 0; i < 8; i++) begin
-      configure(i, 8'hFF, weights[i], code);
+    // round robin order on each engine alone, then the window's configuration again
+    if (round_robin) begin
+      check_round_robin(code);
+      for (int i = 0; i < 8; i++) begin
+        configure(i, 8'hFF, weights[i], code);
+      end
     end
 
     feeding = 1;
@@ -773,7 +773,7 @@ module kladno_ces_tb;
       tick(1);
       waited++;
       if (waited > 2_000_000) begin
-        fail("workload: share window not finished");
+        fail($sformatf("%s: share window not finished", what));
       end
     end
     model.share_active = 0;
@@ -799,20 +799,322 @@ module kladno_ces_tb;
       shares = {shares, $sformatf(" %0.4f", share)};
     end
     cycles_per_chunk = real'(model.share_end_cycle - model.share_start_cycle + 1) / real'(model.share_chunks);
-    note($sformatf("shares%s over %0d cycles, %0d chunks in the throughput window",
+    note($sformatf("%s: shares%s over %0d cycles, %0d chunks in the throughput window", what,
                    shares, model.share_end_cycle - model.share_start_cycle + 1, model.share_chunks));
+    note($sformatf("%s: %0.3f cycles a chunk, share error %0.3f%%, %0d rounds", what, cycles_per_chunk, worst, rounds));
+    if (model.share_end_cycle - model.share_start_cycle + 1 < 2000) begin
+      fail($sformatf("%s: throughput window shorter than 2,000 cycles", what));
+    end
+    if (cycles_per_chunk > 3.0) begin
+      fail($sformatf("%s: %0.3f cycles per chunk, limit 3.0", what, cycles_per_chunk));
+    end
+    if (worst > 5.0) begin
+      fail($sformatf("%s: share error %0.3f%%, limit 5%%", what, worst));
+    end
+    wait_quiet(200000, $sformatf("%s: drain", what));
+  endtask
+
+  // +test=aligned: 64 KiB chunks at 64 and 100 cycles of completion latency, then 4 KiB chunks (DR-2, DR-3);
+  // +chunk_kib or +cpl_latency on the command line runs that case alone
+  task automatic test_aligned();
+    int code;
+
+    if ($test$plusargs("chunk_kib=") || $test$plusargs("cpl_latency=")) begin
+      code = 4;
+      for (int k = 0; k < 4; k++) begin
+        if ((4 << k) == chunk_kib) begin
+          code = k;
+        end
+      end
+      aligned_window(code, cpl_latency, 1);
+    end
+    else begin
+      aligned_window(4, 64, 1);
+      aligned_window(4, 100, 0);
+      aligned_window(0, 64, 0);
+    end
+  endtask
+
+  // settings of the workload, drawn from the seed
+  int workload_code[8];
+  int workload_weight[8];
+  longint workload_low[8];
+  longint workload_high[8];
+  localparam int WORKLOAD_PAGES = 8;
+  localparam int WORKLOAD_UNSTARTED = 6;
+  localparam int WORKLOAD_FIRST_ROUND = 2;
+
+  // A transfer's length is drawn from its instance's range and is never a multiple of the chunk size. Each end
+  // starts anywhere in its eight pages, or in one case of four less than one chunk below a page end.
+  function automatic void workload_send(int i);
+    longint chunk;
+    longint length;
+    longint room;
+    longint src;
+    longint dst;
+    chunk = chunk_size_of(workload_code[i]);
+    do begin
+      length = rng.range(workload_low[i], workload_high[i]);
+    end while (length % chunk == 0);
+    room = longint'(WORKLOAD_PAGES) * PAGE_BYTES - length;
+    src = rng.below(room + 1);
+    dst = rng.below(room + 1);
+    if (rng.percent(25)) begin
+      src = (src / PAGE_BYTES + 1) * PAGE_BYTES - rng.range(1, chunk - 1);
+    end
+    if (rng.percent(25)) begin
+      dst = (dst / PAGE_BYTES + 1) * PAGE_BYTES - rng.range(1, chunk - 1);
+    end
+    src = minimum(src, room);
+    dst = minimum(dst, room);
+    void'(send(i, page_va(i, 1, 0) + src, page_va(i, 2, 0) + dst, length));
+  endfunction
+
+  // transfers of instance i not yet started at the engines: in the host queue, queued, or at the cursor
+  function automatic int workload_unstarted(int i);
+    int count;
+    count = host_descriptors[i].size();
+    for (int k = model.inst[i].queue.size() - 1; k >= 0; k--) begin
+      if (model.inst[i].queue[k].first_offer_cycle >= 0) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // keeps every instance backlogged: six transfers not yet started, the queue below its 64 entries
+  task automatic workload_feed();
+    while (feeding) begin
+      for (int i = 0; i < 8; i++) begin
+        if (host_descriptors[i].size() < 2 && workload_unstarted(i) < WORKLOAD_UNSTARTED
+            && sent[i] - model.inst[i].retired < 56) begin
+          workload_send(i);
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // +test=workload: eight instances backlogged on all eight engines, with chunk sizes, weights and transfer
+  // ranges drawn from the seed, completions 64 to 100 cycles after the take and the TLB warm
+  task automatic test_workload();
+    int order[8];
+    int swap;
+    int pick;
+    int weight_sum;
+    longint quantum[8];
+    longint deficit[8][8];
+    longint warm_length;
+    longint waited;
+    longint requests_before;
+    longint waits_before;
+    longint window_start;
+    longint window_end;
+    longint window_chunks;
+    longint bytes[8];
+    longint total;
+    longint expected_bytes;
+    real share;
+    real expected;
+    real error_pct;
+    real bound_pct;
+    real carry_total;
+    real worst;
+    real cycles_per_chunk;
+    realtime start_time;
+
+    // draws: every chunk code once, one weight from each of 1, 2-3, 4-5, ..., 14-15, and a length range
+    for (int k = 0; k < 8; k++) begin
+      order[k] = k;
+    end
+    for (int k = 7; k > 0; k--) begin
+      pick = int'(rng.below(k + 1));
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+    for (int i = 0; i < 8; i++) begin
+      workload_code[i] = order[i];
+    end
+    for (int k = 7; k > 0; k--) begin
+      pick = int'(rng.below(k + 1));
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+    weight_sum = 0;
+    for (int i = 0; i < 8; i++) begin
+      workload_weight[i] = (order[i] == 0) ? 1 : int'(rng.range(2 * order[i], 2 * order[i] + 1));
+      weight_sum += workload_weight[i];
+      quantum[i] = longint'(workload_weight[i]) * 64 * KIB;
+      workload_low[i] = rng.range(100, 48 * KIB);
+      workload_high[i] = rng.range(512 * KIB, 3 * MIB);
+    end
+    note($sformatf("workload seed %0d: %0d rounds an engine from round %0d, weights summing to %0d",
+                   seed, rounds, WORKLOAD_FIRST_ROUND, weight_sum));
+    for (int i = 0; i < 8; i++) begin
+      note($sformatf("instance %0d: chunk code %0d (%0d KiB), weight %0d, lengths %0d to %0d bytes", i,
+                     workload_code[i], chunk_size_of(workload_code[i]) / KIB, workload_weight[i],
+                     workload_low[i], workload_high[i]));
+    end
+    engine_random_latency = 1;
+    engine_latency_low = 64;
+    engine_latency_high = 100;
+
+    // Every page of the window is warmed with each instance on one engine at a time, so that each engine sees
+    // one instance alone. Its first piece there raises that instance's deficit once, from zero after reset,
+    // and the deficit is then the quantum less that piece.
+    for (int k = 0; k < WORKLOAD_PAGES; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        configure(i, 8'(1 << ((i + k) % 8)), workload_weight[i], workload_code[i]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        warm_length = 64 + 8 * i + k;
+        void'(send(i, page_va(i, 1, k) + 256 * i, page_va(i, 2, k) + 512 * k, warm_length));
+        deficit[(i + k) % 8][i] = quantum[i] - warm_length;
+      end
+      wait_quiet(5000, "workload warm-up");
+    end
+
+    // queues filled with every instance off, then all enabled in consecutive cycles: each deficit is above zero,
+    // so no engine can raise credit before every instance is backlogged on it
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'h00, workload_weight[i], workload_code[i]);
+    end
+    feeding = 1;
+    fork
+      workload_feed();
+    join_none
+    waited = 0;
+    for (int i = 0; i < 8; i++) begin
+      while (model.inst[i].queue.size() < WORKLOAD_UNSTARTED && error_count == 0) begin
+        tick(1);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("workload: instance %0d queued %0d transfers", i, model.inst[i].queue.size()));
+          hold_on_error();
+        end
+      end
+    end
+    requests_before = count_mmu_requests;
+    model.drr_start(quantum, deficit, WORKLOAD_FIRST_ROUND, WORKLOAD_FIRST_ROUND + rounds);
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'hFF, workload_weight[i], workload_code[i]);
+    end
+
+    waited = 0;
+    while (!model.drr_finished() && error_count == 0) begin
+      tick(1);
+      waited++;
+      if (waited > 2_000_000) begin
+        fail("workload: rounds not finished");
+        hold_on_error();
+      end
+    end
+    if (count_mmu_requests != requests_before) begin
+      fail($sformatf("workload: %0d MMU requests with every page warm", count_mmu_requests - requests_before));
+    end
+
+    // Each round raises every backlogged instance by its weight x 64 KiB, and every byte issued is charged, so
+    // instance i issues weight i over the sum of the weights of the bytes of whole rounds, whatever its chunk
+    // size. Only the deficits carried across the window's two ends differ. At a raise no deficit is above
+    // zero, and none is below minus one piece, so the carry of one engine is less than one chunk. Over n rounds
+    // an instance's bytes then lie within chunk / (n x weight x 64 KiB) of their credit, and the total within
+    // the sum of the chunks over (n x sum of weights x 64 KiB), which bounds the share error.
+    carry_total = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      carry_total += real'(chunk_size_of(workload_code[i])) / (real'(rounds) * real'(weight_sum) * 64.0 * real'(KIB));
+    end
+    total = 0;
+    for (int i = 0; i < 8; i++) begin
+      bytes[i] = 0;
+      for (int e = 0; e < 8; e++) begin
+        bytes[i] += model.drr_bytes[e][i];
+        expected_bytes = longint'(rounds) * quantum[i] + model.drr_carry[e][i];
+        if (model.drr_bytes[e][i] != expected_bytes) begin
+          fail($sformatf("workload: engine %0d issued %0d bytes of instance %0d over its rounds, %0d credited less the carry",
+                         e, model.drr_bytes[e][i], i, expected_bytes));
+        end
+        if (model.drr_carry[e][i] <= -chunk_size_of(workload_code[i]) || model.drr_carry[e][i] >= chunk_size_of(workload_code[i])) begin
+          fail($sformatf("workload: engine %0d carried %0d bytes of instance %0d across the window",
+                         e, model.drr_carry[e][i], i));
+        end
+      end
+      total += bytes[i];
+    end
+    worst = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      share = real'(bytes[i]) / real'(total);
+      expected = real'(workload_weight[i]) / real'(weight_sum);
+      error_pct = 100.0 * ((share > expected) ? share - expected : expected - share) / expected;
+      bound_pct = real'(chunk_size_of(workload_code[i])) / (real'(rounds) * real'(quantum[i]));
+      bound_pct = 100.0 * (bound_pct + carry_total) / (1.0 - carry_total);
+      if (error_pct > worst) begin
+        worst = error_pct;
+      end
+      note($sformatf("instance %0d: %0d bytes, share %0.5f, expected %0.5f, error %0.3f%%, carry bound %0.3f%%",
+                     i, bytes[i], share, expected, error_pct, bound_pct));
+      if (error_pct > 5.0) begin
+        fail($sformatf("workload: instance %0d share error %0.3f%%, limit 5%%", i, error_pct));
+      end
+      if (error_pct > bound_pct) begin
+        fail($sformatf("workload: instance %0d share error %0.3f%% above its carry bound %0.3f%%", i, error_pct, bound_pct));
+      end
+    end
+
+    // throughput while every engine is inside its rounds
+    window_start = model.drr_start_cycle[0];
+    window_end = model.drr_end_cycle[0];
+    for (int e = 1; e < 8; e++) begin
+      window_start = maximum(window_start, model.drr_start_cycle[e]);
+      window_end = minimum(window_end, model.drr_end_cycle[e]);
+    end
+    window_chunks = 0;
+    foreach (model.drr_offer_cycle[k]) begin
+      if (model.drr_offer_cycle[k] >= window_start && model.drr_offer_cycle[k] < window_end) begin
+        window_chunks++;
+      end
+    end
+    cycles_per_chunk = real'(window_end - window_start) / real'(maximum(window_chunks, 1));
+    note($sformatf("throughput window cycles %0d to %0d, %0d chunks", window_start, window_end, window_chunks));
+    note($sformatf("pieces of one, two and three chunks %0d, %0d, %0d; %0d chunks cut at a page, %0d below the chunk size",
+                   model.drr_pieces_of[1], model.drr_pieces_of[2], model.drr_pieces_of[3], model.drr_page_cuts,
+                   model.drr_short_chunks));
+    start_time = $realtime - real'(cycle - window_start) * period_ns;
     $display("FIGURE cycles_per_chunk %0.3f", cycles_per_chunk);
     $display("FIGURE share_error_pct %0.3f", worst);
     $display("FIGURE rounds %0d", rounds);
-    if (model.share_end_cycle - model.share_start_cycle + 1 < 2000) begin
+    $display("FIGURE window_cycles %0d", window_end - window_start);
+    $display("FIGURE window_start_ns %0.1f", start_time);
+    $display("FIGURE window_end_ns %0.1f", start_time + real'(window_end - window_start) * period_ns);
+    if (window_end - window_start < 2000) begin
       fail("workload: throughput window shorter than 2,000 cycles");
     end
     if (cycles_per_chunk > 3.0) begin
       fail($sformatf("workload: %0.3f cycles per chunk, limit 3.0", cycles_per_chunk));
     end
-    if (worst > 5.0) begin
-      fail($sformatf("workload: share error %0.3f%%, limit 5%%", worst));
+
+    // engine back-pressure after the window, the arbiters still followed
+    for (int e = 0; e < 8; e++) begin
+      if (e % 2 == 0) begin
+        engine_ready_pattern[e].set(READY_RANDOM, int'(rng.range(5, 30)));
+      end
+      else begin
+        engine_ready_pattern[e].set(READY_PULSE, 50, int'(rng.range(8, 32)));
+      end
     end
+    waits_before = count_chunk_waits;
+    tick(4000);
+    note($sformatf("back-pressure: %0d cycles of a chunk offered and not taken", count_chunk_waits - waits_before));
+    if (count_chunk_waits == waits_before) begin
+      fail("workload: no chunk waited for an engine under back-pressure");
+    end
+    model.drr_active = 0;
+    for (int e = 0; e < 8; e++) begin
+      engine_ready_pattern[e].set(READY_ALWAYS);
+    end
+    feeding = 0;
     wait_quiet(200000, "workload drain");
   endtask
 
@@ -2230,7 +2532,7 @@ module kladno_ces_tb;
       rounds = 40;
     end
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
-      watchdog_cycles = (test_name == "workload") ? 400_000 : 150_000;
+      watchdog_cycles = (test_name == "workload" || test_name == "aligned") ? 600_000 : 150_000;
     end
     trace_live = $test$plusargs("trace");
     clear_counts();
@@ -2253,6 +2555,7 @@ module kladno_ces_tb;
     case (test_name)
       "latency": test_latency();
       "workload": test_workload();
+      "aligned": test_aligned();
       "pages": test_pages();
       "translation": test_translation();
       "faults": test_faults();
