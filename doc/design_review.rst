@@ -40,7 +40,7 @@ its result with the run that produced it, recorded under ``runs/``.
        ``+test=workload +seed=1`` with latencies drawn from 64 to 100.
      - Pass: 2.000 cycles a chunk and 0.000% share error at both latencies,
        run bench-df1da25; 2.000 and 0.687% in the drawn workload, run
-       bench-CR1COMMIT.
+       bench-5e9159c.
    * - DR-3
      - A 2,000-cycle window covers 3.5 rounds an engine, so a correct design
        shows about 15% share error.
@@ -49,7 +49,7 @@ its result with the run that produced it, recorded under ``runs/``.
        quantum of weight x 64 KiB.
      - Bench workload runs print the rounds counted; a run at 4 KiB chunks.
      - Pass: 40 rounds counted; 0.059% at 4 KiB chunks, run bench-df1da25;
-       40 rounds an engine in the drawn workload, run bench-CR1COMMIT.
+       40 rounds an engine in the drawn workload, run bench-5e9159c.
    * - DR-4
      - Three chunks of one transfer complete on engines 0 to 2 in one cycle.
        The second read of the count sees the value before the first write,
