@@ -15,11 +15,36 @@ outline is written into ``flow/config.mk`` as ``CORE_AREA`` and ``DIE_AREA``.
 
 ``make picture`` draws the placed design into ``build/flow/3_place.png``.
 
+.. image:: ../runs/kladno_ces_units.png
+
+The picture (``runs/kladno_ces_units.png``, made by
+``make runs/kladno_ces_units.png`` from the routed layout of run
+``layout-eba1357``) shows the placed standard cells coloured by unit, with
+each macro hatched in the colour of its unit. Registers, clock gates and
+macros keep their unit in their names. Every other cell takes the unit that
+is commonest among the nearest of these in its fan-out, or in its fan-in
+where its fan-out reaches none, so that repair and hold buffers count with
+the unit they serve. The placement follows the data flow from north to
+south. The ingress logic is a thin band along the north pins and down the
+channels between the queue pairs, the queue logic fills the middle channel
+and a band under the queue macros, and the arbiters and chunkers lie below
+it, the chunkers along the whole south edge at the engine ports. The TLB
+logic sits against its macros on the west edge by the MMU pins. Completion
+falls into three groups by what each serves: the fault queue north-west
+beside the TLB, the retirement state beside the semaphore and count macros
+on the east, and the engine completion queues south-east next to the
+chunkers.
+
 Outline
 -------
 
 The core holds the standard cells and the 14 macros at 52% utilisation, as
-a 1.5:1 rectangle, wider than tall.
+a 1.5:1 rectangle, wider than tall. ``flow/floorplan.tcl`` derives the
+outline from the netlist at every floorplan and prints the derivation; at
+RTL freeze the derived outline was written into ``flow/config.mk`` and is kept
+from then on. The frozen outline comes from the synthesized netlist of commit
+``1bbee64``, the design of the first whole sign-off pass (52,177 cells, of
+which 14 are macros).
 
 .. list-table::
    :header-rows: 1
@@ -44,24 +69,29 @@ a 1.5:1 rectangle, wider than tall.
      - 8.36 x 33.60
      - 2
      - 561.8
-   * - Standard cells of the netlist
+   * - Standard cells of the netlist of ``1bbee64``
      -
-     - 52,296
-     - 7,735.6
+     - 52,163
+     - 7,691.3
 
-The core area is (7,735.6 + 17,224.0) / 0.52 = 48,000 um2. A 1.5:1
-rectangle of that area is 268.33 x 178.89 um; the width is rounded up to the
-site (0.054 um) and the height to the row (0.27 um), which gives a core of
-268.380 x 179.010 um at 51.95%. The two TLB macros stack on the west edge,
-so the core must be at least 2 x 84 um plus two halos and four rows
-(174.1 um) tall; it is. The die adds a margin of at least 2 um on every
-side for the pins' wires and the end cells, rounded to the same grid:
-2.052 um on the west and east, 2.160 um on the south and north, for a die
-of 272.484 x 183.330 um.
+The core area is (7,691.3 + 17,224.0) / 0.52 = 47,914 um2. A 1.5:1
+rectangle of that area is 268.08 x 178.72 um; the width is rounded up to the
+site (0.054 um, 4,965 sites) and the height is the width over 1.5 rounded up
+to the row (0.27 um, 662 rows), which gives a core of 268.110 x 178.740 um
+(47,922 um2) at 51.99%. The two TLB macros stack on the west edge, so the
+core must be at least 2 x 84 um plus two halos and four rows (174.1 um)
+tall; it is. The die adds a margin of at least 2 um on every side for the
+pins' wires and the end cells, rounded to the same grid: 2.052 um on the west
+and east, 2.160 um on the south and north, for a die of 272.214 x 183.060 um
+(49,831.5 um2).
 
-Scan flip-flops are larger than the plain ones (1.35 against 1.08 um wide),
-and the placement step adds port and repair buffers and taps, so the placed
-design sits at 55.2%. The floorplan check allows 52% +- 6 points.
+The frozen design (commit ``b1eb6e7``) has 52,376 cells with 7,712.2 um2
+of standard cells, which would derive a core of 268.218 x 179.010 um; on the
+frozen outline it starts at 52.03%. Scan flip-flops are larger than the plain
+ones (1.35 against 1.08 um wide), and placement adds port and repair buffers
+and taps, so the placed design sits at 55.3%; the clock tree and the hold
+buffers bring the final layout to 55.9% (run ``signoff-eba1357``, figures of
+``make figures``). The floorplan check allows 52% +- 6 points.
 
 Macros
 ------
@@ -491,11 +521,14 @@ Views and sign-off
 
 ``make views`` writes the hand-off views into ``build/views``: the GDS, an
 abstract LEF, a Liberty model and a SPEF for SS, TT and FF, each corner in a
-session of its own, the final netlist, and the SDC of both modes. The
-Liberty models come from a copy of the functional SDC without
+session of its own, the final netlist, and a plain SDC of each mode and
+corner, with the port delays as numbers against ``clk`` (``flow/views_sdc.tcl``).
+The Liberty models come from the corner's functional SDC without
 ``set_driving_cell``, whose driver delay would otherwise be counted into
 every arc. ASAP7 has one set of extraction rules, so the three SPEF files
-come from the same rules.
+come from the same rules. ``make views-check`` loads every SDC in a plain
+timing session with the views and compares its slack with sign-off's
+(KLADNO-CES integration notes).
 
 ``make signoff`` runs the whole sign-off on ``build/flow/6_final.def`` and
 the final GDS (``signoff/kladno_ces.toml``, ``[files]``), with at most 8

@@ -68,14 +68,15 @@ The port budgets are the time that the outside takes, given as
      - 3000 ps
 
 The budgets count from the mean clock arrival at the registers. Each file
-sources the sign-off helper ``/opt/signoff/sdc.tcl`` after its clock, case
+sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) after its clock, case
 analysis, drivers and loads, and gives every port delay the clock words of
 ``at_mean_arrival clk``. Before the clock tree is built these are
 ``-clock clk``. Once the Tcl variable ``::clock_tree_built`` is 1, they add
 the clock pin of the register nearest the mean arrival as
 ``-reference_pin``. The layout flow therefore sets ``::clock_tree_built 1``
 and sources the ``func`` file again between clock tree synthesis and timing
-repair.
+repair. These files need the sign-off procedures and the layout, so they stay in the
+project. A parent reads the plain files of the hand-off views instead.
 
 There is no exception beyond the case analysis on ``scan_en``: no false or
 multicycle path, no maximum delay and no clock group. The KLADNO-CES
@@ -98,16 +99,162 @@ Hand-off views
      - Layout, with the macros as the kit's abstracts
    * - ``kladno_ces.lef``
      - Abstract: outline, pins and blockages
-   * - ``kladno_ces_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing models, each written in a session with its corner alone, from
-       the ``func`` constraints without their driving cells
    * - ``kladno_ces.v``
      - Final netlist, with the scan chains
    * - ``kladno_ces_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - Parasitics of each corner; ASAP7 has one set of extraction rules, so
-       the three differ only in their headers
-   * - ``kladno_ces_func.sdc``, ``kladno_ces_shift.sdc``
-     - Constraints of both modes
+     - Parasitics of each corner, extracted from the final DEF as sign-off
+       extracts them. ASAP7 has one set of extraction rules, so the three
+       differ only in their headers
+   * - ``kladno_ces_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models, each written in a session with its corner alone, from
+       that corner's ``func`` constraints without their driving cells
+   * - ``kladno_ces_func_SS.sdc`` and so on, one for each mode and corner
+     - Constraints in plain SDC, with the port delays as numbers at the
+       ``clk`` pin
+
+``flow/views_sdc.tcl`` writes the SPEF and the SDC of one corner in one
+session on the final DEF. It measures the mean clock arrival at the
+registers, then replays each mode's file of ``constraints/`` with the
+variables and queries written out and every ``at_mean_arrival`` port delay
+turned into a number. Each file names the script, the source file and the
+DEF in its header, and needs no other file. Every other line of the mode's
+file carries over as it stands.
+
+``make views-check`` reads each SDC file in a plain OpenSTA session with the
+netlist, the SPEF of its corner and the kit's Liberty of that corner alone.
+It fails on an error or a warning while the file is read (a name that
+matches nothing among them), when the worst setup or hold slack at the
+registers or at the outputs differs from the last sign-off run's by more
+than 3 ps, and when more endpoints are unconstrained or more register clock
+pins have no clock than at sign-off. With the ``func`` files it also reads
+the corner's Liberty model and checks that it has a pin for every port.
+``make views-check-bad`` runs it on three inputs that must fail: the
+``func`` file of ``constraints/``, which sources the sign-off procedures, a plain file
+with one port name misspelt, and the FF file timed at SS. On the signed-off layout of run ``signoff-b1eb6e7``
+each of the four worst slacks agreed with sign-off's within 1.1 ps, in both
+modes at every corner, and no endpoint was left unconstrained.
+
+In OpenSTA the kit's ICG cells pass no rising clock edge while their ``SE``
+is held at 1, so with the kit's Liberty as it stands the ``shift`` mode
+leaves the registers behind clock gates untimed (13,272 unconstrained
+endpoints at SS). Sign-off reads the ICG cells without the condition
+(``when``) on their clock arc, and the check does the same for the
+``shift`` files, from a copy of the kit's sequential Liberty in its build
+folder. A parent that times scan shift in OpenSTA must do the same.
+
+Port budgets at the pins
+------------------------
+
+The outside of the block takes the budget of each port, counted from the
+mean clock arrival at the registers. At the ``clk`` pin an input delay is
+the budget plus that arrival and an output delay the budget less it. With
+5% on-chip variation the arrival has an early and a late value, and sign-off
+takes the late one for ``-max`` and the early one for ``-min``, as the
+hand-off SDC files do. The arrivals below are those of the signed-off
+layout, and ``make views`` measures them again on a new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10
+
+   * - Mean register arrival (ps)
+     - SS
+     - TT
+     - FF
+   * - Mean
+     - 339.9
+     - 254.4
+     - 206.0
+   * - Early
+     - 315.4
+     - 236.5
+     - 191.9
+   * - Late
+     - 364.3
+     - 272.2
+     - 220.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 10 10 10 10 10 10
+
+   * - Ports
+     - Budget
+     - Input SS
+     - Input TT
+     - Input FF
+     - Output SS
+     - Output TT
+     - Output FF
+   * - ``ing_*``
+     - 530
+     - 894.3
+     - 802.2
+     - 750.0
+     - 165.7
+     - 257.8
+     - 310.0
+   * - ``eng_*``
+     - 470
+     - 834.3
+     - 742.2
+     - 690.0
+     - 105.7
+     - 197.8
+     - 250.0
+   * - ``mmu_*``
+     - 765
+     - 1129.3
+     - 1037.2
+     - 985.0
+     - 400.7
+     - 492.8
+     - 545.0
+   * - ``sem_*``, ``flt_*``
+     - 590
+     - 954.3
+     - 862.2
+     - 810.0
+     - 225.7
+     - 317.8
+     - 370.0
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 470
+     - 834.3
+     - 742.2
+     - 690.0
+     - 105.7
+     - 197.8
+     - 250.0
+
+The budgets and delays are ``-max`` in ps in the ``func`` mode. ``-min`` is
+0 against the mean arrival on every port, so at the ``clk`` pin an input's
+``-min`` is the early arrival of its corner and an output's ``-min`` is that
+arrival negated. In the ``shift`` mode every port has 3000 ps against the
+mean arrival.
+
+A parent must supply the following.
+
+- ``clk`` at 1176 ps in operation and 10000 ps in scan shift, with no
+  source latency counted at the pin. The block was closed with 35 ps of
+  setup and 8 ps of hold uncertainty and a ``BUFx4_ASAP7_75t_R`` driving the
+  pin, so the slew at ``clk`` must not exceed that of this buffer on the
+  pin's load (29 ps at SS). The clock tree inside the block is in the
+  timing models. A parent tree that clocks the registers beside the block
+  at the mean arrival of the table meets the budgets as stated. Otherwise
+  the difference is taken from the budgets.
+- A driver no weaker than ``BUFx4_ASAP7_75t_R`` on every input, and at most
+  4 fF on every output.
+- ``rst_n`` from a register on ``clk``, within the east budget. It is
+  synchronous and is timed as data.
+- ``scan_en`` held at 0 in operation and at 1 in scan shift. Both modes hold
+  it by case analysis, so its change between shift and capture is not
+  timed, and the tester must let it settle before the next edge.
+- Timing at each corner with that corner's files: the netlist with
+  ``kladno_ces_CORNER.spef``, the kit's Liberty of the corner and
+  ``kladno_ces_MODE_CORNER.sdc`` to time the block alone, or
+  ``kladno_ces_CORNER.lib`` at the parent. Setup is closed at SS, and hold at
+  SS, TT and FF.
 
 Integration
 -----------

@@ -155,30 +155,95 @@ slack-correlation:
 	$(FLOW_PYTHON) scripts/slack_correlation.py --side max \
 	  --flow $(REPORT_DIR)/SS.endpoints --signoff $(SIGNOFF_TIMING)/SS/sta.tsv
 
-# hand-off views: GDS, abstract LEF, Liberty and SPEF of each corner, the
-# final netlist and the SDC of each mode. ASAP7 has one set of extraction
-# rules, so the three SPEF files come from the same rules.
-VIEWS_DIR := build/views
-VIEWS_MODEL_SDC = $(VIEWS_DIR)/$(DESIGN_TOP)_func_model.sdc
+# hand-off views: GDS, abstract LEF, final netlist, and at each corner the
+# SPEF, the Liberty model and the plain SDC of each mode. ASAP7 has one set
+# of extraction rules, so the three SPEF files come from the same rules.
 DESIGN_TOP := kladno_ces
+VIEWS_DIR ?= build/views
+VIEWS_DEF ?= $(FLOW_BUILD)/6_final.def
+VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+VIEWS_MODES := func $(FLOW_SDC) shift $(or $(SDC_SHIFT),constraints/kladno_ces_shift.sdc)
+VIEWS_TIMING_EXE ?= openroad
+views_stem = $(VIEWS_DIR)/$(DESIGN_TOP)
 
 .PHONY: views
 
 views: eco
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_TOP).gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN_TOP).v
-	cp $(FLOW_SDC) $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
-	cp $(or $(SDC_SHIFT),constraints/kladno_ces_shift.sdc) $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc
-	grep -v 'set_driving_cell' $(FLOW_SDC) > $(VIEWS_MODEL_SDC)
-	$(MAKE) --no-print-directory $(foreach corner,$(FLOW_REPORT_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+	cp $(FLOW_RESULTS)/6_final.gds $(views_stem).gds
+	cp $(VIEWS_NETLIST) $(views_stem).v
+	$(MAKE) --no-print-directory $(foreach corner,$(FLOW_REPORT_CORNERS),$(views_stem)_$(corner).spef \
+	  $(views_stem)_func_$(corner).sdc $(views_stem)_shift_$(corner).sdc $(views_stem)_$(corner).lib)
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_RESULTS)/6_final.odb
-	VIEWS_CORNER=$* VIEWS_LIBS="$(call flow_corner_libs,$*)" VIEWS_ODB=$< \
-	  VIEWS_SDC=$(abspath $(VIEWS_MODEL_SDC)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+# SPEF of one corner and the SDC of each mode there, in openroad from the
+# final DEF; the SDC files name the script and the DEF that wrote them
+$(views_stem)_%.spef $(views_stem)_func_%.sdc $(views_stem)_shift_%.sdc: $(VIEWS_DEF) flow/views_sdc.tcl \
+  $(filter %.sdc,$(VIEWS_MODES))
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_CORNER=$* VIEWS_LIBS="$(call flow_corner_libs,$*)" VIEWS_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	  VIEWS_DEF=$(VIEWS_DEF) VIEWS_MODES="$(VIEWS_MODES)" VIEWS_DIR=$(VIEWS_DIR) \
 	  DESIGN_NAME=$(DESIGN_TOP) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(VIEWS_TIMING_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views_sdc.tcl \
+	  > $(VIEWS_DIR)/$*_sdc.log
+
+# Liberty model of one corner, and the LEF with SS, from the corner's SPEF
+# and its functional SDC without set_driving_cell
+$(views_stem)_%.lib: $(VIEWS_ODB) $(views_stem)_%.spef $(views_stem)_func_%.sdc flow/views.tcl
+	grep -v 'set_driving_cell' $(views_stem)_func_$*.sdc > $(VIEWS_DIR)/$*_model.sdc
+	VIEWS_CORNER=$* VIEWS_LIBS="$(call flow_corner_libs,$*)" VIEWS_ODB=$(VIEWS_ODB) \
+	  VIEWS_SDC=$(abspath $(VIEWS_DIR)/$*_model.sdc) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  DESIGN_NAME=$(DESIGN_TOP) \
 	  $(FLOW_PNR_SCRIPT) flow/views.tcl > $(VIEWS_DIR)/$*.log
+
+# Each SDC of the views in a plain timing session with the views alone, and
+# its slack against sign-off's at that corner; with the func mode, the
+# corner's Liberty model is read too. The check reads the views as they
+# stand: make views writes them.
+VIEWS_CHECK_EXE ?= sta
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_CHECK_TOLERANCE ?= 3
+VIEWS_SIGNOFF_REPORT ?= build/signoff/$(DESIGN_TOP)/report.json
+VIEWS_CHECKS := $(foreach mode,func shift,$(foreach corner,$(FLOW_REPORT_CORNERS),$(mode)_$(corner)))
+
+# In OpenSTA the kit's ICG cells pass no rising clock edge while SE is held
+# at 1, which leaves the registers behind clock gates untimed in the shift
+# mode. The shift sessions read a copy of the kit's sequential Liberty whose
+# ICG clock arc has no condition, as sign-off reads it.
+VIEWS_ICG_DIR = $(VIEWS_CHECK_DIR)/liberty
+views_icg_libs = $(foreach lib,$(call flow_corner_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(VIEWS_ICG_DIR)/$(notdir $(lib)),$(lib)))
+views_check_libs = $(if $(filter shift,$(1)),$(call views_icg_libs,$(2)),$(call flow_corner_libs,$(2)))
+
+$(VIEWS_ICG_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	mkdir -p $(VIEWS_ICG_DIR)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	! cmp -s $< $@
+
+# $(1): SDC, $(2): mode, $(3): corner, $(4): log
+define views_check_run
+CHECK_SDC=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(call views_check_libs,$(2),$(3))" \
+  CHECK_NETLIST=$(views_stem).v CHECK_SPEF=$(views_stem)_$(3).spef \
+  CHECK_MODEL=$(if $(filter func,$(2)),$(views_stem)_$(3).lib) \
+  CHECK_SIGNOFF_REPORT=$(VIEWS_SIGNOFF_REPORT) CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE) \
+  DESIGN_NAME=$(DESIGN_TOP) \
+  $(VIEWS_CHECK_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/views_check.tcl > $(4)
+endef
+
+.PHONY: views-check
+
+views-check:
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(MAKE) --no-print-directory $(filter $(VIEWS_ICG_DIR)/%,$(sort $(foreach corner,$(FLOW_REPORT_CORNERS),$(call views_icg_libs,$(corner)))))
+	$(MAKE) --no-print-directory -k $(foreach check,$(VIEWS_CHECKS),$(VIEWS_CHECK_DIR)/$(check).pass) || true
+	grep -h -E '^(pass|FAIL|views-check)' $(foreach check,$(VIEWS_CHECKS),$(VIEWS_CHECK_DIR)/$(check).log)
+	for check in $(VIEWS_CHECKS); do test -f $(VIEWS_CHECK_DIR)/$$check.pass || exit 1; done
+	@echo "views-check: $(words $(VIEWS_CHECKS)) SDC files load and agree with sign-off within $(VIEWS_CHECK_TOLERANCE) ps"
+
+$(VIEWS_CHECK_DIR)/%.pass:
+	$(call views_check_run,$(views_stem)_$*.sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS_CHECK_DIR)/$*.log)
+	touch $@
 
 # The whole sign-off on the final DEF and GDS. It needs most of the memory:
 # nothing else heavy runs beside it. SIGNOFF_ARGS=--record renews the
@@ -202,6 +267,15 @@ eco: final
 	  cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/6_final.def && \
 	  touch $(FLOW_RESULTS)/6_eco.done; }
 
+# cell count, threshold-voltage mix and utilisation of the final layout, as
+# it stands: the flow that writes the DEF is run on its own
+FIGURES_DEF ?= $(FLOW_BUILD)/6_final.def
+
+.PHONY: figures
+
+figures:
+	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(FIGURES_DEF) --config flow/config.mk
+
 # the small picture of the routed block for the run record
 FLOW_PICTURE_RESOLUTION ?= 0.45
 
@@ -209,4 +283,13 @@ runs/kladno_ces.png: $(FLOW_BUILD)/6_final.def flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_WORK)/6_final.def \
 	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
 	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/final_picture.tcl > $(FLOW_LOGS)/final_picture.log
+	ls -l $@
+
+# the standard cells of the routed block coloured by unit, drawn with
+# KLayout's Python module
+FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_UNITS_WIDTH ?= 1000
+
+runs/kladno_ces_units.png: $(FLOW_BUILD)/6_final.def scripts/unit_picture.py
+	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH)
 	ls -l $@

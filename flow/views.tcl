@@ -1,6 +1,6 @@
-# Hand-off views of one corner: Liberty timing model and SPEF, and at SS the
-# abstract LEF. One corner a session: with several loaded, the fast model
-# takes the slow corner's clock-to-output, which hides hold at the top.
+# Hand-off views of one corner: Liberty timing model, and at SS the abstract
+# LEF. One corner a session: with several loaded, the fast model takes the
+# slow corner's clock-to-output, which hides hold at the top.
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
@@ -8,16 +8,12 @@ read_db $::env(VIEWS_ODB)
 
 # the SDC without set_driving_cell: the driver's delay would be counted into
 # every arc of the model
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics of the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# parasitics from the corner's hand-off SPEF
 set corner $::env(VIEWS_CORNER)
 set stem $::env(VIEWS_DIR)/$::env(DESIGN_NAME)
-write_spef ${stem}_$corner.spef
 read_spef ${stem}_$corner.spef
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner ${stem}_$corner.lib

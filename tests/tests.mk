@@ -94,3 +94,31 @@ xcheck-bad:
 	! grep -v '^FAIL  rtl $(XCHECK_BAD_OUTPUT): ' $(XCHECK_OUT)_bad/failed.txt
 	tail -n 1 $(XCHECK_OUT)_bad/xcheck.log
 	@echo "xcheck-bad: the check fails on $(XCHECK_BAD_OUTPUT) alone"
+
+.PHONY: views-check-bad
+
+# The views check must fail on the project's own SDC, which sources the
+# sign-off helper, on a port name that matches nothing, and on the port
+# delays of FF timed at SS. It reads the views that make views wrote.
+VIEWS_BAD_DIR = $(VIEWS_DIR)/check_bad
+VIEWS_BAD_EDIT := s/get_ports sem_ready/get_ports sem_redy/
+
+views-check-bad:
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	if $(call views_check_run,$(SDC_FUNC),func,SS,$(VIEWS_BAD_DIR)/source.log); then \
+	  echo "views-check-bad: $(SDC_FUNC) passed"; exit 1; fi
+	grep -H '^FAIL' $(VIEWS_BAD_DIR)/source.log
+	grep -q '^FAIL  load: .*source /opt/signoff/sdc.tcl' $(VIEWS_BAD_DIR)/source.log
+	sed -e '$(VIEWS_BAD_EDIT)' $(views_stem)_func_SS.sdc > $(VIEWS_BAD_DIR)/unmatched.sdc
+	! cmp -s $(views_stem)_func_SS.sdc $(VIEWS_BAD_DIR)/unmatched.sdc
+	if $(call views_check_run,$(VIEWS_BAD_DIR)/unmatched.sdc,func,SS,$(VIEWS_BAD_DIR)/unmatched.log); then \
+	  echo "views-check-bad: a port name that matches nothing passed"; exit 1; fi
+	grep -H '^FAIL' $(VIEWS_BAD_DIR)/unmatched.log
+	grep -q "^FAIL  load: Warning .*'sem_redy' not found" $(VIEWS_BAD_DIR)/unmatched.log
+	if $(call views_check_run,$(views_stem)_func_FF.sdc,func,SS,$(VIEWS_BAD_DIR)/corner.log); then \
+	  echo "views-check-bad: the FF file passed at SS"; exit 1; fi
+	grep -H '^FAIL' $(VIEWS_BAD_DIR)/corner.log
+	grep -q '^pass  load' $(VIEWS_BAD_DIR)/corner.log
+	grep -q -E '^FAIL  (output_)?(setup|hold) ' $(VIEWS_BAD_DIR)/corner.log
+	@echo "views-check-bad: each of the three fails as it should"
