@@ -26,7 +26,7 @@
    logic [2:0]   fault_inst_q;
    logic         fault_is_dst_q;
    logic [47:0]  fault_va_q;
-@@ -379,6 +381,9 @@
+@@ -379,27 +381,33 @@
  
    assign lookup_hit = |way_hit;
  
@@ -34,9 +34,17 @@
 +  assign lookup_write_denied = (|lookup_grant_q) && lookup_is_dst_q && lookup_hit && !select_write_ok;
 +
    // result register
++  // A lookup read in a reset cycle must not fault after it, so the write
++  // permission resets too.
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -390,16 +395,16 @@
+       lookup_rsp_valid_q <= 1'b0;
++      lookup_write_ok_q <= 1'b1;
+     end else begin
+       lookup_rsp_valid_q <= |lookup_grant_q;
++      lookup_write_ok_q <= !lookup_write_denied;
+     end
+   end
  
    always_ff @(posedge clk) begin
      lookup_rsp_engine_q <= lookup_engine_q;
@@ -45,7 +53,6 @@
      lookup_ppn_q <= select_ppn;
      lookup_read_ok_q <= select_read_ok;
 -    lookup_write_ok_q <= select_write_ok;
-+    lookup_write_ok_q <= !lookup_write_denied;
    end
  
    assign lk_rsp_valid = lookup_rsp_valid_q;
@@ -56,7 +63,7 @@
    assign lk_rsp.ppn = lookup_ppn_q;
    assign lk_rsp.read_ok = lookup_read_ok_q;
    assign lk_rsp.write_ok = lookup_write_ok_q;
-@@ -666,17 +671,36 @@
+@@ -666,17 +674,36 @@
      end
    end
  
