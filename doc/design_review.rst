@@ -187,6 +187,96 @@ its result with the run that produced it, recorded under ``runs/``.
      - Bench ``+test=faults``, second-review case 6.
      - Pass, run bench-df1da25.
 
+Closure of the frozen design
+----------------------------
+
+After the first sign-off of the frozen design, a reading of the project
+against the requirements found the cases below (CR rows). Each has its test,
+run or document change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - CR-1
+     - The sustained workload measured page-aligned 1 MiB transfers of whole
+       64 KiB chunks at weights 8 and 1 with a fixed latency, so every round
+       issued exactly ``weight`` chunks of each instance and the share error
+       was 0.000% by construction.
+     - serious
+     - ``+test=workload +seed=1`` draws lengths, offsets across pages,
+       chunk codes, weights and latencies (64 to 100 cycles) from a printed
+       seed, with the TLB warm, follows each engine's deficits and measures
+       over whole rounds; back-pressure follows the window. The aligned case
+       stays as ``+test=aligned``.
+     - Bench ``+test=workload +seed=1``; sign-off figures
+       ``bench_cycles_per_chunk`` and ``bench_share_error_pct``.
+     - Pass: 2.000 cycles a chunk, 0.687% share error, run bench-5e9159c.
+   * - CR-2
+     - The handed-over SDC sourced a file of the sign-off installation, so it
+       could not be read on another machine, and its port delays were stated
+       against an arrival that only the database knows.
+     - serious
+     - A plain SDC of each mode and corner is written from the final
+       database with the port delays as numbers against ``clk``; the
+       integration notes give every budget as a number.
+     - ``make views-check`` and ``make views-check-bad``.
+     - Pass: every slack within 1.1 ps of sign-off's, each bad case fails,
+       on the layout of signoff-b1eb6e7.
+   * - CR-3
+     - The SLVT share and the cell count came from the synthesized netlist,
+       while repair, hold buffers and the clock tree add about 8,000 cells.
+     - moderate
+     - ``make figures`` reports cell count, utilisation and SLVT share of
+       the final routed netlist, by origin.
+     - ``make figures`` on each final layout.
+     - 4.1% SLVT, 61,198 cells, 55.9% utilisation, layout-eba1357.
+   * - CR-4
+     - The floorplan note derived an outline that was not the frozen one.
+     - minor
+     - The note derives the frozen outline from the netlist of ``1bbee64``
+       that produced it, and gives the final utilisation beside the start.
+     - Floorplan step of ``1bbee64`` rebuilt from a clean clone.
+     - Fixed: 7,691.3 um2 of cells derive 268.110 x 178.740 um exactly.
+   * - CR-5
+     - Five mutants survived the bench.
+     - moderate
+     - A test for each, or the reason no port can show it.
+     - Sign-off mutants; bench of revision B.
+     - Two caught by new cases (28/30 and 19/20); three that no port can
+       show are explained in run mutants-MUTCOMMIT, and the refill's write
+       permission is caught by the bench of revision B.
+   * - CR-6
+     - Hold at FF signed off at 4.4 ps while the flow repaired to 6 ps.
+     - moderate
+     - The flow's endpoint slack is compared with sign-off's; the repair
+       margin is 10 ps.
+     - ``make slack-correlation``; run layout-eba1357.
+     - Hold at FF 8.3 ps at sign-off, flow up to 2.9 ps above it.
+   * - CR-7
+     - The release bars had not been run, and the run table had empty
+       fields.
+     - moderate
+     - ``signoff run ... --release`` on the frozen design, after the
+       recorded run; every empty field of ``runs/runs.csv`` says "not
+       measured".
+     - Release run of the frozen design.
+     - RELEASERESULT
+   * - CR-8
+     - The layout picture showed the clock tree over a core that looked
+       empty.
+     - minor
+     - A second picture of the placed cells coloured by unit, described in
+       the floorplan note.
+     - ``make runs/kladno_ces_units.png``.
+     - Done, layout-eba1357.
+
 Revision B
 ----------
 

@@ -376,7 +376,9 @@ Semaphore write and fault report
 When a transfer retires, the block offers ``sem_inst``, ``sem_addr`` from the
 descriptor, and ``sem_data`` with the descriptor's payload in bits
 ``[63:0]`` and, in bits ``[127:64]``, the number of clock cycles since reset
-ended, sampled when the record enters the port register. Semaphore writes of
+ended, sampled when the record enters the port register. While ``sem_valid``
+is low, ``sem_inst``, ``sem_addr`` and ``sem_data`` keep the last write
+offered. Semaphore writes of
 one instance leave in queue order. Writes of different instances may leave in
 any order.
 

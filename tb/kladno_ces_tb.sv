@@ -1236,6 +1236,8 @@ module kladno_ces_tb;
     longint start_count;
     longint seq;
 
+    base_change_timing_per_instance();
+
     mmu_delay_low = 1;
     mmu_delay_high = 60;
     mmu_ready_pattern.set(READY_RANDOM, 60);
@@ -1350,6 +1352,57 @@ module kladno_ces_tb;
     end
 
     dropped_miss_then_new_miss();
+  endtask
+
+  // the same base change on each instance in turn, 0 to 7 cycles after its descriptor moved, on engine 0 with
+  // warm pages: at one delay it stops the instance in the cycle of its first grant, so that the drain waits for
+  // that piece's count event, and every instance makes its first MMU request after it at the same cycle
+  // (this runs first in its run, because the instances' deficits must still be equal, as reset left them)
+  task automatic base_change_timing_per_instance();
+    longint seq;
+    longint moved;
+    longint restart[8][8];
+    logic [63:0] request;
+
+    for (int i = 0; i < 8; i++) begin
+      configure(i, 8'h01, 15, 4);
+    end
+    wait_moved(100, "base change timing: configuration");
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int i = 0; i < 8; i++) begin
+        seq = send(i, page_va(i, 40, 0), page_va(i, 41, 0), 4 * KIB);
+        wait_retired(i, seq, 3000, "base change timing: warm-up");
+        wait_quiet(3000, "base change timing: idle");
+        clear_port_log();
+        seq = send(i, page_va(i, 40, 0) + 64 * KIB, page_va(i, 41, 0) + 64 * KIB, 192 * KIB);
+        wait_accepted(i, seq, 200, "base change timing: descriptor");
+        tick(delay);
+        set_base(i, 27'(rng.next()));
+        wait_moved(20, "base change timing: base change");
+        moved = cycle - 1;
+        wait_retired(i, seq, 5000, "base change timing: transfer");
+        wait_quiet(5000, "base change timing: drain");
+        port_log = 0;
+
+        // the first request after the base change is the first miss of the invalidated pages
+        restart[delay][i] = -1;
+        foreach (mmu_log_data[k]) begin
+          request = mmu_log_data[k];
+          if (restart[delay][i] < 0 && request[56:54] == 3'(i) && mmu_log_cycle[k] > moved) begin
+            restart[delay][i] = mmu_log_cycle[k] - moved;
+          end
+        end
+        if (restart[delay][i] < 0) begin
+          fail($sformatf("base change timing: no MMU request of instance %0d after its base change", i));
+        end
+        else if (restart[delay][i] != restart[delay][0]) begin
+          fail($sformatf("base change timing: at delay %0d instance %0d requested %0d cycles after its base change, instance 0 after %0d",
+                         delay, i, restart[delay][i], restart[delay][0]));
+        end
+      end
+      note($sformatf("base change timing: delay %0d, first MMU request %0d cycles after the base change",
+                     delay, restart[delay][0]));
+    end
   endtask
 
   // a miss dropped by a base change while its response is held: the chunker sends no second request on
@@ -2164,6 +2217,7 @@ module kladno_ces_tb;
 
     semaphore_record_overwritten(1);
     semaphore_record_overwritten(0);
+    semaphore_port_holds_last_write();
   endtask
 
   // 33 zero-length transfers of instance 0, the last on the tag of the first, and 20 of instance 1 that open
@@ -2211,6 +2265,48 @@ module kladno_ces_tb;
     if (model.inst[0].history[seq].tag != model.inst[0].history[seq_first].tag) begin
       fail("semaphore records: the last transfer of instance 0 not on the tag of its first");
     end
+  endtask
+
+  // instance 3 retires while instance 0's oldest transfer waits for a held completion: while sem_valid is
+  // low, sem_addr and sem_data[63:0] keep the last write, not instance 0's record in the semaphore macros
+  task automatic semaphore_port_holds_last_write();
+    longint seq_open;
+    longint seq_done;
+    longint waited;
+    transfer_c t;
+
+    configure(0, 8'h01, 1, 4);
+    configure(3, 8'h02, 1, 4);
+    wait_moved(100, "idle semaphore port: configuration");
+    wait_quiet(3000, "idle semaphore port: idle");
+    engine_hold[0] = 1;
+    seq_open = send(0, page_va(0, 17, 0), page_va(0, 18, 0), 4 * KIB);
+    waited = 0;
+    while (engine_outstanding[0] == 0 && error_count == 0) begin
+      tick(1);
+      waited++;
+      if (waited > 2000) begin
+        fail("idle semaphore port: engine 0 took no chunk of instance 0");
+        hold_on_error();
+      end
+    end
+    seq_done = send(3, page_va(3, 17, 0), page_va(3, 18, 0), 4 * KIB);
+    wait_retired(3, seq_done, 3000, "idle semaphore port: transfer of instance 3");
+    t = model.inst[3].history[seq_done];
+
+    for (int k = 0; k < 200 && error_count == 0; k++) begin
+      tick(1);
+      if (sem_valid === 1'b0 && (sem_addr !== t.sem_address || sem_data[63:0] !== t.payload)) begin
+        fail($sformatf("idle semaphore port: sem_addr %h payload %h, expected the last write's %h and %h",
+                       sem_addr, sem_data[63:0], t.sem_address, t.payload));
+      end
+    end
+    if (model.inst[0].retired > seq_open) begin
+      fail("idle semaphore port: instance 0 retired with its completion held");
+    end
+    engine_hold[0] = 0;
+    wait_retired(0, seq_open, 3000, "idle semaphore port: transfer of instance 0");
+    wait_quiet(3000, "idle semaphore port");
   endtask
 
   // +test=reset: DR-7, DR-10, SR-5
