@@ -1,8 +1,6 @@
-diff --git a/tb/README.rst b/tb/README.rst
-index 1b6d686..ea4693f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -32,8 +32,8 @@ Files
+@@ -32,8 +32,8 @@
         a random one out of order, completions held on request.
     * - ``ces_mmu_model.sv``
       - Answers translation requests after a random delay and out of order,
@@ -13,7 +11,7 @@ index 1b6d686..ea4693f 100644
     * - ``ces_sem_receiver.sv``, ``ces_flt_receiver.sv``
       - Semaphore and fault receivers with ready patterns; the fault receiver
         also follows ``flt_halted``.
-@@ -43,7 +43,11 @@ Files
+@@ -43,7 +43,11 @@
  Ready patterns are always high, random at a given percentage, one-cycle
  pulses with one to N low cycles between them, or held low. The page table
  maps each instance and base to physical pages by a bijection, so each
@@ -26,7 +24,7 @@ index 1b6d686..ea4693f 100644
  model drops its work: nothing issued before a reset is answered after it,
  and completions and responses driven during reset are noise.
  
-@@ -69,12 +73,18 @@ Checks in every run
+@@ -69,12 +73,18 @@
    again in full after a clear or a base change; a leading run of transfers
    that had completed before the stop may have retired and keeps its bytes.
    Timestamps do not decrease and stay within the cycles since reset.
@@ -51,7 +49,7 @@ index 1b6d686..ea4693f 100644
    offered after its ``flt_halted`` is seen high, and no semaphore of it is
    written while it is halted.
  - MMU requests name a page of the instance's transfers and its base, with no
-@@ -154,7 +164,8 @@ Runs
+@@ -158,7 +168,8 @@
         again. Base changes 2 to 9 cycles after a descriptor moved to an idle
         instance with warm pages, near the grants of its first pieces, eight
         delays on every instance. A miss dropped by a base change while its
@@ -61,7 +59,7 @@ index 1b6d686..ea4693f 100644
     * - ``+test=faults``
       - DR-6, SR-2, SR-3, SR-6, two faulting pages in one transfer, clear
         packets for a running instance, a clear followed by a descriptor. A
-@@ -165,7 +176,8 @@ Runs
+@@ -169,7 +180,8 @@
         resumes in 400 cycles, then the reports are taken one at a time and
         each instance resumes only after its own. A base change inside the
         invalidation after a clear packet, and a count event behind 56
@@ -71,7 +69,7 @@ index 1b6d686..ea4693f 100644
     * - ``+test=completion``
       - DR-1, DR-4, SR-1, random latency out of order on every instance,
         completions held until two engines hold eight chunks each. A
-@@ -180,8 +192,9 @@ Runs
+@@ -186,8 +198,9 @@
         transfer complete behind an older one held on an engine, then new
         transfers on the same tags, the one on the younger's tag of 1 MiB.
     * - ``+test=random +seed=1``, ``+seed=2``
@@ -83,7 +81,7 @@ index 1b6d686..ea4693f 100644
         descriptors that move, at most one an instance in 300 cycles, are
         followed 2 to 8 cycles later by a base change of their instance.
  
-@@ -311,6 +324,66 @@ no engine raises before all eight are backlogged on it. Per engine the bench
+@@ -317,6 +330,66 @@
  also checks that the bytes of rounds 2 to 41 equal the credit less the
  carried deficits, and that each carry is below one chunk.
  
@@ -150,17 +148,15 @@ index 1b6d686..ea4693f 100644
  Protocol model counterexamples
  ------------------------------
  
-@@ -420,5 +493,3 @@ Where the documents leave a behaviour open, the bench assumes:
+@@ -426,5 +499,3 @@
    may still offer up to 16 of its chunks cut before the change.
  - A response for a ``miss_id`` whose request has not yet moved is ignored,
    as for any id with no request outstanding.
 -- A base change is sent to a halted instance only after its clear packet
 -  has moved.
-diff --git a/tb/ces_mmu_model.sv b/tb/ces_mmu_model.sv
-index 4693f66..867797f 100644
 --- a/tb/ces_mmu_model.sv
 +++ b/tb/ces_mmu_model.sv
-@@ -77,6 +77,7 @@ module ces_mmu_model
+@@ -77,6 +77,7 @@
            if (mmu_random_permissions) begin
              response[28:27] = 2'(random.next());
            end
@@ -168,7 +164,7 @@ index 4693f66..867797f 100644
            if (model.page_faults(i, vpn)) begin
              response[26:0] = 27'(random.next());
              response[29] = 1'b1;
-@@ -122,6 +123,9 @@ module ces_mmu_model
+@@ -122,6 +123,9 @@
          if (entry.response[29]) begin
            model.mmu_fault_response(entry.inst, entry.vpn);
          end
@@ -178,11 +174,9 @@ index 4693f66..867797f 100644
        end
        else if (!next_ready && random.percent(mmu_spurious_percent)) begin
          // a response for an id with no request outstanding, in a cycle in which no request can move
-diff --git a/tb/ces_ref_model_pkg.sv b/tb/ces_ref_model_pkg.sv
-index 061c82b..baff3d5 100644
 --- a/tb/ces_ref_model_pkg.sv
 +++ b/tb/ces_ref_model_pkg.sv
-@@ -9,6 +9,7 @@ package ces_ref_model_pkg;
+@@ -9,6 +9,7 @@
    // chunks an engine may still offer for an instance after it left the mask: the piece on the
    // piece bus, the one in the chunker and the chunks already cut, at most three a piece
    localparam int CONFIG_GRACE_CHUNKS = 16;
@@ -190,7 +184,7 @@ index 061c82b..baff3d5 100644
  
    function automatic logic [63:0] mix(logic [63:0] value);
      value = value ^ (value >> 30);
-@@ -136,6 +137,12 @@ package ces_ref_model_pkg;
+@@ -136,6 +137,12 @@
      longint coverage_start;
      int fault_responses;
      bit fault_vpn[longint];
@@ -203,7 +197,7 @@ index 061c82b..baff3d5 100644
      bit pages[longint];
      longint chunks;
      longint bytes;
-@@ -158,6 +165,9 @@ package ces_ref_model_pkg;
+@@ -158,6 +165,9 @@
        report_taken = 0;
        coverage_start = 0;
        fault_responses = 0;
@@ -213,7 +207,7 @@ index 061c82b..baff3d5 100644
        accepted = 0;
        retired = 0;
        chunks = 0;
-@@ -214,6 +224,8 @@ package ces_ref_model_pkg;
+@@ -214,6 +224,8 @@
      chunk_c offered[8];
      logic [63:0] multiplier_inverse;
      bit fault_pages[longint];
@@ -222,7 +216,7 @@ index 061c82b..baff3d5 100644
  
      // figures and case statistics
      longint last_timestamp;
-@@ -353,6 +365,54 @@ package ces_ref_model_pkg;
+@@ -353,6 +365,54 @@
        foreach (keys[k]) begin
          fault_pages.delete(keys[k]);
        end
@@ -277,7 +271,7 @@ index 061c82b..baff3d5 100644
      endfunction
  
      function int fault_page_count(int i);
-@@ -584,6 +644,7 @@ package ces_ref_model_pkg;
+@@ -584,6 +644,7 @@
                           offset, length, i, t.seq, t.expected_length(offset)));
          end
        end
@@ -285,7 +279,7 @@ index 061c82b..baff3d5 100644
        if (t.issued_end.exists(offset) && !t.rewind_allowed) begin
          fail($sformatf("bytes %0d to %0d of transfer %0d.%0d issued twice without a fault or base change",
                         offset, offset + length, i, t.seq));
-@@ -622,6 +683,15 @@ package ces_ref_model_pkg;
+@@ -622,6 +683,15 @@
        end
      endfunction
  
@@ -301,7 +295,7 @@ index 061c82b..baff3d5 100644
      function chunk_c chunk_taken(int e, longint at);
        chunk_c chunk;
        chunk = offered[e];
-@@ -745,7 +815,7 @@ package ces_ref_model_pkg;
+@@ -745,7 +815,7 @@
        longint offset;
        bit found;
        state = inst[i];
@@ -310,7 +304,7 @@ index 061c82b..baff3d5 100644
          fail($sformatf("fault report of instance %0d with code %0d", i, code));
        end
        if (!halted_now) begin
-@@ -755,7 +825,16 @@ package ces_ref_model_pkg;
+@@ -755,7 +825,16 @@
          fail($sformatf("second fault report of instance %0d before its clear", i));
        end
        state.reported = 1;
@@ -328,7 +322,7 @@ index 061c82b..baff3d5 100644
          fail($sformatf("fault report of instance %0d at va %h, a page the MMU did not fault", i, va));
        end
        found = 0;
-@@ -776,8 +855,14 @@ package ces_ref_model_pkg;
+@@ -776,8 +855,14 @@
      function void halted_rise(int i, longint at);
        instance_c state;
        state = inst[i];
@@ -345,7 +339,7 @@ index 061c82b..baff3d5 100644
        end
        state.halted = 1;
        state.halt_cycle = at;
-@@ -805,6 +890,9 @@ package ces_ref_model_pkg;
+@@ -805,6 +890,9 @@
        state.reported = 0;
        state.report_taken = 0;
        state.fault_responses = 0;
@@ -355,7 +349,7 @@ index 061c82b..baff3d5 100644
      endfunction
  
      function void fault_taken(int i);
-@@ -855,6 +943,16 @@ package ces_ref_model_pkg;
+@@ -855,6 +943,16 @@
        inst[i].fault_vpn[longint'(vpn)] = 1;
      endfunction
  
@@ -372,11 +366,9 @@ index 061c82b..baff3d5 100644
      // share window over whole rounds of every engine
      function void share_start(longint target, longint at);
        share_active = 1;
-diff --git a/tb/kladno_ces_tb.sv b/tb/kladno_ces_tb.sv
-index b41c544..1187364 100644
 --- a/tb/kladno_ces_tb.sv
 +++ b/tb/kladno_ces_tb.sv
-@@ -1241,6 +1241,7 @@ module kladno_ces_tb;
+@@ -1243,6 +1243,7 @@
      mmu_ready_pattern.set(READY_RANDOM, 60);
      mmu_spurious_percent = 20;
      mmu_random_permissions = 1;
@@ -384,7 +376,7 @@ index b41c544..1187364 100644
  
      // sixteen pages of instance 1 in one TLB set of four ways
      configure(1, 8'hFF, 4, 2);
-@@ -1314,7 +1315,9 @@ module kladno_ces_tb;
+@@ -1316,7 +1317,9 @@
      set_base(1, 27'h7_0707);
      wait_quiet(60000, "base change beside another instance");
  
@@ -395,7 +387,7 @@ index b41c544..1187364 100644
      complete_behind_held(30);
      for (int i = 0; i < 8; i++) begin
        set_base(i, 27'(rng.next()));
-@@ -1638,6 +1641,7 @@ module kladno_ces_tb;
+@@ -1691,6 +1694,7 @@
  
      base_change_during_invalidate();
      count_event_behind_completions();
@@ -403,7 +395,7 @@ index b41c544..1187364 100644
    endtask
  
    // a base change 10 cycles after a clear packet, inside the 32-cycle invalidation: the instance drains and
-@@ -1766,6 +1770,434 @@ module kladno_ces_tb;
+@@ -1819,6 +1823,434 @@
      mmu_delay_high = 20;
    endtask
  
