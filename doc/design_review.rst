@@ -250,7 +250,7 @@ run or document change.
      - A test for each, or the reason no port can show it.
      - Sign-off mutants; bench of revision B.
      - Two caught by new cases (28/30 and 19/20); three that no port can
-       show are explained in run mutants-MUTCOMMIT, and the refill's write
+       show are explained in run mutants-3569526, and the refill's write
        permission is caught by the bench of revision B.
    * - CR-6
      - Hold at FF signed off at 4.4 ps while the flow repaired to 6 ps.
