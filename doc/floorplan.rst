@@ -90,7 +90,7 @@ of standard cells, which would derive a core of 268.218 x 179.010 um; on the
 frozen outline it starts at 52.03%. Scan flip-flops are larger than the plain
 ones (1.35 against 1.08 um wide), and placement adds port and repair buffers
 and taps, so the placed design sits at 55.3%; the clock tree and the hold
-buffers bring the final layout to 55.9% (run ``signoff-eba1357``, figures of
+buffers bring the final layout to 55.9% (run ``layout-eba1357``, figures of
 ``make figures``). The floorplan check allows 52% +- 6 points.
 
 Macros

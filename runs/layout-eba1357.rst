@@ -55,4 +55,4 @@ Run
   at FF, above the 6 ps intended. Setup lost 10.5 ps to the hold buffers on
   shared paths and stays positive. The slack, electrical, parasitics and
   corners checks passed; the whole sign-off of this layout is run
-  ``signoff-LAYOUTCOMMIT``.
+  ``signoff-744edb4``.
