@@ -267,7 +267,8 @@ run or document change.
        recorded run; every empty field of ``runs/runs.csv`` says "not
        measured".
      - Release run of the frozen design.
-     - RELEASERESULT
+     - SIGNOFF PASS at ``--release``, 29 passed, record compared, run
+       signoff-744edb4.
    * - CR-8
      - The layout picture showed the clock tree over a core that looked
        empty.

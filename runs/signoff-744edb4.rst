@@ -70,3 +70,23 @@ Figures
   (15,120 to 270,237 ns). The SRAM views are typical only and their power is
   the requirements' estimate, so paths through the macros, the power and the
   IR drop are estimates.
+
+Release run
+  In the same clone, after the record was committed (commit ``53cc855``,
+  no input of the layout or the checks changed):
+  ``signoff run signoff/kladno_ces.toml --release -j 8``, 21 minutes, without
+  ``--record``, so that the record check compares with ``runs/signoff.csv``.
+
+  .. code-block:: text
+
+     PASS  mutants      2 of 2 items passed, 1278 s
+     PASS  goals        6 of 6 items passed, 0 s
+     N/A   faults       no [[fault]] is listed for this run
+     PASS  record       23 of 23 items passed, 0 s
+     SIGNOFF PASS kladno_ces: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Not applicable, with sign-off's reasons: ``frozen`` (the configuration
+  freezes nothing), ``antenna`` (the kit has no antenna rules), ``rebuilt``
+  (no committed view), ``levels`` (no hardened block), ``faults`` (no
+  project fault listed). The DRC deck ran on 107 of the die's 532 windows,
+  drawn by sign-off.
