@@ -39,6 +39,7 @@ LAYOUT_STEPS := floorplan place cts route final views signoff
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+include eco/eco.mk
 
 # own checks: scan flush, four-state reset check, protocol models
 ifneq ($(wildcard tests/tests.mk),)

@@ -245,15 +245,19 @@ $(VIEWS_CHECK_DIR)/%.pass:
 	$(call views_check_run,$(views_stem)_$*.sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS_CHECK_DIR)/$*.log)
 	touch $@
 
-# The whole sign-off on the final DEF and GDS. It needs most of the memory:
-# nothing else heavy runs beside it. SIGNOFF_ARGS=--record renews the
-# figures in runs/signoff.csv after a change that moves them.
+# The whole sign-off of the frozen design and then of the ECO, each on its
+# final DEF and GDS, and the project's own checks on both. A sign-off run
+# needs most of the memory, so the two run one after the other.
+# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv after a
+# change that moves them, and --release applies the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-frozen
 
-signoff: eco
+signoff: signoff-frozen eco-signoff own-checks
+
+signoff-frozen: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # One ECO round on each new routed database for the last slew, setup and
