@@ -158,20 +158,26 @@ slack-correlation:
 # hand-off views: GDS, abstract LEF, final netlist, and at each corner the
 # SPEF, the Liberty model and the plain SDC of each mode. ASAP7 has one set
 # of extraction rules, so the three SPEF files come from the same rules.
+# The block is handed over after the write-permission ECO, so the views are
+# the ECO's (eco/eco.mk); make views-frozen writes the frozen design's into
+# build/views/frozen.
 DESIGN_TOP := kladno_ces
 VIEWS_DIR ?= build/views
-VIEWS_DEF ?= $(FLOW_BUILD)/6_final.def
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+VIEWS_LAYOUT ?= eco-layout
+VIEWS_RESULTS ?= $(abspath build/eco/flow/results/asap7/$(DESIGN_TOP)/base)
+VIEWS_DEF ?= $(VIEWS_RESULTS)/6_final.def
+VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_MODES := func $(FLOW_SDC) shift $(or $(SDC_SHIFT),constraints/kladno_ces_shift.sdc)
 VIEWS_TIMING_EXE ?= openroad
 views_stem = $(VIEWS_DIR)/$(DESIGN_TOP)
 
-.PHONY: views
+.PHONY: views views-frozen
 
-views: eco
+views: $(VIEWS_LAYOUT)
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(views_stem).gds
+	cp $(VIEWS_GDS) $(views_stem).gds
 	cp $(VIEWS_NETLIST) $(views_stem).v
 	$(MAKE) --no-print-directory $(foreach corner,$(FLOW_REPORT_CORNERS),$(views_stem)_$(corner).spef \
 	  $(views_stem)_func_$(corner).sdc $(views_stem)_shift_$(corner).sdc $(views_stem)_$(corner).lib)
@@ -187,6 +193,10 @@ $(views_stem)_%.spef $(views_stem)_func_%.sdc $(views_stem)_shift_%.sdc: $(VIEWS
 	  DESIGN_NAME=$(DESIGN_TOP) PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(VIEWS_TIMING_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views_sdc.tcl \
 	  > $(VIEWS_DIR)/$*_sdc.log
+
+views-frozen:
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT=eco VIEWS_RESULTS=$(FLOW_RESULTS) \
+	  VIEWS_DIR=$(VIEWS_DIR)/frozen
 
 # Liberty model of one corner, and the LEF with SS, from the corner's SPEF
 # and its functional SDC without set_driving_cell
@@ -204,7 +214,7 @@ $(views_stem)_%.lib: $(VIEWS_ODB) $(views_stem)_%.spef $(views_stem)_func_%.sdc 
 VIEWS_CHECK_EXE ?= sta
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CHECK_TOLERANCE ?= 3
-VIEWS_SIGNOFF_REPORT ?= build/signoff/$(DESIGN_TOP)/report.json
+VIEWS_SIGNOFF_REPORT ?= build/signoff/$(if $(filter $(FLOW_RESULTS),$(VIEWS_RESULTS)),$(DESIGN_TOP),$(DESIGN_TOP)_eco)/report.json
 VIEWS_CHECKS := $(foreach mode,func shift,$(foreach corner,$(FLOW_REPORT_CORNERS),$(mode)_$(corner)))
 
 # In OpenSTA the kit's ICG cells pass no rising clock edge while SE is held

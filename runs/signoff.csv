@@ -20,3 +20,25 @@ kladno_ces,setup_slack_ns,0.021031
 kladno_ces,synth_cells,52376
 kladno_ces,timed_endpoints,60420
 kladno_ces,wire_length_um,633812
+kladno_ces_eco,bench_cpl_to_sem_cycles,5
+kladno_ces_eco,bench_cycles,240997
+kladno_ces_eco,bench_cycles_per_chunk,2
+kladno_ces_eco,bench_head_to_chunk_cycles,8
+kladno_ces_eco,bench_rounds,40
+kladno_ces_eco,bench_share_error_pct,0.687
+kladno_ces_eco,bench_window_cycles,216936
+kladno_ces_eco,bench_window_end_ns,270237
+kladno_ces_eco,bench_window_start_ns,15119.8
+kladno_ces_eco,cell_area_um2,9416.16
+kladno_ces_eco,core_area_um2,47922
+kladno_ces_eco,die_area_um2,49831.5
+kladno_ces_eco,eco_changed_cells,197
+kladno_ces_eco,excepted_endpoints,0
+kladno_ces_eco,exceptions,2
+kladno_ces_eco,hold_slack_ns,0.00842
+kladno_ces_eco,period_ns,1.176
+kladno_ces_eco,power_mw,93.8515
+kladno_ces_eco,setup_slack_ns,0.022776
+kladno_ces_eco,synth_cells,52585
+kladno_ces_eco,timed_endpoints,60420
+kladno_ces_eco,wire_length_um,637937
