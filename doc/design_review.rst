@@ -311,8 +311,9 @@ mid-fault. All six hold in the revision as fixed, with the findings below.
      - The fault registers load the request register of the lookup being
        read in every cycle without an MMU fault, so the result cycle finds
        the denied lookup's instance and address there (Translation).
-     - ECO bench, case of a source miss with a read-only destination.
-     - Open until the ECO bench runs.
+     - Bench of revision B, ``+test=faults``, case of a source miss with a
+       read-only destination.
+     - Pass, run signoff-eco-47c1ffa.
    * - ER-2
      - An MMU fault of one instance and a write fault of another in one
        cycle were said to both be reported within a few cycles, but the
@@ -322,16 +323,18 @@ mid-fault. All six hold in the revision as fixed, with the findings below.
      - The interface states the real outcome: the MMU's fault is reported,
        and the chunk's destination is translated again under the ordinary
        rules. No chunk reaches a page that its translation marks read-only.
-     - ECO bench, random runs with read-only pages and MMU faults.
-     - Open until the ECO bench runs.
+     - Bench of revision B, ``+test=faults`` (MMU and write faults swept
+       across each other) and the random runs with read-only pages.
+     - Pass, run signoff-eco-47c1ffa.
    * - ER-3
      - A fault and a base change of the same instance in one cycle had no
        stated outcome, and code 3 makes the meeting common.
      - minor
      - The fault wins: the instance halts and reports, and the new base is
        stored and used from the clear on (interface, ordering table).
-     - ECO bench, base change during read-only faults.
-     - Open until the ECO bench runs.
+     - Bench of revision B, ``+test=faults``, base change swept across a
+       write fault.
+     - Pass, run signoff-eco-47c1ffa.
    * - ER-4
      - The interface allowed only chunks cut before the denied one to issue,
        while chunks of other pieces can be offered until ``flt_halted``
@@ -341,3 +344,13 @@ mid-fault. All six hold in the revision as fixed, with the findings below.
      - Wording fixed in both documents.
      - Reading of the documents.
      - Fixed.
+   * - ER-5
+     - Found by the bench of revision B, not by the review: with ``rst_n``
+       low for one cycle, a denied lookup read in that cycle left
+       ``lookup_write_ok_q`` clear, and a code 3 fault of the old lookup was
+       offered in the first cycle after reset.
+     - moderate
+     - ``lookup_write_ok_q`` resets to 1.
+     - Bench of revision B, ``+test=faults``, one-cycle reset swept across a
+       denied lookup.
+     - Pass, run signoff-eco-47c1ffa.
