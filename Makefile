@@ -68,6 +68,9 @@ help:
 	@echo "$(LAYOUT_STEPS): layout and sign-off, from flow/flow.mk"
 	@echo "scan-flush    shift through every chain of the placed netlist (scan-flush-bad: its bad case)"
 	@echo "xcheck        four-state reset check of RTL and netlist (xcheck-bad: its bad case)"
+	@echo "eco-layout    revision B as an ECO on the frozen design's routed database (eco-report: its figures)"
+	@echo "views         the ECO's hand-off views in build/views (views-check: their check; views-frozen)"
+	@echo "figures       cell count, utilisation and SLVT share of the final netlist"
 	@echo "model         the protocol models, outside CI"
 	@echo "ci            the test command of continuous integration"
 
@@ -120,7 +123,7 @@ sim:
 CI_OUT := build/signoff/ci_function
 PLACED_NETLIST := build/flow/3_place.v
 
-CI_STEPS := tools-check ci-function place-check place-check-bad ci-early ci-equivalence keep-check keep-check-bad scan-flush scan-flush-bad xcheck xcheck-bad
+CI_STEPS := tools-check ci-function ci-eco-function place-check place-check-bad ci-early ci-equivalence keep-check keep-check-bad scan-flush scan-flush-bad xcheck xcheck-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -136,6 +139,17 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT) | tee build/ci_function.log
 	! grep -q '^SIGNOFF FAIL' build/ci_function.log
 
+
+# the same function checks on revision B, the copy with eco/*.patch applied
+CI_ECO_OUT := build/signoff/ci_eco_function
+
+.PHONY: ci-eco-function
+
+ci-eco-function: eco-source
+	mkdir -p build
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_ECO_OUT) \
+	  | tee build/ci_eco_function.log
+	! grep -q '^SIGNOFF FAIL' build/ci_eco_function.log
 
 ci-early: place
 	mkdir -p build
