@@ -129,10 +129,12 @@ than 3 ps, and when more endpoints are unconstrained or more register clock
 pins have no clock than at sign-off. With the ``func`` files it also reads
 the corner's Liberty model and checks that it has a pin for every port.
 ``make views-check-bad`` runs it on three inputs that must fail: the
-``func`` file of ``constraints/``, which sources the sign-off procedures, a plain file
-with one port name misspelt, and the FF file timed at SS. On the signed-off layout of run ``signoff-b1eb6e7``
-each of the four worst slacks agreed with sign-off's within 1.1 ps, in both
-modes at every corner, and no endpoint was left unconstrained.
+``func`` file of ``constraints/``, which sources the sign-off procedures, a
+plain file with one port name misspelt, and the FF file timed at SS. On the
+views of the ECO (run ``signoff-eco-47c1ffa``) each of the four worst slacks
+agreed with sign-off's within 1.7 ps, in both modes at every corner, and no
+endpoint was left unconstrained; each bad case failed. On the layout of run
+``signoff-b1eb6e7`` they had agreed within 1.1 ps.
 
 In OpenSTA the kit's ICG cells pass no rising clock edge while their ``SE``
 is held at 1, so with the kit's Liberty as it stands the ``shift`` mode
@@ -150,8 +152,9 @@ mean clock arrival at the registers. At the ``clk`` pin an input delay is
 the budget plus that arrival and an output delay the budget less it. With
 5% on-chip variation the arrival has an early and a late value, and sign-off
 takes the late one for ``-max`` and the early one for ``-min``, as the
-hand-off SDC files do. The arrivals below are those of the signed-off
-layout, and ``make views`` measures them again on a new one.
+hand-off SDC files do. The arrivals below are those of the ECO's signed-off
+layout (run ``signoff-eco-47c1ffa``), which the block is handed over as, and
+``make views`` measures them again on a new one.
 
 .. list-table::
    :header-rows: 1
@@ -162,17 +165,17 @@ layout, and ``make views`` measures them again on a new one.
      - TT
      - FF
    * - Mean
-     - 339.9
-     - 254.4
-     - 206.0
+     - 338.9
+     - 253.3
+     - 205.0
    * - Early
-     - 315.4
-     - 236.5
-     - 191.9
+     - 314.5
+     - 235.5
+     - 190.9
    * - Late
-     - 364.3
-     - 272.2
-     - 220.0
+     - 363.2
+     - 271.1
+     - 218.9
 
 .. list-table::
    :header-rows: 1
@@ -188,44 +191,44 @@ layout, and ``make views`` measures them again on a new one.
      - Output FF
    * - ``ing_*``
      - 530
-     - 894.3
-     - 802.2
-     - 750.0
-     - 165.7
-     - 257.8
-     - 310.0
+     - 893.2
+     - 801.1
+     - 748.9
+     - 166.8
+     - 258.9
+     - 311.1
    * - ``eng_*``
      - 470
-     - 834.3
-     - 742.2
-     - 690.0
-     - 105.7
-     - 197.8
-     - 250.0
+     - 833.2
+     - 741.1
+     - 688.9
+     - 106.8
+     - 198.9
+     - 251.1
    * - ``mmu_*``
      - 765
-     - 1129.3
-     - 1037.2
-     - 985.0
-     - 400.7
-     - 492.8
-     - 545.0
+     - 1128.2
+     - 1036.1
+     - 983.9
+     - 401.8
+     - 493.9
+     - 546.1
    * - ``sem_*``, ``flt_*``
      - 590
-     - 954.3
-     - 862.2
-     - 810.0
-     - 225.7
-     - 317.8
-     - 370.0
+     - 953.2
+     - 861.1
+     - 808.9
+     - 226.8
+     - 318.9
+     - 371.1
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 470
-     - 834.3
-     - 742.2
-     - 690.0
-     - 105.7
-     - 197.8
-     - 250.0
+     - 833.2
+     - 741.1
+     - 688.9
+     - 106.8
+     - 198.9
+     - 251.1
 
 The budgets and delays are ``-max`` in ps in the ``func`` mode. ``-min`` is
 0 against the mean arrival on every port, so at the ``clk`` pin an input's
@@ -274,3 +277,19 @@ Integration
   to ``scan_out[k]``. Each scan flip-flop has only an inverted output, so a
   chain inverts its data once for each flip-flop and for each inverter that
   repair placed on it; ``make scan-flush`` traces both.
+- The chains hold 204 or 205 flip-flops each (13,083 in all) and are the
+  same in the frozen design and the ECO, which adds no flip-flop. Their
+  order is in ``build/flow/reports/asap7/kladno_ces/base/scan_chains.txt``,
+  which ``make scan-flush`` reads.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view only, which stands for every
+corner with 10% derates, and their power is the requirements' estimate
+(3 mW for each 64x256 and 256x64 macro, 5 mW for each 256x128 and 1.5 mW
+for each 128x64). So these figures of the views and the run records are
+estimates: every path into or out of a macro in the Liberty models and the
+slack reports, the power of the workload (of which about 81.4 mW is the
+macros'), and the static IR drop. The abstract LEF and GDS take the macros
+as the kit's abstracts, so the DRC and LVS of sign-off read only their pins.
