@@ -17,3 +17,6 @@ layout-r09,1bbee64,final,16.6,0.0,6.1,176,0,9548
 signoff-r09,1bbee64,sign-off,29.8,0.0,2.2,not measured,0,9382
 layout-b1eb6e7,b1eb6e7,final,21.1,0.0,6.0,138,0,9370
 signoff-b1eb6e7,b1eb6e7,sign-off,31.5,0.0,4.4,not measured,0,9370
+layout-eba1357,eba1357,final,14.7,0.0,9.9,156,0,9413
+signoff-744edb4,744edb4,sign-off,21.0,0.0,8.3,not measured,0,9413
+signoff-eco-47c1ffa,47c1ffa,sign-off,22.8,0.0,8.4,not measured,0,9416
