@@ -95,3 +95,20 @@ Not checked
   changed RTL was proved against it. The ECO adds no flip-flop, so the scan
   chains are the frozen design's; ``make own-checks`` flushed all 64 of
   them through the ECO's final netlist.
+
+Release run
+  In the same clone, after the record was committed (commit ``53e43dc``):
+  ``signoff run signoff/kladno_ces_eco.toml --release -j 8``, 21 minutes,
+  without ``--record``.
+
+  .. code-block:: text
+
+     PASS  mutants      2 of 2 items passed, 1232 s
+     PASS  goals        7 of 7 items passed, 0 s
+     PASS  record       24 of 24 items passed, 0 s
+     SIGNOFF PASS kladno_ces_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  The hand-off views of this layout (``make views``) passed
+  ``make views-check`` within 1.7 ps of this run's slack in both modes at
+  SS, TT and FF, and ``make own-checks`` flushed all 64 chains of both final
+  netlists and passed the four-state check on both designs.
