@@ -227,8 +227,9 @@ run or document change.
        database with the port delays as numbers against ``clk``; the
        integration notes give every budget as a number.
      - ``make views-check`` and ``make views-check-bad``.
-     - Pass: every slack within 1.1 ps of sign-off's, each bad case fails,
-       on the layout of signoff-b1eb6e7.
+     - Pass: every slack within 1.1 ps of sign-off's on the layout of
+       signoff-b1eb6e7, within 1.7 ps on the ECO's views of
+       signoff-eco-47c1ffa; each bad case fails.
    * - CR-3
      - The SLVT share and the cell count came from the synthesized netlist,
        while repair, hold buffers and the clock tree add about 8,000 cells.

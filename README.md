@@ -5,87 +5,128 @@ isolated GPU instances share eight copy engines through it: it queues each
 instance's transfer descriptors, cuts every transfer into chunks that never
 cross a 2 MiB page, translates them through a four-way TLB shared by all
 instances, hands them to the engines by deficit round robin, and writes one
-semaphore for each transfer in queue order. A translation fault halts only its
-own instance. The block is one flat level, `kladno_ces`, in SystemVerilog for
-ASAP7 at 850 MHz, with about 52,000 cells and 14 SRAM macros.
+semaphore for each transfer in queue order. A fault halts only its own
+instance. The block is one flat level, `kladno_ces`, in SystemVerilog for
+ASAP7 at 850 MHz, with about 52,000 cells and 14 SRAM macros. Revision B adds
+a check of the write-permission bit on every destination translation, taken
+as an ECO on the signed-off layout: a chunk bound for a read-only page faults
+its instance instead of issuing.
 
 ![Routed layout](runs/kladno_ces.png)
 
-The picture is the routed block of run `signoff-b1eb6e7`: the TLB macros on
+The picture is the routed block of run `layout-eba1357`, whose final DEF
+run `signoff-744edb4` rebuilt byte for byte from a clean clone: the TLB macros on
 the west edge, the eight descriptor-queue macros in facing pairs, the
 semaphore and count macros on the east, the clock tree, and the chunkers
-along the engine ports on the south.
+along the engine ports on the south. `runs/kladno_ces_units.png` shows the
+placed cells coloured by unit (KLADNO-CES floorplan).
 
 ## Targets and results
 
-All figures come from run `signoff-b1eb6e7`, a clean clone of commit
-`b1eb6e7` (RTL freeze), unless another run is named.
+The frozen design is commit `b1eb6e7` (RTL freeze), laid out and signed off
+in run `signoff-744edb4`, a clean clone of commit `744edb4`. The ECO is
+revision B on that database, signed off in run `signoff-eco-47c1ffa`, a
+clean clone of commit `47c1ffa`. Both were signed off against the same
+limits; every figure below comes from those two runs unless another run is
+named.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable |
-| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns (850 MHz) | setup slack +31.5 ps |
-| Hold, SS / TT / FF (8 ps) | 0 ps | +17.6 / +10.7 / +4.4 ps |
-| Clock, `shift` | 10 ns | setup slack +6,371 ps |
-| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, `CHUNK_BUF_DEPTH` = 4 |
-| SLVT share | at most 35% of cells | 9.1% synthesized |
-| Outline | 1.5:1, 52% starting utilisation | core 268.11 x 178.74 um, 55.8% after routing |
-| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed (`make scan-flush`) |
-| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only |
-| Static IR drop | 3% per rail | 1.78% (estimate: abstract SRAM models) |
-| Sustained issue | at most 3.0 cycles a chunk | 2.000 |
-| Share error | at most 5% | 0.000% (40 rounds); 0.859% at 4 KiB chunks |
-| Queue head to chunk | at most 9 cycles | 8 |
-| Last completion to semaphore | at most 8 cycles | 5 |
-| TLB lookup reserve for the write check | 60 ps at SS | 319.6 ps (`make tlb-path`) |
+| Target | Limit | Frozen design | ECO (revision B) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` |
+| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns (850 MHz) | setup slack +21.0 ps | +22.8 ps |
+| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps |
+| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps |
+| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed |
+| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% |
+| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% |
+| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) |
+| Pins, pin order, macros | unchanged by the ECO | | unchanged (sign-off `frozen`) |
+| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed |
+| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same |
+| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) |
+| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 |
+| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% |
+| Queue head to chunk | at most 9 cycles | 8 | 8 |
+| Last completion to semaphore | at most 8 cycles | 5 | 5 |
+| TLB lookup, setup at SS | 60 ps reserve for the check | 244.1 ps (result register) | 140.7 ps |
+| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 |
 
-Power in the workload run is 92.4 mW, of which 81.5 mW is the macros'
-estimated power. Run records are in `runs/`, with the table of runs in
-`runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
+The sustained workload (`+test=workload +seed=1`) draws transfer lengths,
+page-crossing offsets, every chunk size, weights from 1 to 15 and completion
+latencies from 64 to 100 cycles, with all eight instances backlogged on all
+eight engines (run `bench-5e9159c`). Power in its window is 93.7 mW for the
+frozen design and 93.9 mW for the ECO, of which about 81.4 mW is the
+macros' estimated power. Run records are in `runs/`, with the table of runs
+in `runs/runs.csv` and the recorded sign-off figures of both configurations
+in `runs/signoff.csv`.
 
 ## Status
 
-The frozen design is signed off: run `signoff-b1eb6e7` gave SIGNOFF PASS,
-and the project's own checks (scan flush, four-state reset check, floorplan
-check, kept-register check) pass on it. The RTL was frozen at commit
-`b1eb6e7`, which also fixes the outline: core 268.11 x 178.74 um
-(47,922 um2), die 272.214 x 183.06 um, 1.5:1 and wider than tall, from 52%
-starting utilisation of cells and macros. A later RTL change needs a reason
-from a report, a review or a failing test. Commits after `b1eb6e7` move the
-router's own options into `tools/` without changing them (the final DEF was
-rebuilt byte for byte) and add documents and reports.
+Closed:
 
-Not done yet: the write-permission ECO and its sign-off, and a release run.
-The macros' timing views are typical only and their power is an estimate,
-so paths through them, the power and the IR drop are estimates. Five mutants
-survive the bench (three that no output can show before the ECO), within the
-sign-off bars; they are listed in the run record.
+- The frozen design is signed off from a clean clone, at the release bars
+  too, with the outline as a goal of the limits; the project's own checks
+  (scan flush, four-state reset check, floorplan check, kept-register check,
+  views check) pass on it.
+- Revision B is specified, reviewed before its patch (the Revision B rows of
+  the design review), and taken as a scripted ECO on the signed-off
+  database (`eco/`): 197 instances changed, pins, pin order, outline
+  and macro placement kept, signed off against the same limits with its own
+  `[frozen]` table and goal. Both configurations pass
+  `signoff run ... --release` (runs `signoff-744edb4` and
+  `signoff-eco-47c1ffa`), and `runs/signoff.csv` holds both recorded.
+- The hand-off views of the ECO (`make views`): GDS, abstract LEF, Liberty
+  at SS, TT and FF, netlist, SPEF, and a plain SDC of each mode and corner
+  that loads in a plain timing session (`make views-check`).
+
+Open, and not signed off beyond what sign-off reads:
+
+- The macros' timing views are typical only and their power is the
+  requirements' estimate, so paths through the macros, the power and the IR
+  drop are estimates.
+- Three mutants survive that no port can show (a register-file write clock
+  inverted and a TLB macro enable stuck at one, in both designs; the
+  refill's stored write permission in the frozen design alone, which the
+  ECO's bench catches); run `mutants-3569526` gives the reasons.
+- The ECO's final netlist was not proved against the changed RTL by the
+  equivalence tool of `tools/` (no answer after 38 minutes); sign-off's
+  `equiv` and `rtl` checks pass on it.
+- Started from all ones before reset, the RTL assertion
+  `lookup_takes_one_cycle` fails at the first edge; the bench starts from
+  zeros and the netlists carry no assertions.
+- Sign-off's DRC reads a sample of the die's windows (107 of 532).
 
 ## Using the repository
 
 The project needs the machine's `signoff` command (the sign-off, configured
-in `signoff/kladno_ces.toml` with the specification's limits in
-`signoff/kladno_ces.limits.toml`), OpenROAD-flow-scripts with the ASAP7
-platform at `$FLOW_HOME`, `openroad`, Verilator, and the four tools that
-`tools/README.rst` lists with their versions and steps.
+in `signoff/kladno_ces.toml` and `signoff/kladno_ces_eco.toml`, both with
+the specification's limits in `signoff/kladno_ces.limits.toml`),
+OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, `openroad`,
+OpenSTA (`sta`), Verilator, and the four tools that `tools/README.rst`
+lists with their versions and steps.
 
 | Command | Result |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL |
 | `make synth` | Netlist, cell count and timing by class in `build/synth` |
-| `make place`, `make eco` | The layout flow to placement, and to the routed and repaired block |
-| `make signoff` | The whole sign-off on the final layout |
-| `make views` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC in `build/views` |
+| `make place`, `make eco` | The frozen design's layout flow to placement, and to the routed and repaired block |
+| `make eco-layout` | Revision B as an ECO on the frozen design's routed database, in `build/eco` (`make eco-report` for its figures) |
+| `make signoff` | The whole sign-off of the frozen design, then of the ECO, then the own checks on both; `SIGNOFF_ARGS=--release` for the release bars |
+| `make views`, `make views-check` | The ECO's hand-off views in `build/views`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
+| `make figures`, `make clock-report`, `make slack-correlation` | Final-netlist figures, clock and slack of each corner, and the flow's slack against sign-off's |
 | `make model` | The protocol models, outside CI |
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with pipeline, memories,
-  clocking and floorplan
+  clocking, floorplan and its revisions
 - `doc/interface.rst`: ports, packet formats, handshakes and ordering
-- `doc/design_review.rst`: review findings and the test or run for each
+- `doc/design_review.rst`: review findings, closure rows and the review of
+  revision B, with the test or run for each
 - `doc/floorplan.rst`: floorplan, pins, power grid, scan, clock tree and
   routing, derived
-- `doc/integration.rst`: constraints, hand-off views and integration notes
+- `doc/integration.rst`: constraints, hand-off views, port budgets and what
+  a parent must supply
 - `tb/README.rst`, `tests/README.rst`, `model/README.rst`: the testbench,
   the project's own checks and the protocol models
