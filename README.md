@@ -63,6 +63,12 @@ in `runs/signoff.csv`.
 
 ## Status
 
+Release 1.0 is commit `ad4dc20`. From a clean checkout of it,
+`make signoff SIGNOFF_ARGS=--release` rebuilt the frozen design and the ECO
+to GDS, gave SIGNOFF PASS at the release bars on both configurations, and
+passed the project's own checks on both (run `release-ad4dc20`). Later
+commits add only this run's record and this paragraph.
+
 Closed:
 
 - The frozen design is signed off from a clean clone, at the release bars
