@@ -20,4 +20,5 @@ signoff-b1eb6e7,b1eb6e7,sign-off,31.5,0.0,4.4,not measured,0,9370
 layout-eba1357,eba1357,final,14.7,0.0,9.9,156,0,9413
 signoff-744edb4,744edb4,sign-off,21.0,0.0,8.3,not measured,0,9413
 signoff-eco-47c1ffa,47c1ffa,sign-off,22.8,0.0,8.4,not measured,0,9416
-release-ad4dc20,ad4dc20,release,21.0 / 22.8,0.0,8.3 / 8.4,not measured,0,9413 / 9416
+release-ad4dc20-frozen,ad4dc20,release sign-off,21.0,0.0,8.3,not measured,0,9413
+release-ad4dc20-eco,ad4dc20,release sign-off,22.8,0.0,8.4,not measured,0,9416
