@@ -278,6 +278,18 @@ run or document change.
        the floorplan note.
      - ``make runs/kladno_ces_units.png``.
      - Done, layout-eba1357.
+   * - CR-9
+     - The plan placed spare cells near the TLB result logic and the
+       chunkers for the late change. The frozen layout has none, and no
+       document said so.
+     - minor
+     - None for release 1.0: revision B was taken by placing new cells in
+       the routed layout, which the change allowed (197 instances changed,
+       under the 2% bound). The 1 GHz grade carries spare-cell islands
+       (KLADNO-CES floorplan, Spare cells).
+     - Reading of the frozen layout; ECO record of revision B.
+     - Departure recorded; revision B signed off without spares, run
+       signoff-eco-47c1ffa.
 
 Revision B
 ----------
