@@ -40,6 +40,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 include eco/eco.mk
+include grade_1ghz/grade.mk
 
 # own checks: scan flush, four-state reset check, protocol models
 ifneq ($(wildcard tests/tests.mk),)
