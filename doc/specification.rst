@@ -630,3 +630,166 @@ Revisions
      - A chunk whose destination translation has its ``write_ok`` bit clear
        faults its instance with code 3 instead of issuing (see Translation).
        The change is made as an ECO on the signed-off layout of revision A.
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade is revision B with ``clk`` at 1.000 ns in the ``func`` mode,
+built as a drop-in for the same chip floorplan: the same die of 272.214 by
+183.060 um, the same pin edges, pin shapes and pin order, the same function
+and cycle bounds, and the same margins (35 ps of setup and 8 ps of hold
+uncertainty, 5% on-chip variation, setup at SS, hold at SS, TT and FF). The
+``shift`` mode stays at 10 ns. Release 1.0's two designs are built unchanged
+beside it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Ports to neighbours on the same clock keep their share of the period. The
+MMU port keeps its 765 ps, because the translation fabric's wire across half
+the die does not speed up with the clock, so the block keeps only about
+235 ps of that path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside at 850 MHz
+     - Outside at 1 GHz
+     - Inside at 1 GHz
+   * - ``ing_*``
+     - 530 ps
+     - 451 ps (45%)
+     - 549 ps
+   * - ``eng_*``
+     - 470 ps
+     - 400 ps (40%)
+     - 600 ps
+   * - ``sem_*``, ``flt_*``
+     - 590 ps
+     - 502 ps (50%)
+     - 498 ps
+   * - ``mmu_*``
+     - 765 ps
+     - 765 ps
+     - 235 ps
+   * - ``clk``, ``rst_n``, scan
+     - 470 ps
+     - 400 ps (40%)
+     - 600 ps
+
+The inside figure is what remains of the period before clock skew, the
+35 ps of uncertainty and the capturing register's setup time. For IR
+analysis the macros' estimated power scales with the clock: 3.53 mW for each
+64x256 and 256x64 macro, 5.88 mW for each 256x128 and 1.76 mW for each
+128x64.
+
+Timing plan by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The classes below are those of revision B's sign-off at 1.176 ns with less
+than 176 ps of setup slack, the margin that the shorter period takes away
+(1,866 of 30,210 endpoints). Revision B was then synthesized and laid out at
+1.000 ns with the frozen design's floorplan and flow settings, and signed off
+for slack alone (run ``grade-r01``): the layout's repair closes every class
+that does not end at a pin. The last column is the grade's change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - Class (start to end)
+     - Budget at 1 GHz
+     - Revision B, 1.176 ns
+     - Revision B, 1 GHz (``grade-r01``)
+     - Change in the grade
+   * - ``mmu_req_ready`` to the MMU request registers (61 endpoints)
+     - 235 ps inside
+     - +22.8 ps
+     - +5.8 ps
+     - RTL: the ready drives the request's valid register and its own pin
+       register only (see below); both registers beside the pin
+   * - Chunker ``src_va_q``, ``dst_va_q`` to the address, length and port
+       registers (825)
+     - one cycle
+     - +32.7 ps
+     - +41.6 ps
+     - none: closed by the layout's sizing
+   * - Arbiter ``pick_inst_q`` to ``deficit_q`` (525)
+     - one cycle
+     - +41.0 ps
+     - +24.8 ps
+     - none
+   * - ``u_cpl.cycle_count`` to itself (9)
+     - one cycle
+     - +62.0 ps
+     - +81.3 ps
+     - none
+   * - Completion ``stop_q`` to the TLB lookup and macro address (56)
+     - one cycle less the macros' 50 ps clock lead
+     - +79.5 ps
+     - +50.4 ps
+     - none
+   * - ``mmu_rsp_data`` to ``u_tlb.rsp_pin_q`` (33)
+     - 235 ps inside
+     - +113.7 ps
+     - +3.1 ps setup, -15.5 ps hold at FF
+     - floorplan: the MMU pin registers beside their pins
+   * - TLB lookup to ``u_tlb.lookup_write_ok_q`` (1)
+     - one cycle, no reserve
+     - +140.7 ps
+     - +252.0 ps
+     - none
+   * - ``sem_ready`` to ``u_cpl.sem_entry``; ``eng_chunk_ready`` to the
+       chunker (179)
+     - 498 ps and 600 ps inside
+     - +135.7 ps, +96.5 ps
+     - +12.3 ps, +40.6 ps
+     - none
+
+The layout is held to the placement target first: placed timing at SS, with
+scan flip-flops, clock gates, on-chip variation and uncertainty, within 5% of
+the period (50 ps) before the clock tree is built.
+
+RTL changes of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's RTL is revision B's with these changes. No stage is added, so
+the Latency tables stand unchanged: 8 cycles from queue head to chunk
+(bound 9) and 5 from last completion to semaphore (bound 8). The TLB read,
+tag compare and hit select still share one cycle, and each arbiter still
+picks in one.
+
+MMU request port
+   In revision B ``mmu_req_ready`` drives the load enable of the 61-bit
+   request register, so the pin fans out to every bit within the 235 ps
+   left inside. In the grade it drives only the request's valid register and
+   its own pin register. The request fields load only while no request is
+   offered. After a transfer the valid register falls for one cycle, in
+   which the next request is loaded, so a request follows at the earliest
+   two cycles after the last one. A miss entry still counts as sent one
+   cycle after its handshake, from the pin register, and stays out of the
+   selection until then. The Translation rules are otherwise unchanged: one
+   request at a time, by round robin. Requests are for misses only, and at
+   most eight are outstanding, so the rate of one every two cycles does not
+   bind.
+
+Lookup assertion
+   The RTL assertion ``lookup_takes_one_cycle`` compared the lookup result
+   with the grant two cycles before it, from the first edge on. Started from
+   all ones before reset, the synchronized reset is still low at the first
+   two edges and the comparison reads history from before the first edge,
+   so it failed. In the grade it checks a result only after two sampled
+   edges with the reset low.
+
+Floorplan and layout of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, the pins and the macro places are revision B's. The MMU port's pin
+registers (``u_tlb.rsp_pin_q``, ``rsp_pin_valid_q``, ``req_ready_pin_q``
+and the request registers) are placed by script in the gap between the two
+TLB macros, beside their own pins, so that the 235 ps inside covers only the
+pin's buffer and a short wire. The grade adds spare-cell islands for later
+changes, and its scan chains are regrouped by clock leaf once the tree is
+built, which removes the hold buffers between chain neighbours on different
+leaves (KLADNO-CES floorplan).
