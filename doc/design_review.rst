@@ -367,3 +367,98 @@ mid-fault. All six hold in the revision as fixed, with the findings below.
      - Bench of revision B, ``+test=faults``, one-cycle reset swept across a
        denied lookup.
      - Pass, run signoff-eco-47c1ffa.
+
+The 1 GHz grade
+---------------
+
+The grade's plan (KLADNO-CES specification, The 1 GHz grade) was reviewed
+before its RTL changes by a reviewer who had no part in it and read the
+requirements, the specification, the interface and the sign-off timing of
+revision B laid out at 1.000 ns (run ``grade-r01``). Cases worked through
+it: the MMU port's budget at SS and FF with the pin registers' clock
+arrival against the mean; a ready that falls in the cycle after a wide
+register loads; the arbiter's deficit after a pick with a short tail piece;
+the page cut at the last byte of a 2 MiB page with each chunk size; the TLB
+one-cycle path with the write check; a fault and a reset in the cycle the
+request register loads. The arbiter, chunker, TLB path, latency and port
+budget cases hold as planned; the findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G-1
+     - ``mmu_rsp_data`` to ``u_tlb.rsp_pin_q`` at 1.000 ns: with 5% of
+       variation on the reference's and the pin register's clock paths and
+       no common-path credit, setup at SS leaves 120 ps for the data path,
+       while hold at FF asks at least 53 ps of it. Delay cells are 2.3 to
+       2.5 times slower at SS than at FF, so no buffering meets both:
+       revision B at 1 GHz misses hold by 15.5 ps at FF on 34 pin
+       registers. Placing the registers beside their pins changes nothing
+       measured.
+     - serious
+     - The MMU input pin registers take their clock from a branch of the
+       tree chosen by script so that they are clocked early against the
+       mean, within the sign-off's bound for port registers, which gives
+       the window to the hold side at FF.
+     - Sign-off timing at SS, TT and FF on every ``mmu_rsp_*`` and
+       ``mmu_req_ready`` endpoint; sign-off clocks check of port registers
+       against the mean.
+     - Open.
+   * - G-2
+     - The two registers left on ``mmu_req_ready`` after the planned
+       change (``mmu_req_valid_q``, ``req_ready_pin_q``) already missed
+       hold at FF in revision B at 1 GHz (-6.1 and -0.5 ps), and the
+       class's row left out hold.
+     - moderate
+     - Taken with G-1: both registers are MMU input pin registers.
+     - As G-1.
+     - Open.
+   * - G-3
+     - The interface says that ``mmu_req_ready`` drives the load enable of
+       its port register so that a new word can follow in the next cycle.
+       In the grade a second waiting request goes out two cycles after the
+       first, not one.
+     - moderate
+     - The interface states the grade's rule for the MMU request port and
+       the grade's clock.
+     - Reading of the interface; the bench's MMU model with its random
+       ready patterns on the grade's RTL.
+     - Open.
+   * - G-4
+     - The plan of record registers every ready from outside that drives
+       wide enables. The grade keeps ``sem_ready`` on the semaphore port
+       register (+12.3 ps at SS) and ``eng_chunk_ready`` on the engine port
+       registers (+40.6 ps) with no reason given.
+     - moderate
+     - Recorded as an exception with its reason: both ports keep revision
+       B's one-word-a-cycle behaviour, which the interface promises, and
+       their inside budgets of 498 and 600 ps leave positive slack in the
+       layout; only the MMU port, with 235 ps inside, takes the change.
+     - Sign-off timing of the ``sem_ready`` and ``eng_chunk_ready``
+       endpoints on the grade's layout.
+     - Open.
+   * - G-5
+     - The TLB one-cycle row gave one endpoint (+252.0 ps) while the same
+       read, compare and select reach ``lookup_ppn_q`` at +225.1 ps, and
+       every path through the macro rests on its typical-only view.
+     - minor
+     - The row gives the class's worst endpoint over all result registers,
+       marked as an estimate; the grade keeps no reserve on the path.
+     - Sign-off timing through the TLB macros to ``lookup_*_q`` at SS.
+     - Fixed in the specification.
+   * - G-6
+     - The margins come from one layout, and the grade then adds spare-cell
+       islands and regroups the scan chains; 54 setup endpoints lie within
+       10 ps at SS.
+     - minor
+     - Each class is reported again on the grade's own layout by the path
+       class report and the grade is signed off on its final layout.
+     - ``make grade-classes``; the grade's sign-off run.
+     - Open.

@@ -735,10 +735,11 @@ that does not end at a pin. The last column is the grade's change.
      - +113.7 ps
      - +3.1 ps setup, -15.5 ps hold at FF
      - floorplan: the MMU pin registers beside their pins
-   * - TLB lookup to ``u_tlb.lookup_write_ok_q`` (1)
+   * - TLB macro read, compare and select to ``u_tlb.lookup_*_q``
+       (estimate: typical-only macro view)
      - one cycle, no reserve
-     - +140.7 ps
-     - +252.0 ps
+     - +140.7 ps (``lookup_write_ok_q``)
+     - +225.1 ps (``lookup_ppn_q``)
      - none
    * - ``sem_ready`` to ``u_cpl.sem_entry``; ``eng_chunk_ready`` to the
        chunker (179)
