@@ -82,6 +82,7 @@ module ces_tlb import ces_pkg::*; (
 
   // lookup grant and request register
   logic [NUM_ENG-1:0] lookup_request;
+  logic               out_of_reset;
   logic [NUM_ENG-1:0] lookup_dst_request;
   logic [NUM_ENG-1:0] lookup_priority;
   logic [NUM_ENG-1:0] lookup_grant;
@@ -273,8 +274,14 @@ module ces_tlb import ces_pkg::*; (
   assign lk_gnt = lookup_grant;
 
   // macro read, tag compare and hit select in the one cycle after the grant
+  // Started from all ones, the synchronized reset is still low at the first
+  // two edges while the result register holds its start value, which no grant
+  // made. The check reads the history of a signal that is low before the
+  // first edge, so it waits for two sampled edges out of reset.
+  assign out_of_reset = !rst;
+
   lookup_takes_one_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (!$past(rst, 1) && !$past(rst, 2)) |-> ($past(lookup_grant_any, 2) == lookup_rsp_valid_q));
+    ($past(out_of_reset, 1) && $past(out_of_reset, 2)) |-> ($past(lookup_grant_any, 2) == lookup_rsp_valid_q));
 
   always_comb begin
     grant_inst = '0;
@@ -533,9 +540,11 @@ module ces_tlb import ces_pkg::*; (
   end
 
   // request port register
-  // The ready pin drives only this load enable and its own pin register. The entry counts as sent one cycle
-  // after the handshake, from that pin register, and stays out of the selection until then.
-  assign mmu_req_load = !mmu_req_valid_q || mmu_req_ready;
+  // The ready pin drives only the valid register and its own pin register, because the fabric leaves 235 ps
+  // inside the block. The fields load only while no request is offered, so the valid register falls for one
+  // cycle after each transfer. The entry counts as sent one cycle after the handshake, from the pin register,
+  // and stays out of the selection until then.
+  assign mmu_req_load = !mmu_req_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -558,6 +567,8 @@ module ces_tlb import ces_pkg::*; (
     end else begin
       if (mmu_req_load) begin
         mmu_req_valid_q <= |send_candidate;
+      end else if (mmu_req_ready) begin
+        mmu_req_valid_q <= 1'b0;
       end
       if (mmu_req_valid_q) begin
         send_above_q <= above(entry_in_port[NUM_ENG-2:0]);
