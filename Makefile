@@ -126,14 +126,30 @@ PLACED_NETLIST := build/flow/3_place.v
 
 CI_STEPS := tools-check ci-function ci-eco-function place-check place-check-bad ci-early ci-equivalence keep-check keep-check-bad scan-flush scan-flush-bad xcheck xcheck-bad
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+# The 1 GHz grade's steps run beside release 1.0's, each group in order and
+# with its own log; the tools check comes first.
+CI_GRADE_STEPS := grade-ci-function grade-place-check grade-ci-early grade-ci-equivalence
+CI_LOGS := build/ci
+
+.PHONY: ci-steps
+
+ci: tools-check
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(filter-out tools-check,$(CI_STEPS))" > $(CI_LOGS)/release.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_GRADE_STEPS)" > $(CI_LOGS)/grade.log 2>&1 & \
+	wait
+	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log
+	@passed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step passed: '); \
+	failed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step failed: '); \
+	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) | wc -w); \
+	echo "ci: $$((passed + 1)) passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $$expected
+
+ci-steps:
+	@for step in $(CI_RUN_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "ci step passed: $$step"; \
+	  else echo "ci step failed: $$step"; fi; \
+	done
 
 ci-function:
 	mkdir -p build

@@ -134,8 +134,10 @@ grade-ci-equivalence: $(GRADE_PLACED_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQUIV_DIR=$(GRADE_DIR)/equivalence SYNTH_DIR=$(GRADE_SYNTH_DIR) \
 	  RTL_FILES="$(GRADE_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) EQUIV_INPUT=$(GRADE_PLACED_NETLIST)
 
+# the grade takes its floorplan and scan settings from the frozen design's
+# flow/config.mk, so the check reads those
 grade-place-check: grade-place
-	$(FLOW_PYTHON) scripts/place_check.py --def $(GRADE_FLOW_BUILD)/3_place.def --config $(GRADE_FLOW_CONFIG)
+	$(FLOW_PYTHON) scripts/place_check.py --def $(GRADE_FLOW_BUILD)/3_place.def --config flow/config.mk
 
 # setup endpoints by class of path at SS on a saved stage:
 # make grade-classes CLASSES_STAGE=3_place CLASSES_PARASITICS=placement
