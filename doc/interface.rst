@@ -21,7 +21,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Clock, 850 MHz in functional mode, 100 MHz in scan shift.
+     - Clock, 850 MHz in functional mode (1 GHz in the 1 GHz grade), 100 MHz
+       in scan shift.
    * - ``rst_n``
      - in
      - 1
@@ -164,7 +165,8 @@ configuration. Only ``rst_n`` withdraws an offered output.
 
 ``eng_chunk_ready``, ``mmu_req_ready``, ``sem_ready`` and ``flt_ready`` drive
 the load enable of their own port register directly, so that a new word can
-follow in the next cycle. Any pattern of ready is allowed, including a
+follow in the next cycle. In the 1 GHz grade ``mmu_req_ready`` is the exception
+(see The 1 GHz grade below). Any pattern of ready is allowed, including a
 permanently low one.
 
 ``ing_ready`` and ``ing_cfg_ready`` are registered outputs. A descriptor
@@ -508,3 +510,17 @@ offered in the first cycle after reset does not move until its ready rises. Afte
 TLB clears both macros, which takes 256 cycles. Descriptors and configuration
 packets are accepted during the clear, and the first lookup waits for its end.
 Nothing issued before a reset is answered after it.
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade has the ports, protocols, ordering and fault behaviour of
+revision B, with ``clk`` at 1.000 ns in functional mode and the same pin
+edges and pin order. One handshake differs: ``mmu_req_ready`` drives only
+the register of ``mmu_req_valid`` and a register of its own, not the
+request's fields, because the MMU fabric leaves the block 235 ps of the
+cycle. After each request transfer ``mmu_req_valid`` is low for at least one
+cycle, and the next waiting request is offered in the cycle after that, two
+cycles after the last one. Requests are sent one at a time, by round robin,
+as in revision B. A refill takes two cycles for each response, so a burst of
+misses is not slowed below the rate at which the TLB takes its responses.
