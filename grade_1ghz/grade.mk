@@ -163,3 +163,23 @@ grade-hold-buffers:
 	REPORT_ODB=$(GRADE_RESULTS)/$(CLASSES_STAGE).odb REPORT_FILE=$(GRADE_REPORTS)/hold_buffers_$(CLASSES_STAGE).txt \
 	  $(GRADE_PNR_SCRIPT) grade_1ghz/flow/hold_buffers.tcl > $(GRADE_LOGS)/hold_buffers_$(CLASSES_STAGE).log
 	cat $(GRADE_REPORTS)/hold_buffers_$(CLASSES_STAGE).txt
+
+# hand-off views of the grade in build/views/grade_1ghz, written and checked
+# by the same rules as the ECO's; make views and make views-check take them
+# in too
+GRADE_VIEWS_DIR := build/views/grade_1ghz
+GRADE_VIEWS = VIEWS_LAYOUT=grade-layout VIEWS_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS_DIR) \
+  FLOW_SDC=$(GRADE_SDC_FUNC) VIEWS_SIGNOFF_REPORT=build/signoff/$(GRADE)/report.json GRADE_VIEWS_NESTED=1
+
+.PHONY: grade-views grade-views-check
+
+grade-views:
+	$(MAKE) --no-print-directory views $(GRADE_VIEWS)
+
+grade-views-check:
+	$(MAKE) --no-print-directory views-check $(GRADE_VIEWS)
+
+ifndef GRADE_VIEWS_NESTED
+views: grade-views
+views-check: grade-views-check
+endif

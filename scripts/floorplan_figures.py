@@ -11,12 +11,16 @@ FLAVOURS = {"_R": "RVT", "_L": "LVT", "_SL": "SLVT", "_SRAM": "SRAM"}
 # Cells that the layout flow adds, by the name that each step gives them.
 # Synthesized gates and registers keep the names of the netlist.
 ORIGINS = (
-    ("clock tree", ("clkbuf_", "clkload")),
+    ("clock tree", ("clkbuf_", "clkload", "mmu_pin_clock")),
     ("hold buffers", ("hold",)),
     ("port buffers", ("input", "output", "port_buffer")),
     ("timing repair", ("rebuffer", "remap", "load_slew", "split", "wire", "max_cap", "max_length", "place")),
 )
 SYNTHESIS = "synthesis"
+
+# Spare cells serve no function until a later change wires them, so they
+# are counted apart from the cells above.
+SPARE_PREFIX = "spare_"
 SLVT_LIMIT = 35.0
 
 
@@ -46,6 +50,8 @@ def figures(placed, library):
     taps = 0
     fills = 0
     macros = 0
+    spares = 0
+    spare_area = 0.0
     flavour_count = Counter()
     flavour_area = Counter()
     origin_count = Counter()
@@ -63,6 +69,9 @@ def figures(placed, library):
         elif layout.is_tap(master):
             tap_area += area
             taps += 1
+        elif layout.plain_name(component.name).startswith(SPARE_PREFIX):
+            spare_area += area
+            spares += 1
         else:
             cell_area += area
             cells += 1
@@ -88,8 +97,10 @@ def figures(placed, library):
         "fill_area": fill_area,
         "macros": macros,
         "macro_area": macro_area,
-        "utilisation": 100.0 * (cell_area + tap_area + macro_area) / core_area,
-        "row_utilisation": 100.0 * (cell_area + tap_area) / (core_area - macro_area),
+        "spares": spares,
+        "spare_area": spare_area,
+        "utilisation": 100.0 * (cell_area + spare_area + tap_area + macro_area) / core_area,
+        "row_utilisation": 100.0 * (cell_area + spare_area + tap_area) / (core_area - macro_area),
         "flavour_count": flavour_count,
         "flavour_area": flavour_area,
         "origin_count": origin_count,
@@ -116,6 +127,8 @@ def main():
     print("die          %8.3f x %8.3f um" % (result["die_width"], result["die_height"]))
     print("core         %8.3f x %8.3f um, aspect %.3f" % (result["core_width"], result["core_height"], result["aspect"]))
     print("cells        %8d, %.1f um2" % (cells, result["cell_area"]))
+    if result["spares"]:
+        print("spare cells  %8d, %.1f um2, apart from the cells above" % (result["spares"], result["spare_area"]))
     print("taps         %8d, %.1f um2" % (result["taps"], result["tap_area"]))
     print("fill, decap  %8d, %.1f um2" % (result["fills"], result["fill_area"]))
     print("macros       %8d, %.1f um2" % (result["macros"], result["macro_area"]))
