@@ -708,7 +708,7 @@ that does not end at a pin. The last column is the grade's change.
      - +22.8 ps
      - +5.8 ps
      - RTL: the ready drives the request's valid register and its own pin
-       register only (see below); both registers beside the pin
+       register only (see below); clock as for ``mmu_rsp_data``
    * - Chunker ``src_va_q``, ``dst_va_q`` to the address, length and port
        registers (825)
      - one cycle
@@ -734,7 +734,8 @@ that does not end at a pin. The last column is the grade's change.
      - 235 ps inside
      - +113.7 ps
      - +3.1 ps setup, -15.5 ps hold at FF
-     - floorplan: the MMU pin registers beside their pins
+     - clock tree: the MMU input pin registers on a branch of their own,
+       ahead of the mean (see below)
    * - TLB macro read, compare and select to ``u_tlb.lookup_*_q``
        (estimate: typical-only macro view)
      - one cycle, no reserve
@@ -786,11 +787,26 @@ Lookup assertion
 Floorplan and layout of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die, the pins and the macro places are revision B's. The MMU port's pin
-registers (``u_tlb.rsp_pin_q``, ``rsp_pin_valid_q``, ``req_ready_pin_q``
-and the request registers) are placed by script in the gap between the two
-TLB macros, beside their own pins, so that the 235 ps inside covers only the
-pin's buffer and a short wire. The grade adds spare-cell islands for later
-changes, and its scan chains are regrouped by clock leaf once the tree is
-built, which removes the hold buffers between chain neighbours on different
-leaves (KLADNO-CES floorplan).
+The die, the pins and the macro places are revision B's. The grade adds
+spare-cell islands for later changes, and its scan chains are regrouped by
+clock leaf once the tree is built, which removes most hold buffers between
+chain neighbours on different leaves (KLADNO-CES floorplan).
+
+The MMU inputs set the grade's tightest window. The input delay counts from
+the clock of the register nearest the mean arrival (about 400 ps at SS and
+260 ps at FF), and sign-off puts 5% of variation on that path and on the
+capturing register's, with no common-path credit. At SS the data path may
+then take 1000 - 765 - 35 (uncertainty) - 23 (setup) - 0.05 x (400 + 400) =
+about 137 ps less the pin register's skew from the mean; at FF hold asks
+8 (uncertainty) + 5 (hold) + 0.05 x (260 + 260) = about 39 ps plus that
+skew. A delay cell is 2.3 to 2.5 times slower at SS than at FF, so a data
+path that meets hold at FF takes about 90 to 100 ps at SS, and the window
+closes once the pin register's skew costs both sides, as it did in revision
+B at 1 GHz (run ``grade-r01``). The MMU input pin registers
+(``u_tlb.rsp_pin_q``, ``rsp_pin_valid_q``, ``req_ready_pin_q`` and
+``mmu_req_valid_q``) are therefore moved after the tree onto a branch of
+their own, fed from the tree net that clocks them 35 ps ahead of the mean
+at SS (``MMU_CLOCK_LEAD``). The tree's path to them slows less from FF to
+SS than a delay cell does, so the earlier clock gives hold more than it
+takes from setup. The lead stays inside sign-off's bound of 5% of the
+period (50 ps) for registers on port paths.
