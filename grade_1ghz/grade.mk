@@ -183,3 +183,20 @@ ifndef GRADE_VIEWS_NESTED
 views: grade-views
 views-check: grade-views-check
 endif
+
+# the grade's routed block and its placed cells by unit, for the README
+runs/kladno_ces_1ghz.png: $(GRADE_FLOW_BUILD)/6_final.def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(GRADE_WORK)/6_final.def \
+	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
+	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(GRADE_THREADS) flow/final_picture.tcl > $(GRADE_LOGS)/final_picture.log
+	ls -l $@
+
+runs/kladno_ces_1ghz_units.png: $(GRADE_FLOW_BUILD)/6_final.def scripts/unit_picture.py
+	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH)
+	ls -l $@
+
+# final-netlist figures of the grade, spare cells apart
+.PHONY: grade-figures
+
+grade-figures:
+	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(GRADE_FLOW_BUILD)/6_final.def --config flow/config.mk

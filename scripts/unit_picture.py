@@ -21,14 +21,15 @@ UNITS = (
     ("TLB", r"u_tlb\.", "#cc79a7"),
     ("completion", r"u_cpl\.", "#0072b2"),
 )
-CLOCK_TREE = ("clock tree", r"clkbuf_|clkload", "#000000")
+CLOCK_TREE = ("clock tree", r"clkbuf_|clkload|mmu_pin_clock", "#000000")
+SPARE = ("spare cells", r"spare_", "#f0e442")
 OTHER = ("unassigned", None, "#b0b0b0")
 MACRO_COLOUR = "#404040"
 OUTLINE_COLOUR = "#808080"
 
 
 def named_unit(name):
-    for label, pattern, colour in UNITS + (CLOCK_TREE,):
+    for label, pattern, colour in UNITS + (CLOCK_TREE, SPARE):
         if re.match(pattern, name):
             return label
     return None
@@ -71,7 +72,7 @@ def spread(units, cells, neighbours):
         for cell in cells:
             if cell in units:
                 continue
-            labels = [units[other] for other in neighbours.get(cell, ()) if other in units and units[other] != CLOCK_TREE[0]]
+            labels = [units[other] for other in neighbours.get(cell, ()) if other in units and units[other] not in (CLOCK_TREE[0], SPARE[0])]
             if labels:
                 found[cell] = majority(labels)
         if not found:
@@ -124,7 +125,8 @@ def draw(placed, library, units, cells, path, width):
         return db.Box(um(lx), um(ly), um(ux), um(uy))
 
     # a layer for the cells of each unit and one for its macros
-    legend = [(label, fill) for label, pattern, fill in UNITS + (CLOCK_TREE, OTHER)]
+    spare_units = (SPARE,) if SPARE[0] in units.values() else ()
+    legend = [(label, fill) for label, pattern, fill in UNITS + (CLOCK_TREE,) + spare_units + (OTHER,)]
     layers = {}
     macro_layers = {}
     for index, (label, fill) in enumerate(legend):
@@ -211,7 +213,7 @@ def main():
     print("%d cells: %d by name, %d from the cells they drive, %d from the cells that drive them, %d left" % (
         len(cells), named, by_loads, by_drivers, len(cells) - named - by_loads - by_drivers))
     counts = Counter(units[cell] for cell in cells)
-    for label, pattern, fill in UNITS + (CLOCK_TREE, OTHER):
+    for label, pattern, fill in UNITS + (CLOCK_TREE, SPARE, OTHER):
         print("  %-18s %6d" % (label, counts[label]))
     draw(placed, library, units, cells, arguments.png, arguments.width)
     print("picture: %s" % arguments.png)
