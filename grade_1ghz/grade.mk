@@ -91,10 +91,13 @@ grade-final: grade-route
 	$(GRADE_ORFS) $(FLOW_CORNERS) finish
 	cp $(GRADE_RESULTS)/6_final.def $(GRADE_FLOW_BUILD)/6_final.def
 
-# the scripted ECO round on the routed database, then the final files again
+# The scripted ECO round on the routed database, the grade's delay cells for
+# the hold ends that it leaves, then the final files again.
 grade-eco: grade-final
 	test $(GRADE_RESULTS)/6_eco.done -nt $(GRADE_RESULTS)/5_route.odb || { \
 	  ( $(GRADE_ORFS) $(FLOW_CORNERS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ) && \
+	  ( $(GRADE_ORFS) $(FLOW_CORNERS) run RUN_SCRIPT=$(abspath grade_1ghz/flow/hold_eco.tcl) \
+	    RUN_LOG_NAME_STEM=6_hold_eco ) && \
 	  ( $(GRADE_ORFS) $(FLOW_CORNERS) finish ) && \
 	  cp $(GRADE_RESULTS)/6_final.def $(GRADE_FLOW_BUILD)/6_final.def && \
 	  touch $(GRADE_RESULTS)/6_eco.done; }
@@ -200,3 +203,17 @@ runs/kladno_ces_1ghz_units.png: $(GRADE_FLOW_BUILD)/6_final.def scripts/unit_pic
 
 grade-figures:
 	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(GRADE_FLOW_BUILD)/6_final.def --config flow/config.mk
+
+# The project's own checks on the grade: the scan flush through every chain
+# of the final netlist, and the four-state reset check of its RTL and its
+# synthesized netlist. make signoff runs the grade's sign-off and these after
+# release 1.0's two designs.
+.PHONY: grade-own-checks
+
+grade-own-checks: grade-layout
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v \
+	  SCAN_REPORT=$(GRADE_REPORTS)/scan_chains.txt CHECKS_BUILD=$(GRADE_DIR)/checks
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(GRADE_SYNTH_NETLIST) \
+	  RTL_FILES="$(GRADE_RTL_FILES)" CHECKS_BUILD=$(GRADE_DIR)/checks
+
+signoff: grade-signoff grade-own-checks

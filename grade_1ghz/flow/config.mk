@@ -8,10 +8,21 @@ export GRADE_FLOW_DIR = $(PROJECT_DIR)/grade_1ghz/flow
 export POST_GLOBAL_PLACE_TCL = $(GRADE_FLOW_DIR)/global_place.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(GRADE_FLOW_DIR)/global_place.tcl $(GRADE_FLOW_DIR)/spare_cells.tcl
 
+# setup repair with the placement's estimates, after detailed placement
+export POST_DETAIL_PLACE_TCL = $(GRADE_FLOW_DIR)/detail_place.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(GRADE_FLOW_DIR)/detail_place.tcl
+
 # Once the tree is built: scan chains regrouped by clock leaf, and the MMU
 # input pin registers on a branch of their own, clocked MMU_CLOCK_LEAD ps
-# ahead of the registers' mean at SS
-export MMU_CLOCK_LEAD = 35
+# ahead of the registers' mean at SS, inside sign-off's bound of 50 ps
+# (trials grade-t3 to grade-t7)
+export MMU_CLOCK_LEAD = 46
 export POST_CTS_TCL = $(GRADE_FLOW_DIR)/post_cts.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(GRADE_FLOW_DIR)/post_cts.tcl $(GRADE_FLOW_DIR)/scan_restitch.tcl \
   $(GRADE_FLOW_DIR)/mmu_pin_clock.tcl $(GRADE_FLOW_DIR)/config.mk
+
+# delay cells for the hold ends that the ECO round leaves, the fastest
+# first, and the hold slack they must reach in the flow's view, which reads
+# hold at FF up to 4 ps better than sign-off on these ends (run grade-t10)
+export HOLD_ECO_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+export HOLD_ECO_TARGET = 6
