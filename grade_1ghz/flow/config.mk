@@ -21,8 +21,13 @@ export POST_CTS_TCL = $(GRADE_FLOW_DIR)/post_cts.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(GRADE_FLOW_DIR)/post_cts.tcl $(GRADE_FLOW_DIR)/scan_restitch.tcl \
   $(GRADE_FLOW_DIR)/mmu_pin_clock.tcl $(GRADE_FLOW_DIR)/config.mk
 
-# delay cells for the hold ends that the ECO round leaves, the fastest
-# first, and the hold slack they must reach in the flow's view, which reads
-# hold at FF up to 4 ps better than sign-off on these ends (run grade-t10)
+# Delay cells for the hold ends that the ECO round leaves, the fastest
+# first. On the MMU input pins the flow reads hold at FF about 6 ps better
+# and setup at SS about 9 ps worse than sign-off, because its one session
+# holds both corners and takes the budget's reference register of SS for FF
+# too (run grade-t13). The cells are therefore placed up to 10 ps of hold in
+# the flow's view, and on paths from input ports may take its setup slack
+# down to 0.
 export HOLD_ECO_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
-export HOLD_ECO_TARGET = 6
+export HOLD_ECO_TARGET = 10
+export HOLD_ECO_SETUP_FLOOR = 0

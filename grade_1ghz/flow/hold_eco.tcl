@@ -18,17 +18,24 @@ proc hold_eco_extract { } {
 # at SS and hold at FF is a few ps wide. Each end still under the hold
 # margin is tried with one delay cell of each kind ahead of its pin, the
 # fastest first, and keeps the first that brings its hold to
-# HOLD_ECO_TARGET with its setup above the setup margin; an end that no cell
+# HOLD_ECO_TARGET with its setup at the setup margin or more, or at
+# HOLD_ECO_SETUP_FLOOR on a path from an input port; an end that no cell
 # serves is left as it was and reported.
 hold_eco_extract
 set margin $::env(HOLD_SLACK_MARGIN)
 set ends {}
-foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -slack_max [expr { max($margin, $::env(HOLD_ECO_TARGET)) }] \
+  -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $end endpoint]
   if { [get_property $pin direction] != "input" } {
     continue
   }
-  lappend ends [get_full_name $pin]
+  set start [get_full_name [get_property $end startpoint]]
+  set floor $::env(SETUP_SLACK_MARGIN)
+  if { [llength [get_ports -quiet $start]] > 0 } {
+    set floor $::env(HOLD_ECO_SETUP_FLOOR)
+  }
+  lappend ends [list [get_full_name $pin] $floor]
 }
 puts "Hold ECO: [llength $ends] ends under $margin ps"
 
@@ -58,7 +65,8 @@ proc hold_eco_undo { name } {
 
 set inserted 0
 set index 0
-foreach name $ends {
+foreach item $ends {
+  lassign $item name floor
   set hold_before [get_property [get_pins $name] slack_min]
   set setup_before [get_property [get_pins $name] slack_max]
   set kept ""
@@ -68,7 +76,7 @@ foreach name $ends {
     incr index
     set hold [get_property [get_pins $name] slack_min]
     set setup [get_property [get_pins $name] slack_max]
-    if { $hold >= $::env(HOLD_ECO_TARGET) && $setup >= $::env(SETUP_SLACK_MARGIN) } {
+    if { $hold >= $::env(HOLD_ECO_TARGET) && $setup >= $floor } {
       set kept $cell
       break
     }

@@ -1,10 +1,12 @@
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# The repairs put buffers and inverter pairs into scan links (scan_in has a
+# port budget in the functional mode); a chain is followed through both.
 proc restitch_is_buffer { inst } {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
-# scan inputs reached from a net, through buffers
+# scan inputs reached from a net, through buffers and inverters
 proc restitch_scan_loads { net } {
   set found {}
   foreach iterm [$net getITerms] {
