@@ -542,3 +542,134 @@ From the placed design to the GDS the flow takes about 1.5 minutes on 8
 threads (clock tree 18 s, global routing 15 s, detailed routing 16 s, final
 report 6 s, GDS 10 s), the ECO round about 1 minute, the views 3 minutes and
 the sign-off 26 to 30 minutes.
+
+The 1 GHz grade
+---------------
+
+The grade (``grade_1ghz/``) keeps the frozen design's outline, pins, macro
+places, power grid, scan swap and clock tree settings: its
+``grade_1ghz/flow/config.mk`` includes ``flow/config.mk`` and names only the
+hooks that differ. Its pins come from the same script and the same outline,
+so their shapes and order equal revision B's, which sign-off's ``[frozen]``
+table holds against the final layout of the write-permission ECO.
+
+.. image:: ../runs/kladno_ces_1ghz_units.png
+
+The picture (``make runs/kladno_ces_1ghz_units.png``, from the routed layout
+of the grade's sign-off run) colours the grade's placed cells by unit as
+above, with the spare cells in yellow.
+
+Timing repair at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``grade_1ghz/flow/detail_place.tcl`` repairs setup once after detailed
+placement, on the placement's wire estimates, with the port buffers kept.
+Without it the placed timing at SS missed the grade's target of 5% of the
+period by 9 ps: three MMU request outputs at -58.8 ps, each an x1 scan
+flip-flop driving its output inverter and its chain neighbour's scan input
+(run ``grade-t4``). With it no setup endpoint is under 40 ps at placement
+(``make grade-classes CLASSES_STAGE=3_place CLASSES_PARASITICS=placement``).
+
+Spare cells
+~~~~~~~~~~~
+
+A late logic change in a routed block is cheapest where unused gates
+already stand near the logic it touches. The write-permission change of
+revision B placed 106 logic cells of 15 kinds, mostly where the TLB's result
+feeds the fault logic and the completion unit, and no flip-flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Placed by revision B
+     - In each island
+   * - INVx1, OA332x1
+     - 25, 26
+     - 9, 9
+   * - AND3x1, OR2x2, OA222x2
+     - 12, 10, 10
+     - 4, 4, 4
+   * - OAI22x1
+     - 8
+     - 3
+   * - AND2x2, AO32x1, NOR2x1, AO21x1, OR2x4, INVx3, AO22x1, AO332x1, OR5x1
+     - 3, 3, 2, 2, 1, 1, 1, 1, 1
+     - 1 each
+
+An island holds every kind at a third of its count, rounded up: 42 cells,
+and 11 tie cells that hold their inputs low, 16 inputs to a tie. Six
+islands, so that a change of the size of revision B fits in the islands
+near the logic it touches: one at the centre of the TLB's result and fault
+registers, one at the centre of each pair of chunkers, and one at the centre
+of the completion unit. ``grade_1ghz/flow/spare_cells.tcl`` finds each
+centre by query after global placement, creates the island's cells in a
+block of rows there, ties their inputs, leaves their outputs open and marks
+them and their tie nets as kept from repair; detailed placement then
+legalises them. They are not flip-flops, so no chain holds them, and
+``make grade-figures`` counts them apart from the function's cells. On the
+final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Centre (um)
+     - Cells found there
+   * - TLB result and fault logic
+     - 60.2, 57.4
+     - 156
+   * - Chunkers 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - 62.8, 20.0; 108.2, 18.6; 158.6, 18.8; 204.5, 19.4
+     - 1,608 each
+   * - Completion
+     - 179.4, 94.4
+     - 2,145
+
+Scan chains by clock leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are cut by location after global placement, before the tree
+exists, and the tree then groups the flip-flops into leaves of its own. In
+revision B laid out at 1 GHz (run ``grade-r01``), 3,379 hold buffers stood
+in the final layout, 2,653 of their chains ended at a scan input, and 2,612
+of those scan links joined flip-flops on two leaf nets. A link whose
+launching leaf is clocked early needs delay.
+
+After the tree, ``grade_1ghz/flow/scan_restitch.tcl`` follows each chain
+from its ``scan_in`` through buffers and inverter pairs, keeps its members
+and its first and last flip-flop, groups the rest by clock leaf net and
+orders the groups from the latest arrival to the earliest, so that no link
+between groups launches early; buffers left without a load are removed. The
+scan report's lengths and ends stay valid, and the scan flush checks every
+chain of the final netlist. On the final layout the links between leaf nets
+fell from 6,819 to 1,445, the tree step's hold repair from 1,648 buffers
+(with half the chains regrouped) to 780, and the final layout holds 820
+hold buffers, 181 of their chains ending at a scan input and 360 at a D
+pin.
+
+MMU input pin registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The MMU inputs leave the block 235 ps (KLADNO-CES specification, The 1 GHz
+grade). After the tree, ``grade_1ghz/flow/mmu_pin_clock.tcl`` finds the 36
+registers behind ``mmu_rsp_valid``, ``mmu_rsp_data`` and ``mmu_req_ready``
+and moves them onto a clock net of their own behind one buffer. It tries
+the tree nets as feeds, with the buffer at the registers' centre or part of
+the way to the feed and in three sizes, and keeps the feed that gives the
+data path the widest window: 2.4 times the registers' lead on the mean at
+FF less 0.95 times their lead at SS, within a lead at SS of
+``MMU_CLOCK_LEAD`` (46 ps), under sign-off's bound of 50 ps. On the final
+layout the feed is a leaf net 121 um away through a BUFx8: 37 ps ahead of
+the mean at SS and 14 ps at FF.
+
+The flow times SS and FF in one session and takes the budget's reference
+register of SS for FF too, so on these registers it reads hold at FF about
+6 ps better and setup at SS about 9 ps worse than sign-off, which times one
+corner a session. After the ECO round, ``grade_1ghz/flow/hold_eco.tcl``
+therefore places one delay cell ahead of each end still under 10 ps of hold
+in the flow's view (``HOLD_ECO_TARGET``), the fastest that reaches it, and
+on paths from input ports lets the flow's setup slack fall to 0: 20 cells on
+the final layout, all on the MMU response pins. Sign-off then reads setup at
++9.0 ps and hold at FF at +1.3 ps on these registers, the grade's tightest
+window.

@@ -282,6 +282,44 @@ Integration
   order is in ``build/flow/reports/asap7/kladno_ces/base/scan_chains.txt``,
   which ``make scan-flush`` reads.
 
+The 1 GHz grade
+---------------
+
+The grade is a drop-in for the same chip floorplan: the same die, pin
+shapes, pin order, supply pins and scan chains' ports as revision B. Its
+``func`` mode is ``grade_1ghz/constraints/kladno_ces_1ghz_func.sdc`` (clk
+1000 ps); its ``shift`` mode is the frozen design's file. Its outside
+budgets, counted from the mean clock arrival as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside, ``func``
+   * - ``ing_*``
+     - 451 ps
+   * - ``eng_*``
+     - 400 ps
+   * - ``sem_*``, ``flt_*``
+     - 502 ps
+   * - ``mmu_*``
+     - 765 ps
+   * - ``clk``, ``rst_n``, scan
+     - 400 ps
+
+The MMU port's 765 ps leave 235 ps inside, and the grade's tightest paths
+are its input pin registers, whose setup at SS and hold at FF are both
+within about 10 ps of their limits. A parent must hold the MMU inputs to
+765 ps at most and to a minimum delay of 0 ps, both from the block's mean
+clock arrival, as sign-off timed them. The request handshake differs from
+revision B's: ``mmu_req_valid`` is low for at least one cycle after each
+request transfer (KLADNO-CES interface, The 1 GHz grade).
+
+``make views`` also writes the grade's views into
+``build/views/grade_1ghz``, under the same names and by the same scripts as
+the ECO's, and ``make views-check`` checks them against the grade's last
+sign-off run.
+
 Estimates
 ---------
 

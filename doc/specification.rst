@@ -805,8 +805,9 @@ closes once the pin register's skew costs both sides, as it did in revision
 B at 1 GHz (run ``grade-r01``). The MMU input pin registers
 (``u_tlb.rsp_pin_q``, ``rsp_pin_valid_q``, ``req_ready_pin_q`` and
 ``mmu_req_valid_q``) are therefore moved after the tree onto a branch of
-their own, fed from the tree net that clocks them 35 ps ahead of the mean
-at SS (``MMU_CLOCK_LEAD``). The tree's path to them slows less from FF to
-SS than a delay cell does, so the earlier clock gives hold more than it
-takes from setup. The lead stays inside sign-off's bound of 5% of the
-period (50 ps) for registers on port paths.
+their own, fed from the tree net that clocks them ahead of the mean where
+the lead at FF, which widens the hold side, is worth most against the lead
+at SS, which narrows the setup side. The lead at SS stays inside sign-off's
+bound of 5% of the period (50 ps) for registers on port paths. Delay cells
+placed after the layout's last repair then centre each pin's data path in
+the window (KLADNO-CES floorplan, The 1 GHz grade).

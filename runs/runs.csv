@@ -22,3 +22,12 @@ signoff-744edb4,744edb4,sign-off,21.0,0.0,8.3,not measured,0,9413
 signoff-eco-47c1ffa,47c1ffa,sign-off,22.8,0.0,8.4,not measured,0,9416
 release-ad4dc20-frozen,ad4dc20,release sign-off,21.0,0.0,8.3,not measured,0,9413
 release-ad4dc20-eco,ad4dc20,release sign-off,22.8,0.0,8.4,not measured,0,9416
+grade-r01,95232a3,sign-off slack,3.1,0.0,-15.5,not measured,not measured,not measured
+grade-t1,9d3f73a,sign-off slack,3.2,0.0,-9.1,not measured,not measured,9469.0
+grade-t3,bc4a404,sign-off slack,3.9,0.0,1.6,not measured,not measured,9453.9
+grade-t4,bc4a404,sign-off slack,13.6,0.0,-1.9,not measured,not measured,9188.2
+grade-t5,bc4a404,sign-off slack and clocks,8.8,0.0,5.7,not measured,not measured,9264.0
+grade-t6,bc4a404,sign-off slack,10.2,0.0,-2.9,not measured,not measured,9277.3
+grade-t10,41d384d,sign-off slack,11.7,0.0,-5.7,not measured,not measured,9267.4
+grade-t12,41d384d,sign-off slack,7.4,0.0,0.9,not measured,not measured,9294.1
+grade-t13,7422def,sign-off slack,9.0,0.0,1.3,not measured,not measured,9254.1

@@ -20,6 +20,27 @@ kladno_ces,setup_slack_ns,0.021031
 kladno_ces,synth_cells,52376
 kladno_ces,timed_endpoints,60420
 kladno_ces,wire_length_um,633812
+kladno_ces_1ghz,bench_cpl_to_sem_cycles,5
+kladno_ces_1ghz,bench_cycles,240997
+kladno_ces_1ghz,bench_cycles_per_chunk,2
+kladno_ces_1ghz,bench_head_to_chunk_cycles,8
+kladno_ces_1ghz,bench_rounds,40
+kladno_ces_1ghz,bench_share_error_pct,0.687
+kladno_ces_1ghz,bench_window_cycles,216936
+kladno_ces_1ghz,bench_window_end_ns,229793
+kladno_ces_1ghz,bench_window_start_ns,12857
+kladno_ces_1ghz,cell_area_um2,9284.86
+kladno_ces_1ghz,core_area_um2,47922
+kladno_ces_1ghz,die_area_um2,49831.5
+kladno_ces_1ghz,excepted_endpoints,0
+kladno_ces_1ghz,exceptions,2
+kladno_ces_1ghz,hold_slack_ns,0.001265
+kladno_ces_1ghz,period_ns,1
+kladno_ces_1ghz,power_mw,109.993
+kladno_ces_1ghz,setup_slack_ns,0.008953
+kladno_ces_1ghz,synth_cells,52853
+kladno_ces_1ghz,timed_endpoints,60420
+kladno_ces_1ghz,wire_length_um,649514
 kladno_ces_eco,bench_cpl_to_sem_cycles,5
 kladno_ces_eco,bench_cycles,240997
 kladno_ces_eco,bench_cycles_per_chunk,2

@@ -10,16 +10,20 @@ instance. The block is one flat level, `kladno_ces`, in SystemVerilog for
 ASAP7 at 850 MHz, with about 52,000 cells and 14 SRAM macros. Revision B adds
 a check of the write-permission bit on every destination translation, taken
 as an ECO on the signed-off layout: a chunk bound for a read-only page faults
-its instance instead of issuing.
+its instance instead of issuing. The 1 GHz grade is revision B at 1.000 ns,
+laid out anew as a drop-in for the same chip floorplan: the same die, pin
+shapes and pin order, with spare-cell islands for later changes.
 
-![Routed layout](runs/kladno_ces.png)
+![Routed layout of the 1 GHz grade](runs/kladno_ces_1ghz.png)
 
-The picture is the routed block of run `layout-eba1357`, whose final DEF
-run `signoff-744edb4` rebuilt byte for byte from a clean clone: the TLB macros on
-the west edge, the eight descriptor-queue macros in facing pairs, the
-semaphore and count macros on the east, the clock tree, and the chunkers
-along the engine ports on the south. `runs/kladno_ces_units.png` shows the
-placed cells coloured by unit (KLADNO-CES floorplan).
+The picture is the routed block of the 1 GHz grade from run
+`signoff-grade-7422def`: the TLB macros on the west edge, the eight
+descriptor-queue macros in facing pairs, the semaphore and count macros on
+the east, the clock tree, and the chunkers along the engine ports on the
+south. `runs/kladno_ces_1ghz_units.png` shows its placed cells coloured by
+unit, the spare cells among them, and `runs/kladno_ces.png` and
+`runs/kladno_ces_units.png` the frozen design of release 1.0 (KLADNO-CES
+floorplan).
 
 ## Targets and results
 
