@@ -403,14 +403,18 @@ budget cases hold as planned; the findings are below.
        registers. Placing the registers beside their pins changes nothing
        measured.
      - serious
-     - The MMU input pin registers take their clock from a branch of the
-       tree chosen by script so that they are clocked early against the
-       mean, within the sign-off's bound for port registers, which gives
-       the window to the hold side at FF.
+     - The window is derived in the specification. The MMU input pin
+       registers take their clock from a branch chosen by script for its
+       lead on the mean at FF against its lead at SS, within sign-off's
+       bound of 50 ps for port registers, and scripted delay cells centre
+       each pin's data path in the window after the last repair
+       (KLADNO-CES floorplan, The 1 GHz grade).
      - Sign-off timing at SS, TT and FF on every ``mmu_rsp_*`` and
        ``mmu_req_ready`` endpoint; sign-off clocks check of port registers
        against the mean.
-     - Open.
+     - Pass: setup +9.0 ps at SS and hold +1.3 ps at FF on the response
+       pin registers, 32.6 ps from the mean at SS, run
+       signoff-grade-7422def (trials grade-t3 to grade-t13).
    * - G-2
      - The two registers left on ``mmu_req_ready`` after the planned
        change (``mmu_req_valid_q``, ``req_ready_pin_q``) already missed
@@ -419,7 +423,8 @@ budget cases hold as planned; the findings are below.
      - moderate
      - Taken with G-1: both registers are MMU input pin registers.
      - As G-1.
-     - Open.
+     - Pass: ``mmu_req_valid_q`` setup +14.8 ps, hold +8.7 ps at FF;
+       ``req_ready_pin_q`` +25.8 ps, +7.6 ps; run signoff-grade-7422def.
    * - G-3
      - The interface says that ``mmu_req_ready`` drives the load enable of
        its port register so that a new word can follow in the next cycle.
@@ -430,7 +435,8 @@ budget cases hold as planned; the findings are below.
        the grade's clock.
      - Reading of the interface; the bench's MMU model with its random
        ready patterns on the grade's RTL.
-     - Open.
+     - Fixed (KLADNO-CES interface, The 1 GHz grade); all 11 bench runs
+       pass on the grade's RTL, run signoff-grade-7422def.
    * - G-4
      - The plan of record registers every ready from outside that drives
        wide enables. The grade keeps ``sem_ready`` on the semaphore port
@@ -443,7 +449,8 @@ budget cases hold as planned; the findings are below.
        layout; only the MMU port, with 235 ps inside, takes the change.
      - Sign-off timing of the ``sem_ready`` and ``eng_chunk_ready``
        endpoints on the grade's layout.
-     - Open.
+     - Pass: ``sem_ready`` +49.3 ps and ``eng_chunk_ready`` +54.1 ps at
+       SS, run signoff-grade-7422def.
    * - G-5
      - The TLB one-cycle row gave one endpoint (+252.0 ps) while the same
        read, compare and select reach ``lookup_ppn_q`` at +225.1 ps, and
@@ -452,7 +459,8 @@ budget cases hold as planned; the findings are below.
      - The row gives the class's worst endpoint over all result registers,
        marked as an estimate; the grade keeps no reserve on the path.
      - Sign-off timing through the TLB macros to ``lookup_*_q`` at SS.
-     - Fixed in the specification.
+     - Fixed in the specification; +207.1 ps at ``lookup_write_ok_q``
+       (estimate), run signoff-grade-7422def.
    * - G-6
      - The margins come from one layout, and the grade then adds spare-cell
        islands and regroups the scan chains; 54 setup endpoints lie within
@@ -461,4 +469,6 @@ budget cases hold as planned; the findings are below.
      - Each class is reported again on the grade's own layout by the path
        class report and the grade is signed off on its final layout.
      - ``make grade-classes``; the grade's sign-off run.
-     - Open.
+     - Done: no setup endpoint under 40 ps at placement; at sign-off the 29
+       endpoints under 20 ps are all MMU input pin registers, run
+       signoff-grade-7422def.

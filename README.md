@@ -30,48 +30,55 @@ floorplan).
 The frozen design is commit `b1eb6e7` (RTL freeze), laid out and signed off
 in run `signoff-744edb4`, a clean clone of commit `744edb4`. The ECO is
 revision B on that database, signed off in run `signoff-eco-47c1ffa`, a
-clean clone of commit `47c1ffa`. Both were signed off against the same
-limits; every figure below comes from those two runs unless another run is
-named.
+clean clone of commit `47c1ffa`. Both were signed off against the 850 MHz
+limits. The 1 GHz grade is revision B with the grade's RTL changes (commit
+`aef8c97`), laid out by the flow of commit `7422def` and signed off against
+the grade's limits in run `signoff-grade-7422def`. Every figure below comes
+from those three runs unless another run is named.
 
-| Target | Limit | Frozen design | ECO (revision B) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` |
-| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns (850 MHz) | setup slack +21.0 ps | +22.8 ps |
-| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps |
-| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps |
-| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed |
-| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% |
-| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% |
-| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) |
-| Pins, pin order, macros | unchanged by the ECO | | unchanged (sign-off `frozen`) |
-| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed |
-| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same |
-| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) |
-| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 |
-| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% |
-| Queue head to chunk | at most 9 cycles | 8 | 8 |
-| Last completion to semaphore | at most 8 cycles | 5 | 5 |
-| TLB lookup, setup at SS | 60 ps reserve for the check | 244.1 ps (result register) | 140.7 ps |
-| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 |
+| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (29 passed) |
+| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps |
+| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps |
+| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps |
+| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met |
+| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) |
+| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells |
+| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) |
+| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% |
+| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | |
+| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) |
+| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed |
+| Hold buffers | counted | 2,101 | not measured | 820 (`make grade-hold-buffers`) |
+| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same |
+| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) |
+| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) |
+| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 |
+| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% |
+| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 |
+| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 |
+| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) |
+| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 |
 
 The sustained workload (`+test=workload +seed=1`) draws transfer lengths,
 page-crossing offsets, every chunk size, weights from 1 to 15 and completion
 latencies from 64 to 100 cycles, with all eight instances backlogged on all
-eight engines (run `bench-5e9159c`). Power in its window is 93.7 mW for the
-frozen design and 93.9 mW for the ECO, of which about 81.4 mW is the
-macros' estimated power. Run records are in `runs/`, with the table of runs
-in `runs/runs.csv` and the recorded sign-off figures of both configurations
-in `runs/signoff.csv`.
+eight engines (run `bench-5e9159c`); the grade runs the same bench. Power in
+its window is the sign-off's, of which about 81.4 mW at 850 MHz and 95.5 mW
+at 1 GHz is the macros' estimated power. The grade's cell count is below
+release 1.0's because regrouping the scan chains by clock leaf removed most
+of the hold buffers on scan links. Run records are in `runs/`, with the
+table of runs in `runs/runs.csv` and the recorded sign-off figures of the
+three configurations in `runs/signoff.csv`.
 
 ## Status
 
 Release 1.0 is commit `ad4dc20`. From a clean checkout of it,
 `make signoff SIGNOFF_ARGS=--release` rebuilt the frozen design and the ECO
 to GDS, gave SIGNOFF PASS at the release bars on both configurations, and
-passed the project's own checks on both (run `release-ad4dc20`). Later
-commits add only this run's record and this paragraph.
+passed the project's own checks on both (run `release-ad4dc20`).
 
 Closed:
 
@@ -83,47 +90,68 @@ Closed:
   the design review), and taken as a scripted ECO on the signed-off
   database (`eco/`): 197 instances changed, pins, pin order, outline
   and macro placement kept, signed off against the same limits with its own
-  `[frozen]` table and goal. Both configurations pass
-  `signoff run ... --release` (runs `signoff-744edb4` and
-  `signoff-eco-47c1ffa`), and `runs/signoff.csv` holds both recorded.
-- The hand-off views of the ECO (`make views`): GDS, abstract LEF, Liberty
-  at SS, TT and FF, netlist, SPEF, and a plain SDC of each mode and corner
-  that loads in a plain timing session (`make views-check`).
+  `[frozen]` table and goal.
+- The 1 GHz grade is specified (KLADNO-CES specification, The 1 GHz grade),
+  reviewed before its RTL changes (rows G-1 to G-6 of the design review),
+  and signed off against its own limits: SIGNOFF PASS in run
+  `signoff-grade-7422def`, with the die, pin shapes and pin order of
+  revision B's final layout held by sign-off's `[frozen]` table. Its RTL
+  changes are the MMU request port's ready, which drives only the request's
+  valid and pin registers, and the `lookup_takes_one_cycle` assertion, which
+  now holds from an all-ones start. Its layout adds a setup repair at
+  placement, spare-cell islands, scan chains regrouped by clock leaf, a clock
+  branch for the MMU input pin registers and scripted delay cells for the
+  last hold ends. The scan flush and the four-state check pass on it, and
+  CI runs its function checks, its flow through placement with the early
+  check and the proof of its placed netlist beside release 1.0's.
+- The hand-off views of the ECO and of the grade (`make views`): GDS,
+  abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a plain SDC of
+  each mode and corner that loads in a plain timing session
+  (`make views-check`).
 
 Open, and not signed off beyond what sign-off reads:
 
 - The macros' timing views are typical only and their power is the
-  requirements' estimate, so paths through the macros, the power and the IR
-  drop are estimates.
-- Three mutants survive that no port can show (a register-file write clock
-  inverted and a TLB macro enable stuck at one, in both designs; the
-  refill's stored write permission in the frozen design alone, which the
-  ECO's bench catches); run `mutants-3569526` gives the reasons.
+  requirements' estimate (scaled to 1 GHz for the grade), so paths through
+  the macros, the power and the IR drop are estimates.
+- The grade's MMU input pins hold their window with a few ps on each side:
+  setup +9.0 ps at SS and hold +1.3 ps at FF on the response pin registers
+  (runs `grade-t3` to `grade-t13`). Any later change of the layout near
+  them must be signed off again.
+- Two mutants survive in every design that no port can show (a
+  register-file write clock inverted and a TLB macro enable stuck at one;
+  run `mutants-3569526` gives the reasons). They are within the bars, so
+  no pending row names them.
 - The ECO's final netlist was not proved against the changed RTL by the
   equivalence tool of `tools/` (no answer after 38 minutes); sign-off's
-  `equiv` and `rtl` checks pass on it.
-- Started from all ones before reset, the RTL assertion
-  `lookup_takes_one_cycle` fails at the first edge; the bench starts from
-  zeros and the netlists carry no assertions.
+  `equiv` and `rtl` checks pass on it. The grade's placed netlist is proved
+  in CI.
+- The frozen RTL keeps the `lookup_takes_one_cycle` assertion that fails
+  from an all-ones start, since release 1.0's designs stay as released; the
+  grade's RTL holds the fixed one.
 - Sign-off's DRC reads a sample of the die's windows (107 of 532).
 
 ## Using the repository
 
 The project needs the machine's `signoff` command (the sign-off, configured
 in `signoff/kladno_ces.toml` and `signoff/kladno_ces_eco.toml`, both with
-the specification's limits in `signoff/kladno_ces.limits.toml`),
+the specification's limits in `signoff/kladno_ces.limits.toml`, and in
+`signoff/kladno_ces_1ghz.toml` with the grade's limits in
+`signoff/kladno_ces_1ghz.limits.toml`),
 OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, `openroad`,
 OpenSTA (`sta`), Verilator, and the four tools that `tools/README.rst`
 lists with their versions and steps.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL |
+| `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL. The grade's function checks, flow through placement, floorplan check, early check and proof run beside release 1.0's |
 | `make synth` | Netlist, cell count and timing by class in `build/synth` |
 | `make place`, `make eco` | The frozen design's layout flow to placement, and to the routed and repaired block |
 | `make eco-layout` | Revision B as an ECO on the frozen design's routed database, in `build/eco` (`make eco-report` for its figures) |
-| `make signoff` | The whole sign-off of the frozen design, then of the ECO, then the own checks on both; `SIGNOFF_ARGS=--release` for the release bars |
-| `make views`, `make views-check` | The ECO's hand-off views in `build/views`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
+| `make grade-synth`, `make grade-place`, `make grade-layout` | The 1 GHz grade's synthesis, layout flow to placement, and to the routed block with its ECO stages, in `build/grade_1ghz` |
+| `make signoff` | The whole sign-off of the frozen design, then of the ECO, then the own checks on both, then the sign-off and own checks of the grade; `SIGNOFF_ARGS=--release` for the release bars |
+| `make views`, `make views-check` | The hand-off views of the ECO in `build/views` and of the grade in `build/views/grade_1ghz`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
+| `make grade-classes`, `make grade-hold-buffers`, `make grade-figures` | The grade's setup endpoints by class of path on a saved stage, its hold buffers by where their chains end, and its final-netlist figures with the spare cells apart |
 | `make figures`, `make clock-report`, `make slack-correlation` | Final-netlist figures, clock and slack of each corner, and the flow's slack against sign-off's |
 | `make model` | The protocol models, outside CI |
 
@@ -132,8 +160,8 @@ lists with their versions and steps.
 - `doc/specification.rst`: the specification, with pipeline, memories,
   clocking, floorplan and its revisions
 - `doc/interface.rst`: ports, packet formats, handshakes and ordering
-- `doc/design_review.rst`: review findings, closure rows and the review of
-  revision B, with the test or run for each
+- `doc/design_review.rst`: review findings, closure rows and the reviews of
+  revision B and of the 1 GHz grade, with the test or run for each
 - `doc/floorplan.rst`: floorplan, pins, power grid, scan, clock tree and
   routing, derived
 - `doc/integration.rst`: constraints, hand-off views, port budgets and what
