@@ -318,7 +318,9 @@ request transfer (KLADNO-CES interface, The 1 GHz grade).
 ``make views`` also writes the grade's views into
 ``build/views/grade_1ghz``, under the same names and by the same scripts as
 the ECO's, and ``make views-check`` checks them against the grade's last
-sign-off run.
+sign-off run. On the grade's views (run ``signoff-grade-7422def``) each of
+the four worst slacks agreed with sign-off's within 2.0 ps, in both modes
+at every corner, with no endpoint unconstrained.
 
 Estimates
 ---------
