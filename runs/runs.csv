@@ -31,3 +31,4 @@ grade-t6,bc4a404,sign-off slack,10.2,0.0,-2.9,not measured,not measured,9277.3
 grade-t10,41d384d,sign-off slack,11.7,0.0,-5.7,not measured,not measured,9267.4
 grade-t12,41d384d,sign-off slack,7.4,0.0,0.9,not measured,not measured,9294.1
 grade-t13,7422def,sign-off slack,9.0,0.0,1.3,not measured,not measured,9254.1
+signoff-grade-7422def,7422def,sign-off,9.0,0.0,1.3,not measured,0,9284.9
