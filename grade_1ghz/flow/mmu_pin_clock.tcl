@@ -1,10 +1,3 @@
-# The MMU port leaves 235 ps inside the block. With 5% of variation on the
-# clock paths, setup at SS and hold at FF leave no data delay that meets
-# both on the MMU input pin registers (KLADNO-CES design review, G-1). These
-# registers are moved onto a clock branch of their own, fed from the tree
-# net whose arrival puts them MMU_CLOCK_LEAD ps ahead of the registers' mean
-# at SS, which moves the window towards hold.
-
 proc mmu_clock_flops_from { net depth } {
   set found {}
   foreach iterm [$net getITerms] {
@@ -94,6 +87,10 @@ proc mmu_clock_mean { } {
   return [list [expr { $total / $count }] [expr { $total_fast / $count }]]
 }
 
+# With 5% of variation on the clock paths, setup at SS and hold at FF leave
+# almost no data delay that meets both on the MMU input pin registers
+# (KLADNO-CES design review, G-1). They are moved onto a clock branch of
+# their own that leads the mean where a lead is worth most to the window.
 proc mmu_clock_branch { lead report } {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
