@@ -32,3 +32,6 @@ grade-t10,41d384d,sign-off slack,11.7,0.0,-5.7,not measured,not measured,9267.4
 grade-t12,41d384d,sign-off slack,7.4,0.0,0.9,not measured,not measured,9294.1
 grade-t13,7422def,sign-off slack,9.0,0.0,1.3,not measured,not measured,9254.1
 signoff-grade-7422def,7422def,sign-off,9.0,0.0,1.3,not measured,0,9284.9
+release-9ebdcea-frozen,9ebdcea,release sign-off,21.0,0.0,8.3,not measured,0,9413
+release-9ebdcea-eco,9ebdcea,release sign-off,22.8,0.0,8.4,not measured,0,9416
+release-9ebdcea-grade,9ebdcea,release sign-off,9.0,0.0,1.3,not measured,0,9284.9

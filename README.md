@@ -38,7 +38,7 @@ from those three runs unless another run is named.
 
 | Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (29 passed) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` |
 | Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps |
 | Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps |
 | Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps |
@@ -75,10 +75,14 @@ three configurations in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.0 is commit `ad4dc20`. From a clean checkout of it,
-`make signoff SIGNOFF_ARGS=--release` rebuilt the frozen design and the ECO
-to GDS, gave SIGNOFF PASS at the release bars on both configurations, and
-passed the project's own checks on both (run `release-ad4dc20`).
+Release 1.1 is commit `9ebdcea`. From a clean checkout of it,
+`make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0's frozen design
+and ECO and the 1 GHz grade to GDS, gave SIGNOFF PASS at the release bars on
+all three configurations, with each final DEF equal to its recorded run's
+byte for byte, and passed the project's own checks on all three (run
+`release-9ebdcea`). Later commits add only run records, documents and one
+comment of a flow script. Release 1.0 is commit `ad4dc20` (run
+`release-ad4dc20`); its two designs build from main as released.
 
 Closed:
 
@@ -94,7 +98,8 @@ Closed:
 - The 1 GHz grade is specified (KLADNO-CES specification, The 1 GHz grade),
   reviewed before its RTL changes (rows G-1 to G-6 of the design review),
   and signed off against its own limits: SIGNOFF PASS in run
-  `signoff-grade-7422def`, with the die, pin shapes and pin order of
+  `signoff-grade-7422def` and at the release bars in run `release-9ebdcea`,
+  with the die, pin shapes and pin order of
   revision B's final layout held by sign-off's `[frozen]` table. Its RTL
   changes are the MMU request port's ready, which drives only the request's
   valid and pin registers, and the `lookup_takes_one_cycle` assertion, which
