@@ -74,6 +74,41 @@ Figures
   request valid); the other classes of the timing plan keep 31.8 ps
   (chunker) to 207.1 ps (TLB result registers, an estimate).
 
+Path classes
+  The classes of the timing plan, worst setup slack at SS, before the
+  grade's RTL change (revision B at 1 GHz) and on this layout:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Class
+       - ``grade-r01`` (ps)
+       - This run (ps)
+     * - ``mmu_req_ready`` to the MMU request registers
+       - +5.8
+       - +14.8 (now only ``mmu_req_valid_q``)
+     * - ``mmu_rsp_data`` to ``u_tlb.rsp_pin_q``
+       - +3.1, hold -15.5 at FF
+       - +9.0, hold +1.3 at FF
+     * - Chunker address arithmetic
+       - +41.6
+       - +31.8
+     * - Arbiter ``pick_inst_q`` to ``deficit_q``
+       - +24.8
+       - +46.3
+     * - ``u_cpl.cycle_count`` to itself
+       - +81.3
+       - +47.0
+     * - Completion ``stop_q`` to the TLB lookup address
+       - +50.4
+       - +58.1
+     * - TLB read, compare and select to the result registers (estimate)
+       - +225.1
+       - +207.1
+     * - ``sem_ready``; ``eng_chunk_ready``
+       - +12.3; +40.6
+       - +49.3; +54.1
+
 Not checked
   The DRC deck ran on 107 of the die's 532 windows. Paths through the
   macros, the power and the IR drop rest on the macros' typical-only views

@@ -16,14 +16,15 @@ shapes and pin order, with spare-cell islands for later changes.
 
 ![Routed layout of the 1 GHz grade](runs/kladno_ces_1ghz.png)
 
-The picture is the routed block of the 1 GHz grade from run
+![Placed cells of the 1 GHz grade by unit](runs/kladno_ces_1ghz_units.png)
+
+The pictures are the routed block of the 1 GHz grade from run
 `signoff-grade-7422def`: the TLB macros on the west edge, the eight
 descriptor-queue macros in facing pairs, the semaphore and count macros on
 the east, the clock tree, and the chunkers along the engine ports on the
-south. `runs/kladno_ces_1ghz_units.png` shows its placed cells coloured by
-unit, the spare cells among them, and `runs/kladno_ces.png` and
-`runs/kladno_ces_units.png` the frozen design of release 1.0 (KLADNO-CES
-floorplan).
+south, and its placed cells coloured by unit, the spare cells in yellow.
+`runs/kladno_ces.png` and `runs/kladno_ces_units.png` show the frozen design
+of release 1.0 (KLADNO-CES floorplan).
 
 ## Targets and results
 
