@@ -630,6 +630,11 @@ Revisions
      - A chunk whose destination translation has its ``write_ok`` bit clear
        faults its instance with code 3 instead of issuing (see Translation).
        The change is made as an ECO on the signed-off layout of revision A.
+   * - B, 1 GHz grade
+     - Revision B at 1.000 ns, laid out anew in the same die and pins. The
+       MMU request's fields load only while no request is offered, so a
+       request follows the last one after two cycles at the earliest (see
+       The 1 GHz grade).
 
 The 1 GHz grade
 ---------------
