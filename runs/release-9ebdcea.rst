@@ -30,7 +30,9 @@ Verdicts
   the grade's. The continuous-integration command (``bash .ci/run``) on a
   clean clone of commit ``ec4bec5``, whose build files equal this commit's,
   gave ``ci: 17 passed, 0 failed`` in 17 minutes, with this run's first
-  stages beside it.
+  stages beside it, and on a clean clone of commit ``6778b92``, which adds
+  this record's first form, run records and documents, 17 passed, 0 failed
+  in 14 minutes.
 
 Not checked
   As in the sign-off runs: the DRC deck's sample of 107 of 532 windows, and
