@@ -28,6 +28,13 @@ Runs
        - +11.7 / -5.7
        - ``rsp_pin_q[30]``
 
+  ``grade-t7`` gave the layout of ``grade-t6`` again: no feed lay nearer
+  the new target. ``grade-t8`` stopped at the tree (FLW-0971): none of the
+  12 feeds ranked by their own arrival landed in the window once tried.
+  ``grade-t9`` ran the first form of the delay cells, with a fixed cell and
+  a setup cost of 32 ps, which served no end. ``grade-t11`` chose the feed
+  of this run again.
+
 Diagnosis
   Sign-off's path for ``rsp_pin_q[30]`` at FF: the reference register's
   clock at 199.3 ps (early), the pin register's at 206.6 ps (late), the

@@ -28,7 +28,11 @@ grade-t3,bc4a404,sign-off slack,3.9,0.0,1.6,not measured,not measured,9453.9
 grade-t4,bc4a404,sign-off slack,13.6,0.0,-1.9,not measured,not measured,9188.2
 grade-t5,bc4a404,sign-off slack and clocks,8.8,0.0,5.7,not measured,not measured,9264.0
 grade-t6,bc4a404,sign-off slack,10.2,0.0,-2.9,not measured,not measured,9277.3
+grade-t7,bc4a404,final,not measured,not measured,not measured,not measured,not measured,9277.3
+grade-t8,bc4a404,clock tree (stopped: FLW-0971),not measured,not measured,not measured,not measured,not measured,not measured
+grade-t9,bc4a404,final,not measured,not measured,not measured,not measured,not measured,not measured
 grade-t10,41d384d,sign-off slack,11.7,0.0,-5.7,not measured,not measured,9267.4
+grade-t11,bc4a404,final,not measured,not measured,not measured,not measured,not measured,not measured
 grade-t12,41d384d,sign-off slack,7.4,0.0,0.9,not measured,not measured,9294.1
 grade-t13,7422def,sign-off slack,9.0,0.0,1.3,not measured,not measured,9254.1
 signoff-grade-7422def,7422def,sign-off,9.0,0.0,1.3,not measured,0,9284.9
