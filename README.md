@@ -51,7 +51,7 @@ from those three runs unless another run is named.
 | Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | |
 | Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) |
 | Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed |
-| Hold buffers | counted | 2,101 | not measured | 820 (`make grade-hold-buffers`) |
+| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` |
 | Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same |
 | Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) |
 | Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) |
