@@ -21,8 +21,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Clock, 850 MHz in functional mode (1 GHz in the 1 GHz grade), 100 MHz
-       in scan shift.
+     - Clock, 850 MHz in functional mode (1 GHz in the 1 GHz grade and in
+       revision C), 100 MHz in scan shift.
    * - ``rst_n``
      - in
      - 1
@@ -143,7 +143,7 @@ Ports
      - out
      - 48
      - Virtual address whose translation faulted, or whose page may not be
-       written (code 3).
+       written (code 3) or may not be read (code 4).
    * - ``flt_halted``
      - out
      - 8
@@ -165,9 +165,9 @@ configuration. Only ``rst_n`` withdraws an offered output.
 
 ``eng_chunk_ready``, ``mmu_req_ready``, ``sem_ready`` and ``flt_ready`` drive
 the load enable of their own port register directly, so that a new word can
-follow in the next cycle. In the 1 GHz grade ``mmu_req_ready`` is the exception
-(see The 1 GHz grade below). Any pattern of ready is allowed, including a
-permanently low one.
+follow in the next cycle. In the 1 GHz grade and in revision C
+``mmu_req_ready`` is the exception (see The 1 GHz grade below). Any pattern
+of ready is allowed, including a permanently low one.
 
 ``ing_ready`` and ``ing_cfg_ready`` are registered outputs. A descriptor
 (``ing_priv`` low) moves when ``ing_valid`` and ``ing_ready[ing_inst]`` are
@@ -353,11 +353,12 @@ MMU request and response
      - Physical page number, PA bits ``[47:21]``.
    * - ``[27]``
      - ``read_ok``
-     - The page may be read. Stored in the TLB.
+     - The page may be read. Stored in the TLB, and checked for source
+       pages in revision C.
    * - ``[28]``
      - ``write_ok``
      - The page may be written. Stored in the TLB, and checked for
-       destination pages in revision B.
+       destination pages in revisions B and C.
    * - ``[29]``
      - ``fault``
      - No translation. The other fields are ignored.
@@ -397,10 +398,15 @@ any order.
      - The destination page of a chunk has no translation. ``flt_va`` is the
        destination address of the chunk.
    * - 3
-     - Revision B only. The destination page of a chunk is translated with
-       ``write_ok`` clear, so it may not be written. ``flt_va`` is the
+     - Revisions B and C only. The destination page of a chunk is translated
+       with ``write_ok`` clear, so it may not be written. ``flt_va`` is the
        destination address of the chunk. In revision A this code is never
        reported, and such a chunk issues.
+   * - 4
+     - Revision C only. The source page of a chunk is translated with
+       ``read_ok`` clear, so it may not be read. ``flt_va`` is the source
+       address of the chunk. Before revision C (revisions A and B and the
+       1 GHz grade) this code is never reported, and such a chunk issues.
 
 One report is made when an instance halts. Further faults of the same
 instance before its clear are not reported. ``flt_halted[i]`` is high from
@@ -417,8 +423,22 @@ has just been returned by the MMU. No such chunk is offered at an engine
 port. Other chunks of the instance on writable pages may still be offered
 until ``flt_halted`` rises, and every unretired transfer is copied again
 after the clear. A source page with
-``write_ok`` clear is no fault. ``read_ok`` is not checked in either
-revision. From the cycle ``flt_halted`` is set:
+``write_ok`` clear is no fault. ``read_ok`` is not checked in revisions A
+and B or in the 1 GHz grade.
+
+In revision C a chunk whose source page is translated with ``read_ok``
+clear (a read denial) halts its instance in the same way (code 4), whether
+the translation was in the TLB or has just been returned by the MMU. No
+such chunk is offered at an engine port. Other chunks of the instance whose
+pages allow them may still be offered until ``flt_halted`` rises, and every
+unretired transfer is copied again after the clear. Revision C keeps
+revision B's write check unchanged. A destination page with
+``read_ok`` clear is no fault, and a source page with ``write_ok`` clear is
+still no fault. Where one chunk has both a read-denied source and a
+write-denied or untranslated destination, one report is made (see Ordering
+where requests meet).
+
+In every revision, from the cycle ``flt_halted`` is set:
 
 - no new chunk of the instance enters an engine port register, and a chunk
   already offered there stays offered until the engine takes it;
@@ -434,7 +454,9 @@ invalidated, and copying starts again from the start of its oldest transfer
 that has not retired. Every such transfer is copied again in full before its
 semaphore write, including a transfer whose chunks had all completed before
 the fault. Because the translations are invalidated, a page that the host
-made writable before the clear is translated afresh by the MMU. ``clear_fault`` on an instance that is not halted has no effect.
+made writable, or in revision C readable, before the clear is translated
+afresh by the MMU. ``clear_fault`` on an instance that is not halted has no
+effect.
 
 Page-table base change
 ----------------------
@@ -495,6 +517,108 @@ Ordering where requests meet
        cycle.
      - The fault wins: the instance halts and reports, the new base is
        stored, and it is used from the clear on.
+   * - In revision C, a chunk whose source page is translated in the TLB
+       with ``read_ok`` clear, and whose destination page is translated with
+       ``write_ok`` clear or has no translation.
+     - One report: code 4, with the chunk's source address. The source
+       lookup is made first and its result comes first, so the read denial
+       halts the instance. The destination's write denial or miss is found
+       later, when the instance is already stopped, and makes no report.
+       A miss entry taken by the destination is dropped: if its request has
+       already entered the MMU port register it stays offered until taken,
+       and its response is discarded. Where an MMU fault response takes the
+       cycle of the read denial, see the rows below.
+   * - In revision C, a chunk whose source page misses in the TLB and is
+       returned by the MMU with ``read_ok`` clear, and whose destination
+       page is translated in the TLB with ``write_ok`` clear.
+     - One report, which one is free. If the destination lookup is granted
+       in the cycle after the source's first lookup, its write denial is
+       found while the source's miss is outstanding: code 3, with the
+       destination address, and the source's request is dropped (see the
+       row on requests in flight). If that cycle goes to another chunker's
+       destination lookup, a refill or an invalidation, the destination is
+       looked up only after the source has been refilled and looked up
+       again, and that source lookup is denied first: code 4, with the
+       source address.
+   * - In revision C, a chunk whose source page misses in the TLB and is
+       returned by the MMU with ``read_ok`` clear, and whose destination
+       page has no translation.
+     - Code 4, with the source address, after the refill and the repeated
+       source lookup. While the source's request is outstanding the chunker's
+       one miss entry is in use, so a destination lookup made then sends no
+       request, and the destination's next lookup is answered after the
+       repeated source lookup. No code 2 is reported for the chunk.
+   * - In revision C, an MMU fault response and a read denial of the same
+       instance in one cycle.
+     - The MMU's fault is reported (code 1 or 2, with its address) and the
+       instance halts. The read denial makes no report, and its chunk is
+       dropped when the instance stops.
+   * - In revision C, an MMU fault response for one instance and a read
+       denial of another in one cycle.
+     - The MMU's fault is reported and its instance halts. The read denial
+       is dropped and makes no report, and the chunk's translation goes on.
+       A destination lookup of the chunk that was already granted is
+       answered first: a write denial then reports code 3, and a miss is
+       sent to the MMU and reports code 2 if the page has no translation.
+       The source is then looked up again. If its way is still in the TLB,
+       the instance faults with code 4. If a refill has replaced the way
+       meanwhile, the source misses and is translated afresh, and the chunk
+       issues if the MMU now returns ``read_ok`` set. If the instance has
+       stopped for another reason, the chunk is dropped. No chunk is offered
+       from a page that its translation marks unreadable.
+   * - In revision C, a read denial of an instance and a ``clear_fault``
+       packet for it in one cycle, the cycle in which the packet acts on the
+       instance (the second after the cycle in which it moved).
+     - If the instance is running, the denial halts it and reports code 4,
+       and the clear has no effect, because the instance was not halted when
+       the clear acted: a further clear packet is needed to resume it. If
+       the instance is already halted by an earlier fault (the denial is the
+       answer to a lookup made before it stopped), the denial makes no
+       report and the clear resumes the instance as usual. If the instance
+       is flushing after a base change, the denial makes no report and the
+       clear has no effect.
+   * - In revision C, a read denial of an instance while it drains after its
+       clear.
+     - No report: the instance is stopped. Only a lookup made before the
+       instance stopped can be denied then, since a stopped instance makes
+       no lookups, and its chunk is dropped. The clear goes on as usual.
+       After the drain the instance's translations are invalidated and its
+       oldest unretired transfer is copied again: a source page that the
+       host has made readable meanwhile is translated afresh and its chunks
+       issue, and a page still unreadable faults again with code 4, which is
+       reported.
+   * - In revision C, a read denial of an instance and a ``write_base``
+       packet for it in one cycle, the cycle in which the packet acts on
+       the instance (the second after the cycle in which it moved).
+     - As for any fault, the fault wins: the instance halts and reports
+       code 4, the new base is stored, and it is used from the clear on. If
+       the instance is already stopped, halted or flushing, the denial makes
+       no report and the packet acts as it does in any other cycle.
+   * - In revision C, a read denial of an instance while a flush of it
+       drains after a ``write_base`` packet.
+     - No report, and ``flt_halted`` does not change: the instance is stopped,
+       and the chunk is dropped. As after a clear, only a lookup made before
+       the instance stopped can be denied then. After the flush the
+       transfer is copied again from its start, and its source page is
+       translated afresh through the new base: the chunk issues if the page
+       is now readable, and the instance faults with code 4 if it is not.
+   * - In revision C, requests of an instance in flight when a read denial
+       halts it, or when its clear or a base change meets a read denial.
+     - An outstanding MMU request of the instance is marked dropped in the
+       first cycle in which the instance is stopped. A request that has not
+       entered the MMU port register by the end of that cycle is never
+       sent, a request already offered stays offered until the MMU takes
+       it, and the response to a sent request is discarded when it comes,
+       also after the instance has resumed: it refills nothing and reports
+       nothing. A response taken for a refill before the stop is still
+       written, and the invalidation that follows the clear or the flush
+       removes it. A lookup in flight is answered two cycles after its
+       grant as usual, in a cycle in which the instance is stopped: a hit is
+       ignored, and a denial of either side makes no report. A miss has
+       taken the chunker's miss entry by then, if the entry was free, and
+       the entry is marked dropped in the cycle of the answer: its request
+       is sent only if it enters the MMU port register at the end of that
+       cycle, and its response is then discarded.
    * - A completion or an MMU response at the pins during reset.
      - Ignored.
 
@@ -524,3 +648,13 @@ cycle, and the next waiting request is offered in the cycle after that, two
 cycles after the last one. Requests are sent one at a time, by round robin,
 as in revision B. A refill takes two cycles for each response, so a burst of
 misses is not slowed below the rate at which the TLB takes its responses.
+
+The revisions at the ports:
+
+- Revision A: 850 MHz, fault codes 1 and 2.
+- Revision B: revision A's ports and handshakes, with fault code 3.
+- The 1 GHz grade: revision B at 1 GHz, with the ``mmu_req_ready``
+  handshake above.
+- Revision C: the 1 GHz grade's ports, clock, pin order, protocols and
+  handshakes, including the ``mmu_req_ready`` handshake above, with fault
+  code 4 (see Faults).

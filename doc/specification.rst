@@ -194,7 +194,8 @@ granted cycle the set address goes to both macros. In the next cycle the
 macros' read, the tag compare of all four ways and the hit select are done,
 and the result register is loaded at its end. This path holds at least
 60 ps of setup slack. The result carries the way's ``read_ok`` bit, which
-no logic reads.
+no logic reads. Revision C checks ``read_ok`` before the result register, in
+the cycle of the read (see below).
 
 In revision A the ``write_ok`` bit of the result (``lookup_write_ok_q``) is
 read by no logic, and it is kept through synthesis for the write-permission
@@ -220,6 +221,56 @@ cycle. A fault response of the MMU offered in the same cycle goes first, and
 the denied lookup is then dropped. Its chunker repeats the lookup, whose
 result is decided afresh: denied again (a write fault), a miss if a refill
 has replaced the way meanwhile, or nothing if the instance has stopped.
+
+Revision C keeps revision B's write check unchanged and adds a read check
+on the source side: a source lookup that hits a way whose ``read_ok`` bit is
+clear is denied. The check is made in the same cycle as the read, compare
+and hit select, beside the write check. For a denied lookup of either side
+the result register is loaded with no hit and with ``lookup_write_ok_q``
+clear. The register keeps revision B's name, is set for every lookup that is
+not denied, and is set by reset. In the next cycle a denied source result,
+like a denied destination result, is neither a hit nor a miss, and no miss
+entry is allocated for it. The TLB offers a fault of the instance to the
+fault logic in that cycle. Its code comes from the side bit of the TLB's
+fault registers, which in the result cycle hold the denied lookup's
+instance, side and address: code 3 with the looked-up destination address
+for a destination lookup, and code 4 with the looked-up source address for
+a source lookup. The chunker, which has no translation, repeats the source
+lookup. The repeated lookup is denied again until the fault stops the
+instance and the piece is dropped, so no chunk is cut from a source page
+that may not be read. This holds whether the translation was in the TLB or
+has just been returned by the MMU: a page that the MMU returns with
+``read_ok`` clear is refilled with ``read_ok`` clear like any other, and the
+repeated source lookup then hits and is denied. A destination lookup
+ignores ``read_ok``, so a page that may not be read can be a destination,
+and a source lookup still ignores ``write_ok``. A fault response of the MMU
+offered in the same cycle as a read denial goes first (code 1 or 2), and
+the denied source lookup is then dropped. Its chunker repeats it, and its
+result is decided afresh: denied again (code 4), a miss if a refill has
+replaced the way meanwhile, or nothing if the instance has stopped.
+
+A chunker always looks up a chunk's source first. It requests the
+destination lookup only while its miss entry is free and while a source
+lookup of the chunk is in flight or the source is translated, so the
+destination lookup is granted at the earliest in the cycle after the
+source's. Its result is taken after the source's. Hence a chunk whose source
+translation is in the TLB with ``read_ok`` clear reports code 4, even when
+its destination is also denied or has no translation: the destination's
+later denial or miss finds the instance stopped. Where an MMU fault
+response of another instance takes the cycle of the read denial, a
+destination lookup of the chunk already granted is answered before the
+source is looked up again, so that such a chunk reports code 3 if its
+destination is denied, or code 2 if its destination misses and has no
+translation, in place of code 4. When the
+source misses, a destination lookup granted in the cycle after the source's
+is answered while the source's request is outstanding. It allocates no miss
+entry, since the source holds the chunker's one entry, but a write denial
+found there reports code 3 before the source page returns. Whether the
+destination lookup is granted in that cycle depends on the lookup grant:
+another chunker's destination lookup, a refill or an invalidation can take
+the cycle, and the destination is then looked up only after the source's
+refill and repeated lookup. The cases are listed in the interface
+description (KLADNO-CES interface, Ordering where requests meet).
 
 On a miss the chunker's own miss entry (one a chunker, so ``miss_id`` is the
 engine number) records the instance, page and side, and a request is sent on
@@ -304,8 +355,9 @@ chunker buffers are removed where they stand, its outstanding misses are
 marked dropped, and nothing of it retires. A chunk already in a port register
 stays there until the engine takes it. Descriptors are still queued.
 
-A fault is a translation fault of the MMU (codes 1 and 2) or, in revision B,
-a write fault of a denied destination lookup (code 3). All three are handled
+A fault is a translation fault of the MMU (codes 1 and 2), or, from
+revision B on, a write fault of a denied destination lookup (code 3), or, in
+revision C, a read fault of a denied source lookup (code 4). All are handled
 alike. A fault moves the instance from run to halt and queues one fault report.
 ``flt_halted[i]`` is set. A clear packet moves it from halt to drain, and its
 invalidation waits until its fault report has been taken. A base change moves it from run or drain to
@@ -497,15 +549,17 @@ indexed by instance (``[8]``) or engine (``[8]``). The types are those of
      - Lookup request, granted in the same cycle.
    * - ``lk_rsp_valid``, ``lk_rsp``
      - tlb, chunker
-     - Lookup result, two cycles after the grant: a hit, a miss, or in
-       revision B a denied destination lookup (neither hit nor miss).
+     - Lookup result, two cycles after the grant: a hit, a miss, or from
+       revision B on a denied destination lookup, and in revision C also a
+       denied source lookup (neither hit nor miss).
    * - ``miss_busy[8]``
      - tlb, chunker
      - The chunker's miss entry is in use.
    * - ``fault_valid``, ``fault``
      - tlb, cpl
-     - Translation fault from an MMU response, or in revision B a write
-       fault from a denied lookup; one a cycle.
+     - Translation fault from an MMU response, or from revision B on a
+       write fault from a denied destination lookup, and in revision C a
+       read fault from a denied source lookup; one a cycle.
    * - ``tlb_inval_valid``, ``tlb_inval_inst``, ``tlb_inval_done``
      - cpl, tlb
      - Invalidate an instance's sets; done pulse.
@@ -541,6 +595,9 @@ Unit protocols
 - In revision B a denied result comes with ``miss_busy`` low, and the chunker
   repeats the lookup at once. The TLB raises ``fault_valid`` with code 3 in
   the result cycle, unless an MMU fault takes that cycle.
+- In revision C a denied source result is handled in the same way, and
+  ``fault_valid`` comes with code 4. The side bit of the TLB's fault
+  registers selects code 3 or 4.
 - A miss whose response carries a fault raises ``fault_valid`` once, and its
   ``miss_busy`` stays high until ``inst_stop`` of its instance is high. A miss
   of a stopped instance is marked dropped, and its response, when it comes,
@@ -635,6 +692,15 @@ Revisions
        MMU request's fields load only while no request is offered, so a
        request follows the last one after two cycles at the earliest (see
        The 1 GHz grade).
+   * - C
+     - The 1 GHz grade with a read-permission check: a chunk whose source
+       translation has its ``read_ok`` bit clear faults its instance instead
+       of issuing, with code 4, or with code 3 or 2 where its destination's
+       write denial or translation fault is found first (see Translation). Revision B's write check
+       stands unchanged. The change is made in metal only on the signed-off
+       layout of the 1 GHz grade, with the grade's spare cells: no cell is
+       added, removed, moved or resized (KLADNO-CES floorplan, Revision C in
+       metal).
 
 The 1 GHz grade
 ---------------
@@ -816,3 +882,37 @@ at SS, which narrows the setup side. The lead at SS stays inside sign-off's
 bound of 5% of the period (50 ps) for registers on port paths. Delay cells
 placed after the layout's last repair then centre each pin's data path in
 the window (KLADNO-CES floorplan, The 1 GHz grade).
+
+Revision C
+~~~~~~~~~~
+
+Revision C is the 1 GHz grade with the read check of Translation, and it
+keeps all of the grade's timing plan, port budgets and limits: ``clk`` at
+1.000 ns in the ``func`` mode and 10 ns in ``shift``, the die, pin edges,
+pin shapes and pin order, the margins, the port budgets and the path
+classes above, and the clock tree with the MMU input pin registers on their
+own branch. The read check lies on the path of the class "TLB macro read,
+compare and select", which ends at the same result registers and keeps its
+budget of one cycle; its slack after the change is given by the path class
+report of revision C's layout (KLADNO-CES floorplan, Revision C in metal),
+and like the grade's it rests on the macros' typical-only view.
+
+Its RTL is the grade's with three changes: ``ces_pkg`` names fault code 4
+(``FAULT_SRC_READ``); ``ces_tlb`` makes the read check beside the write
+check and takes the fault code from the side bit of its fault registers;
+and ``ces_cpl`` keeps bits 1 and 0 of each code in its fault queue, in which
+codes 1 to 3 differ and code 4 reads zero, with bit 2 of the queue clear as
+in revision B, and its port register sets bit 2 of ``flt_code`` for code 4
+alone. The last change lets the fault port logic use the cells that the
+change leaves without loads next to it, since no spare island stands there
+(KLADNO-CES floorplan, Revision C in metal). No
+stage is added, so the Latency tables stand (8 cycles from queue head to
+chunk, bound 9, and 5 from last completion to semaphore, bound 8), issue is
+still limited by the TLB to one chunk in two cycles against the
+requirement of one in three, the TLB read, tag compare, hit select and both
+permission checks share one cycle, and each arbiter still picks in one.
+
+The layout of revision C is the signed-off layout of the grade, changed in
+metal only: the new logic is made from the grade's spare cells, and only
+their wiring and the changed nets are routed anew (KLADNO-CES floorplan,
+Revision C in metal).
