@@ -41,6 +41,7 @@ include flow/flow.mk
 endif
 include eco/eco.mk
 include grade_1ghz/grade.mk
+include revc/revc.mk
 
 # own checks: scan flush, four-state reset check, protocol models
 ifneq ($(wildcard tests/tests.mk),)

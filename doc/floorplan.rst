@@ -673,3 +673,43 @@ on paths from input ports lets the flow's setup slack fall to 0: 20 cells on
 the final layout, all on the MMU response pins. Sign-off then reads setup at
 +9.0 ps and hold at FF at +1.3 ps on these registers, the grade's tightest
 window.
+
+Revision C in metal
+-------------------
+
+Revision C (KLADNO-CES specification, Revisions) is taken into the 1 GHz
+grade's signed-off layout as a change in metal alone: no cell is added,
+removed, moved or resized, and the filler and decap cells stay where they
+are. Only the spare cells' wiring and the nets of the changed function
+change. The stage is ``revc/`` (``make revc-layout``) and starts from the
+grade's final database as ``make grade-layout`` builds it.
+
+1. The revision C RTL (``revc/rtl.patch`` on a copy of the grade's RTL) is
+   synthesised with the grade's script and constraints; its netlist is the
+   one that sign-off's equivalence check compares with the final layout.
+2. ``eco/cones.py``, the comparison of revision B's ECO, compares the
+   grade's layout with that netlist endpoint by endpoint over random
+   patterns of the shared registers, macro outputs and inputs (the grade's
+   own synthesized netlist against its layout first, as a check of the
+   comparison), and writes the gates that mend each changed endpoint from
+   the layout's own nets.
+3. ``revc/spares.py`` writes those gates as one module of assignments,
+   maps it with gatesyn with only the spare kinds allowed (a kind that the
+   mapped gates need more often than the six islands hold is barred and the
+   module mapped again), and gives each mapped gate the nearest free spare
+   of its kind to the cells that it connects. It writes which spares it
+   used, from which island, and which are left.
+4. ``revc/patch.tcl`` makes the connections: a used spare's inputs leave
+   their tie nets, the new nets join spares and the layout's pins, and the
+   outputs of gates that drive nothing any more are left open, as a spare's
+   output is. Every net that gains or loses a pin loses its wires.
+5. ``revc/route.tcl`` routes those nets and nothing else: while the router
+   runs, every other routed net is marked special, which the router leaves
+   alone, with a copy of its wires as special shapes for the router to
+   avoid; afterwards the copies go, and the script checks that every held
+   net has the wires that it had. The router's own check of the whole
+   block then runs.
+6. The stock final report and GDS merge with the grade's settings.
+
+Timing after the change is mended in metal only: a spare inverter pair or
+gate as a buffer or delay, or a net on another layer or track.

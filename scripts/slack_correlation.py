@@ -1,6 +1,7 @@
 """Endpoint slack of the flow's own timing against sign-off's, at one corner."""
 
 import argparse
+import re
 import sys
 
 
@@ -37,10 +38,15 @@ def main():
     parser.add_argument("--signoff", required=True, help="sta.tsv of sign-off's timing at the same corner")
     parser.add_argument("--side", choices=("min", "max"), default="min")
     parser.add_argument("--worst", type=int, default=200)
+    parser.add_argument("--match", help="only endpoints whose name matches this regular expression")
+    parser.add_argument("--bound", type=float, help="fail where flow and sign-off differ by more ps")
     arguments = parser.parse_args()
 
     flow = read_flow(arguments.flow, arguments.side)
     signoff = read_signoff(arguments.signoff, arguments.side)
+    if arguments.match:
+        pattern = re.compile(arguments.match)
+        signoff = {name: value for name, value in signoff.items() if pattern.search(name)}
     if not flow or not signoff:
         sys.exit("no %s slack read (flow %d, sign-off %d endpoints)" % (arguments.side, len(flow), len(signoff)))
     worst = sorted(signoff, key=signoff.get)[:arguments.worst]
@@ -57,6 +63,12 @@ def main():
     print("  %-60s %9s %9s %7s" % ("endpoint", "sign-off", "flow", "gap"))
     for name in worst[:10]:
         print("  %-60s %9.2f %9.2f %7.2f" % (name, signoff[name], flow[name], flow[name] - signoff[name]))
+    if arguments.bound is not None:
+        apart = [name for name in worst if abs(flow[name] - signoff[name]) > arguments.bound]
+        if apart:
+            print("  %d endpoints differ by more than %.2f ps, first %s" % (len(apart), arguments.bound, apart[0]))
+            return 1
+        print("  all %d within %.2f ps" % (len(worst), arguments.bound))
     return 0
 
 

@@ -1,0 +1,205 @@
+# Revision C: the read-permission check, taken into the 1 GHz grade's
+# signed-off layout as a metal-only change on its spare cells.
+REVC := kladno_ces_1ghz_eco
+REVC_DIR := build/revc
+REVC_DESIGN := $(REVC_DIR)/design.json
+REVC_CONFIG := signoff/kladno_ces_1ghz_eco.toml
+REVC_PYTHON ?= python3
+REVC_PATCHES := eco/tb.patch revc/tb.patch revc/rtl.patch
+revc_design = $(shell $(REVC_PYTHON) -c 'import json; design = json.load(open("$(REVC_DESIGN)")); print(*$(1))')
+
+.PHONY: revc-source revc-synth
+
+# The grade's sources and revision B's bench, copied, with the change and
+# its bench cases applied in that order.
+revc-source: $(REVC_DESIGN)
+
+$(REVC_DESIGN): $(GRADE_SOURCE_DESIGN) eco/source.py $(REVC_PATCHES) revc/plusargs.txt $(shell find tb rtl grade_1ghz/rtl -type f)
+	$(REVC_PYTHON) eco/source.py --design $(GRADE_SOURCE_DESIGN) --out $(REVC_DIR) --copy grade_1ghz rtl tb \
+	  $(addprefix --patch ,$(REVC_PATCHES))
+	$(REVC_PYTHON) -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  design["bench"]["plusargs"] += [line.strip() for line in open("revc/plusargs.txt") if line.strip() and not line.startswith("#")]; \
+	  json.dump(design, open(path, "w"), indent=2)' $@
+
+# synthesis with the grade's script and constraints, so that register names
+# match the grade's layout
+REVC_SYNTH_DIR := $(REVC_DIR)/synth
+REVC_SYNTH_NETLIST := $(REVC_SYNTH_DIR)/$(TOP).v
+
+revc-synth: $(REVC_SYNTH_NETLIST)
+
+ifneq ($(SYNTH_DIR),$(REVC_SYNTH_DIR))
+$(REVC_SYNTH_NETLIST): $(REVC_DESIGN) FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVC_SYNTH_DIR) RTL_FILES="$(call revc_design,design["files"])" \
+	  SDC_FUNC=$(GRADE_SDC_FUNC)
+endif
+
+# The start is the grade's signed-off database as make grade-layout builds
+# it; its synthesized netlist is the reference of the comparison.
+REVC_START_ODB := $(GRADE_RESULTS)/6_final.odb
+REVC_START_DEF := $(GRADE_FLOW_BUILD)/6_final.def
+REVC_START_SDC := $(GRADE_RESULTS)/6_final.sdc
+REVC_START = $(if $(wildcard $(REVC_START_ODB)),$(REVC_START_ODB),grade-layout)
+REVC_REFERENCE = $(if $(wildcard $(GRADE_SYNTH_NETLIST)),,grade-synth)
+
+$(REVC_DIR)/start.tsv: $(REVC_START) eco/dump_netlist.tcl
+	mkdir -p $(REVC_DIR)
+	DUMP_ODB=$(REVC_START_ODB) DUMP_FILE=$@ $(PNR_SCRIPT) eco/dump_netlist.tcl > $(REVC_DIR)/start.log
+
+$(REVC_DIR)/grade.tsv: $(REVC_REFERENCE) eco/dump_netlist.tcl
+	mkdir -p $(REVC_DIR)
+	DUMP_NETLIST=$(GRADE_SYNTH_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(REVC_DIR)/grade.log
+
+$(REVC_DIR)/changed.tsv: $(REVC_SYNTH_NETLIST) eco/dump_netlist.tcl
+	DUMP_NETLIST=$(REVC_SYNTH_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(REVC_DIR)/changed.log
+
+# The changed endpoints and the gates that mend them, found cone by cone by
+# the ECO's comparison (the grade's synthesized netlist against its layout
+# checks the comparison itself), then mapped onto the spare cells.
+REVC_CONES := $(REVC_DIR)/cones
+REVC_SPARE_LIBS := $(foreach kind,INVBUF_RVT_SS_nldm_220122 SIMPLE_RVT_SS_nldm_211120 AO_RVT_SS_nldm_211120 \
+  OA_RVT_SS_nldm_211120,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind).lib.gz)
+
+.PHONY: revc-cones revc-spares revc-layout
+
+revc-cones: $(REVC_CONES)/edits.tcl
+
+$(REVC_CONES)/edits.tcl: $(REVC_DIR)/start.tsv $(REVC_DIR)/changed.tsv $(REVC_DIR)/grade.tsv eco/cones.py
+	mkdir -p $(REVC_CONES)
+	$(REVC_PYTHON) eco/cones.py --layout $(REVC_DIR)/start.tsv --new $(REVC_DIR)/changed.tsv \
+	  --reference $(REVC_DIR)/grade.tsv --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+	  --constant scan_en=0 --ignore-port 'scan_out*' --edits $@ --report $(REVC_CONES)/cones.txt \
+	  | grep -v ' box spare_'
+
+REVC_SPARES := $(REVC_DIR)/spares
+
+revc-spares: $(REVC_SPARES)/edits.tcl
+
+$(REVC_SPARES)/edits.tcl: $(REVC_CONES)/edits.tcl $(REVC_DIR)/start.tsv $(REVC_DIR)/times.tsv revc/spares.py eco/cones.py
+	$(REVC_PYTHON) revc/spares.py --layout $(REVC_DIR)/start.tsv --edits $< --liberty $(REVC_SPARE_LIBS) \
+	  --times $(REVC_DIR)/times.tsv --work $(REVC_SPARES) --threads $(THREADS) --out $@ --report $(REVC_SPARES)/spares.txt
+
+# The layout steps run in the stock flow's environment with the grade's
+# settings, in build/revc/flow, each from the database of the step before.
+REVC_WORK := $(abspath $(REVC_DIR)/flow)
+REVC_RESULTS := $(REVC_WORK)/results/asap7/$(TOP)/base
+REVC_LOGS := $(REVC_WORK)/logs/asap7/$(TOP)/base
+REVC_REPORTS := $(REVC_WORK)/reports/asap7/$(TOP)/base
+REVC_THREADS ?= 4
+REVC_ORFS = mkdir -p $(REVC_WORK) && cd $(REVC_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(GRADE_FLOW_CONFIG)) \
+  WORK_HOME=$(REVC_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(REVC_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(GRADE_SYNTH_NETLIST)) \
+  SDC_FILE=$(abspath $(GRADE_SDC_FUNC)) \
+  $(FLOW_CORNERS)
+
+# step NAME of revc/NAME.tcl into the database of the target; the seconds it
+# took go beside its log
+define revc_step
+	mkdir -p $(REVC_LOGS) $(REVC_REPORTS)
+	start=$$(date +%s); \
+	$(REVC_ORFS) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(1) \
+	  REVC_INPUT_ODB=$(abspath $(3)) REVC_OUTPUT_ODB=$(abspath $@) \
+	  REVC_EDITS=$(abspath $(REVC_SPARES)/edits.tcl) REVC_NETS=$(REVC_RESULTS)/revc_1_patch.nets > /dev/null && \
+	echo "$$(( $$(date +%s) - start ))" > $(REVC_LOGS)/$(1).seconds
+endef
+
+$(REVC_RESULTS)/revc_1_patch.odb: $(REVC_START) $(REVC_SPARES)/edits.tcl revc/patch.tcl
+	$(call revc_step,revc_1_patch,revc/patch.tcl,$(REVC_START_ODB))
+
+$(REVC_RESULTS)/revc_2_route.odb: $(REVC_RESULTS)/revc_1_patch.odb revc/route.tcl
+	$(call revc_step,revc_2_route,revc/route.tcl,$<)
+
+.PHONY: revc-patch revc-route
+revc-patch: $(REVC_RESULTS)/revc_1_patch.odb
+revc-route: $(REVC_RESULTS)/revc_2_route.odb
+
+
+# final database, DEF, netlist and SPEF by the stock final report with the
+# grade's settings, and the GDS by the stock merge
+$(REVC_RESULTS)/6_final.odb: $(REVC_RESULTS)/revc_2_route.odb
+	cp $< $(REVC_RESULTS)/6_1_fill.odb
+	cp $(REVC_START_SDC) $(REVC_RESULTS)/6_1_fill.sdc
+	cp $(REVC_START_SDC) $(REVC_RESULTS)/6_final.sdc
+	start=$$(date +%s); \
+	$(REVC_ORFS) do-6_report > /dev/null && \
+	echo "$$(( $$(date +%s) - start ))" > $(REVC_LOGS)/revc_3_final.seconds
+
+$(REVC_RESULTS)/6_final.gds: $(REVC_RESULTS)/6_final.odb
+	start=$$(date +%s); \
+	$(REVC_ORFS) do-gds > /dev/null && \
+	echo "$$(( $$(date +%s) - start ))" > $(REVC_LOGS)/revc_4_gds.seconds
+
+revc-layout: revc-source $(REVC_RESULTS)/6_final.gds
+
+# arrival and required times of the grade's final layout at SS, by which
+# revc/spares.py maps each patch for time
+$(REVC_DIR)/times.tsv: $(REVC_START) revc/arrivals.tcl
+	cd $(GRADE_FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath $(GRADE_FLOW_CONFIG)) WORK_HOME=$(GRADE_WORK) OPENROAD_EXE=$(PNR_EXE) \
+	  NUM_CORES=$(REVC_THREADS) SYNTH_NETLIST_FILES=$(abspath $(GRADE_SYNTH_NETLIST)) \
+	  SDC_FILE=$(abspath $(GRADE_SDC_FUNC)) $(FLOW_CORNERS) \
+	  run RUN_SCRIPT=$(abspath revc/arrivals.tcl) RUN_LOG_NAME_STEM=revc_arrivals REVC_TIMES=$(abspath $@) > /dev/null
+
+# Timing of the grade's layout (before) and of revision C's (after) as
+# sign-off times it: one corner a session, parasitics extracted at that
+# session. The layout step fails where setup at SS or hold at FF misses.
+REVC_TIMING := $(REVC_DIR)/timing
+REVC_CORNERS := SS TT FF
+
+.PHONY: revc-timing revc-classes revc-correlation revc-correlation-bad
+
+define revc_corner_report
+	mkdir -p $(REVC_TIMING)
+	REPORT_CORNER=$(2) REPORT_LIBS="$(call flow_corner_libs,$(2))" REPORT_ODB=$(3) \
+	  REPORT_SDC=$(abspath $(GRADE_SDC_FUNC)) REPORT_FILE=$(abspath $@) \
+	  REPORT_ENDPOINTS=$(abspath $(REVC_TIMING)/$(1)_$(2).endpoints) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(PNR_SCRIPT) revc/timing.tcl > $(REVC_TIMING)/$(1)_$(2).log
+endef
+
+$(REVC_TIMING)/before_%.txt: $(REVC_START) revc/timing.tcl
+	$(call revc_corner_report,before,$*,$(REVC_START_ODB))
+
+$(REVC_TIMING)/after_%.txt: $(REVC_RESULTS)/6_final.odb revc/timing.tcl
+	$(call revc_corner_report,after,$*,$(REVC_RESULTS)/6_final.odb)
+
+revc-timing: $(foreach side,before after,$(foreach corner,$(REVC_CORNERS),$(REVC_TIMING)/$(side)_$(corner).txt))
+	@for side in before after; do for corner in $(REVC_CORNERS); do \
+	  echo "$$side $$corner: $$(grep -h '^summary' $(REVC_TIMING)/$${side}_$$corner.txt)"; done; done
+	@$(REVC_PYTHON) -c 'import sys; \
+	  ends = {(side, name): float(value) for line in open("$(REVC_TIMING)/after_SS.endpoints") for side, name, value in [line.split("\t")] if side == "max"}; \
+	  ends.update({(side, name): float(value) for line in open("$(REVC_TIMING)/after_FF.endpoints") for side, name, value in [line.split("\t")] if side == "min"}); \
+	  setup = min(v for (s, _), v in ends.items() if s == "max"); hold = min(v for (s, _), v in ends.items() if s == "min"); \
+	  print(f"revision C, flow timing: setup at SS {setup * 1000:+.1f} ps, hold at FF {hold * 1000:+.1f} ps"); \
+	  sys.exit(1 if setup < 0 or hold < 0 else 0)'
+
+# setup endpoints by class of path at SS, before and after
+$(REVC_TIMING)/classes_%.txt: $(REVC_START) $(REVC_RESULTS)/6_final.odb grade_1ghz/flow/path_classes.tcl
+	mkdir -p $(REVC_TIMING)
+	REPORT_CORNER=SS REPORT_LIBS="$(call flow_corner_libs,SS)" \
+	  REPORT_ODB=$(if $(filter before,$*),$(REVC_START_ODB),$(REVC_RESULTS)/6_final.odb) \
+	  REPORT_SDC=$(abspath $(GRADE_SDC_FUNC)) REPORT_PARASITICS=extract REPORT_TREE_BUILT=1 \
+	  REPORT_SLACK_LIMIT=0 REPORT_FILE=$(abspath $@) \
+	  PLATFORM_DIR=$(ASAP7_DIR) FLOW_DIR=$(abspath flow) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
+	  $(PNR_SCRIPT) grade_1ghz/flow/path_classes.tcl > $(REVC_TIMING)/classes_$*.log
+
+revc-classes: $(REVC_TIMING)/classes_before.txt $(REVC_TIMING)/classes_after.txt
+	head -n 20 $^
+
+# the flow's slack on the MMU input pin registers against sign-off's, at SS
+# (setup) and FF (hold), after make revc-signoff; within 2 ps
+REVC_SIGNOFF_TIMING := build/signoff/$(REVC)/timing/func
+REVC_MMU_PINS := u_tlb\.(rsp_pin_q|rsp_pin_valid_q|req_ready_pin_q)
+
+revc-correlation: $(REVC_TIMING)/after_SS.txt $(REVC_TIMING)/after_FF.txt
+	$(FLOW_PYTHON) scripts/slack_correlation.py --side max --match '$(REVC_MMU_PINS)' --bound 2 \
+	  --flow $(REVC_TIMING)/after_SS.endpoints --signoff $(REVC_SIGNOFF_TIMING)/SS/sta.tsv
+	$(FLOW_PYTHON) scripts/slack_correlation.py --side min --match '$(REVC_MMU_PINS)' --bound 2 \
+	  --flow $(REVC_TIMING)/after_FF.endpoints --signoff $(REVC_SIGNOFF_TIMING)/FF/sta.tsv
+
+# its bad case: the FF slack against sign-off's SS slack must fail the bound
+revc-correlation-bad: $(REVC_TIMING)/after_FF.txt
+	! $(FLOW_PYTHON) scripts/slack_correlation.py --side min --match '$(REVC_MMU_PINS)' --bound 2 \
+	  --flow $(REVC_TIMING)/after_FF.endpoints --signoff $(REVC_SIGNOFF_TIMING)/SS/sta.tsv
