@@ -71,6 +71,7 @@ help:
 	@echo "scan-flush    shift through every chain of the placed netlist (scan-flush-bad: its bad case)"
 	@echo "xcheck        four-state reset check of RTL and netlist (xcheck-bad: its bad case)"
 	@echo "eco-layout    revision B as an ECO on the frozen design's routed database (eco-report: its figures)"
+	@echo "revc-layout   revision C in metal on the 1 GHz grade's routed database (revc-timing, revc-classes: its timing)"
 	@echo "views         the ECO's hand-off views in build/views (views-check: their check; views-frozen)"
 	@echo "figures       cell count, utilisation and SLVT share of the final netlist"
 	@echo "model         the protocol models, outside CI"
@@ -130,6 +131,8 @@ CI_STEPS := tools-check ci-function ci-eco-function place-check place-check-bad 
 # The 1 GHz grade's steps run beside release 1.0's, each group in order and
 # with its own log; the tools check comes first.
 CI_GRADE_STEPS := grade-ci-function grade-place-check grade-ci-early grade-ci-equivalence
+# revision C's function checks run beside both
+CI_REVC_STEPS := revc-ci-function
 CI_LOGS := build/ci
 
 .PHONY: ci-steps
@@ -138,11 +141,12 @@ ci: tools-check
 	mkdir -p $(CI_LOGS)
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(filter-out tools-check,$(CI_STEPS))" > $(CI_LOGS)/release.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_GRADE_STEPS)" > $(CI_LOGS)/grade.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_REVC_STEPS)" > $(CI_LOGS)/revc.log 2>&1 & \
 	wait
-	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log
+	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log $(CI_LOGS)/revc.log
 	@passed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step passed: '); \
 	failed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step failed: '); \
-	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) | wc -w); \
+	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) $(CI_REVC_STEPS) | wc -w); \
 	echo "ci: $$((passed + 1)) passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $$expected
 

@@ -34,6 +34,23 @@ $(REVC_SYNTH_NETLIST): $(REVC_DESIGN) FORCE
 	  SDC_FUNC=$(GRADE_SDC_FUNC)
 endif
 
+# The comparison takes a synthesis of revision C in which registers that
+# nothing reads may go: the queue's eight code bits that revision C no
+# longer reads stay in the layout untouched either way, and the signed-off
+# netlist (REVC_SYNTH_NETLIST) keeps them, as its RTL asks. Both are
+# syntheses of the same RTL function with the grade's script.
+REVC_COMPARE_DIR := $(REVC_DIR)/compare
+REVC_COMPARE_NETLIST := $(REVC_COMPARE_DIR)/synth/$(TOP).v
+revc_compare_files = $(patsubst $(REVC_DIR)/src/%,$(REVC_COMPARE_DIR)/src/%,$(call revc_design,design["files"]))
+
+ifneq ($(SYNTH_DIR),$(REVC_COMPARE_DIR)/synth)
+$(REVC_COMPARE_NETLIST): $(REVC_DESIGN) FORCE
+	rm -rf $(REVC_COMPARE_DIR)/src && mkdir -p $(REVC_COMPARE_DIR) && cp -r $(REVC_DIR)/src $(REVC_COMPARE_DIR)/src
+	sed -i 's/(\* keep \*) //' $(REVC_COMPARE_DIR)/src/rtl/ces_cpl.sv
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVC_COMPARE_DIR)/synth RTL_FILES="$(revc_compare_files)" \
+	  SDC_FUNC=$(GRADE_SDC_FUNC)
+endif
+
 # The start is the grade's signed-off database as make grade-layout builds
 # it; its synthesized netlist is the reference of the comparison.
 REVC_START_ODB := $(GRADE_RESULTS)/6_final.odb
@@ -50,8 +67,8 @@ $(REVC_DIR)/grade.tsv: $(REVC_REFERENCE) eco/dump_netlist.tcl
 	mkdir -p $(REVC_DIR)
 	DUMP_NETLIST=$(GRADE_SYNTH_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(REVC_DIR)/grade.log
 
-$(REVC_DIR)/changed.tsv: $(REVC_SYNTH_NETLIST) eco/dump_netlist.tcl
-	DUMP_NETLIST=$(REVC_SYNTH_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(REVC_DIR)/changed.log
+$(REVC_DIR)/changed.tsv: $(REVC_COMPARE_NETLIST) eco/dump_netlist.tcl
+	DUMP_NETLIST=$(REVC_COMPARE_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(REVC_DIR)/changed.log
 
 # The changed endpoints and the gates that mend them, found cone by cone by
 # the ECO's comparison (the grade's synthesized netlist against its layout
@@ -203,3 +220,56 @@ revc-correlation: $(REVC_TIMING)/after_SS.txt $(REVC_TIMING)/after_FF.txt
 revc-correlation-bad: $(REVC_TIMING)/after_FF.txt
 	! $(FLOW_PYTHON) scripts/slack_correlation.py --side min --match '$(REVC_MMU_PINS)' --bound 2 \
 	  --flow $(REVC_TIMING)/after_FF.endpoints --signoff $(REVC_SIGNOFF_TIMING)/SS/sta.tsv
+
+# the whole sign-off of revision C; its [frozen] start is the grade's final
+# layout
+.PHONY: revc-signoff revc-own-checks revc-ci-function revc-views revc-views-check revc-figures
+
+revc-signoff: revc-layout grade-layout
+	signoff run $(REVC_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The project's own checks on revision C: the scan flush through every chain
+# of the final netlist, and the four-state reset check of its RTL and its
+# synthesized netlist.
+revc-own-checks: revc-layout
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(REVC_RESULTS)/6_final.v \
+	  SCAN_REPORT=$(GRADE_REPORTS)/scan_chains.txt CHECKS_BUILD=$(REVC_DIR)/checks
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(REVC_SYNTH_NETLIST) \
+	  RTL_FILES="$(call revc_design,design["files"])" CHECKS_BUILD=$(REVC_DIR)/checks
+
+signoff: revc-signoff revc-own-checks
+
+# continuous integration of revision C: its function checks
+revc-ci-function: revc-source
+	mkdir -p $(REVC_DIR)
+	signoff run $(REVC_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/ci_revc_function | tee $(REVC_DIR)/ci_function.log
+	! grep -q '^SIGNOFF FAIL' $(REVC_DIR)/ci_function.log
+
+# hand-off views of revision C in build/views/revc, by the same rules as the
+# grade's; make views and make views-check take them in too
+REVC_VIEWS_DIR := build/views/revc
+REVC_VIEWS = VIEWS_LAYOUT=revc-layout VIEWS_RESULTS=$(REVC_RESULTS) VIEWS_DIR=$(REVC_VIEWS_DIR) \
+  FLOW_SDC=$(GRADE_SDC_FUNC) VIEWS_SIGNOFF_REPORT=build/signoff/$(REVC)/report.json GRADE_VIEWS_NESTED=1
+
+revc-views:
+	$(MAKE) --no-print-directory views $(REVC_VIEWS)
+
+revc-views-check:
+	$(MAKE) --no-print-directory views-check $(REVC_VIEWS)
+
+ifndef GRADE_VIEWS_NESTED
+views: revc-views
+views-check: revc-views-check
+endif
+
+# final-netlist figures of revision C, spare cells apart
+revc-figures:
+	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(REVC_RESULTS)/6_final.def --config flow/config.mk
+
+# revision C's routed block, for the README
+runs/kladno_ces_1ghz_eco.png: $(REVC_RESULTS)/6_final.odb flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(REVC_RESULTS)/6_final.def \
+	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
+	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(REVC_THREADS) flow/final_picture.tcl > $(REVC_LOGS)/final_picture.log
+	ls -l $@
