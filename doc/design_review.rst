@@ -472,3 +472,115 @@ budget cases hold as planned; the findings are below.
      - Done: no setup endpoint under 40 ps at placement; at sign-off the 29
        endpoints under 20 ps are all MMU input pin registers, run
        signoff-grade-7422def.
+
+Revision C
+----------
+
+Revision C (KLADNO-CES specification, Revisions) and the plan of its metal
+change (KLADNO-CES floorplan, Revision C in metal) were reviewed before the
+change was signed off by a reviewer who had no part in it and read the
+requirements, the specification and interface with revision C, the grade's
+``ces_tlb.sv`` with the revision C patch, the fault queue and halt logic,
+the metal-change scripts and their first results. The reviewer worked these
+cases through the RTL with a directed bench of its own, on the RTL from
+zeros, from all ones and from a random start, and on a patched layout's
+netlist: a read-denied source that hits in the TLB; one that misses and
+returns from the MMU; a chunk denied on both sides, and one with a
+read-denied source and an untranslated destination; an MMU fault and a
+read denial in one cycle, of one instance and of two; a read denial in the
+cycle of ``clear_fault``, of ``write_base`` and around reset release;
+``read_ok`` clear on a destination page; a denied lookup while the
+one-cycle TLB path is busiest, with a refill and an invalidation next. All
+of these hold in function: one report a halt, code 4 with the chunk's source
+address, no chunk offered from a read-denied page, no fault for a
+destination that may not be read, no report after reset release from all
+ones. The findings are below; each was found on the state named in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C-1
+     - The metal change missed setup at SS: -617.9 ps at ``flt_code[2]`` on
+       the first mapping, whose gates stood in the TLB island about 120 um
+       from the fault port cells, since no island stands near them; later
+       -5.1 ps at the TLB macro enable, where a spare in the TLB island read
+       a compare net about 40 um away. The stage wrote GDS without a timing
+       check.
+     - high
+     - The fault port logic uses the gates that the change leaves without
+       loads next to it (the queue keeps bits 1 and 0 of each code, so the
+       port register's bit 2 needs only them); the mapping is timed with the
+       grade's arrival and required times and takes the gates that fit near
+       each group; a spare buffers a net whose new loads stand far from its
+       driver. ``make revc-timing`` times each corner as sign-off does and
+       fails on negative setup at SS or hold at FF.
+     - Sign-off's slack and electrical checks on revision C's layout;
+       ``make revc-timing``.
+     - Fixed: setup +9.5 ps at SS, hold +1.1 ps at FF, no slew over the
+       limit, run signoff-revc-7ebeb11.
+   * - C-2
+     - A chunk bad on both sides can report code 3 instead of 4: when an MMU
+       fault of another instance takes the cycle of the read denial, or when
+       the source misses and the destination lookup in the next cycle finds
+       a write denial. The requirement names code 4 for a read-denied source.
+     - moderate
+     - No change of the RTL: a chunk whose destination may not be written
+       faults by revision B's check, which stands unchanged, and whichever
+       denial is found first is reported; making the destination wait for
+       the source would add a cycle from queue head to chunk (9, the bound).
+       The interface's ordering table states the outcome and that the order
+       is free there, and the specification's table of revisions says so.
+     - KLADNO-CES interface, Ordering where requests meet; bench
+       ``+test=read_permission`` (both sides denied, with the source in the
+       TLB and missing).
+     - Documented; the bench accepts exactly the legal reports and passes,
+       run signoff-revc-7ebeb11.
+   * - C-3
+     - While other nets are held, each held via stands twice (wire and
+       special copy), so the route ends with 658,856 cut shorts that the
+       script ignores, and the final check's count was not read.
+     - minor
+     - The check after the copies are gone is the one that counts: the
+       stage fails unless its report is empty.
+     - ``make revc-route``.
+     - Fixed: the check finds no violation on the routed block; sign-off's
+       routing check passes, run signoff-revc-7ebeb11.
+   * - C-4
+     - Using a spare cleared the kept mark of its tie net, so the other
+       spares on it lost their protection from repair.
+     - minor
+     - Tie nets that still hold spares' inputs are kept again after the
+       edits.
+     - ``revc/patch.tcl``.
+     - Fixed.
+   * - C-5
+     - Gates that the change leaves without loads keep their inputs on
+       their nets, loading compare nets of the TLB.
+     - minor
+     - None: moving their inputs would route more nets across the block;
+       the timing of those nets is signed off with the load in place. Most
+       of them are used again by the change.
+     - Sign-off's slack check.
+     - Open as stated: 4 gates stay without loads, run signoff-revc-7ebeb11.
+   * - C-6
+     - The specification counted two RTL changes where the patch makes three,
+       and the floorplan's mapping step no longer described the script.
+     - minor
+     - Both documents updated with the queue encoding, the mapping by time
+       and the use of freed gates.
+     - Reading of the documents against ``revc/``.
+     - Fixed.
+   * - C-7
+     - No four-state reset check ran on revision C.
+     - minor
+     - ``make revc-own-checks`` runs the scan flush and the four-state
+       reset check on revision C, and ``make signoff`` runs them.
+     - ``make revc-own-checks``.
+     - See the release record (release-1.2).

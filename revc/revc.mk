@@ -170,17 +170,22 @@ REVC_CORNERS := SS TT FF
 
 define revc_corner_report
 	mkdir -p $(REVC_TIMING)
-	REPORT_CORNER=$(2) REPORT_LIBS="$(call flow_corner_libs,$(2))" REPORT_ODB=$(3) \
+	REPORT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" REPORT_DEF=$(4) \
+	  REPORT_SPEF=$(abspath $(REVC_TIMING)/$(1)_$(2).spef) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(VIEWS_TIMING_EXE) -no_init -no_splash -threads $(REVC_THREADS) -exit revc/extract.tcl > $(REVC_TIMING)/$(1)_$(2)_extract.log
+	REPORT_CORNER=$(2) REPORT_LIBS="$(call flow_corner_libs,$(2))" REPORT_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	  REPORT_DEF=$(4) REPORT_SPEF=$(abspath $(REVC_TIMING)/$(1)_$(2).spef) \
 	  REPORT_SDC=$(abspath $(GRADE_SDC_FUNC)) REPORT_FILE=$(abspath $@) \
-	  REPORT_ENDPOINTS=$(abspath $(REVC_TIMING)/$(1)_$(2).endpoints) PLATFORM_DIR=$(ASAP7_DIR) \
-	  $(PNR_SCRIPT) revc/timing.tcl > $(REVC_TIMING)/$(1)_$(2).log
+	  REPORT_ENDPOINTS=$(abspath $(REVC_TIMING)/$(1)_$(2).endpoints) \
+	  $(VIEWS_TIMING_EXE) -no_init -no_splash -threads $(REVC_THREADS) -exit revc/timing.tcl > $(REVC_TIMING)/$(1)_$(2).log
+	rm -f $(REVC_TIMING)/$(1)_$(2).spef
 endef
 
-$(REVC_TIMING)/before_%.txt: $(REVC_START) revc/timing.tcl
-	$(call revc_corner_report,before,$*,$(REVC_START_ODB))
+$(REVC_TIMING)/before_%.txt: $(REVC_START) revc/extract.tcl revc/timing.tcl
+	$(call revc_corner_report,before,$*,$(REVC_START_ODB),$(REVC_START_DEF))
 
-$(REVC_TIMING)/after_%.txt: $(REVC_RESULTS)/6_final.odb revc/timing.tcl
-	$(call revc_corner_report,after,$*,$(REVC_RESULTS)/6_final.odb)
+$(REVC_TIMING)/after_%.txt: $(REVC_RESULTS)/6_final.odb revc/extract.tcl revc/timing.tcl
+	$(call revc_corner_report,after,$*,$(REVC_RESULTS)/6_final.odb,$(REVC_RESULTS)/6_final.def)
 
 revc-timing: $(foreach side,before after,$(foreach corner,$(REVC_CORNERS),$(REVC_TIMING)/$(side)_$(corner).txt))
 	@for side in before after; do for corner in $(REVC_CORNERS); do \
@@ -273,3 +278,14 @@ runs/kladno_ces_1ghz_eco.png: $(REVC_RESULTS)/6_final.odb flow/final_picture.tcl
 	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
 	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(REVC_THREADS) flow/final_picture.tcl > $(REVC_LOGS)/final_picture.log
 	ls -l $@
+
+# For the run record: the spares used and left, the layers of the nets
+# routed again, and the timing before and after
+.PHONY: revc-report
+
+revc-report: revc-layout revc-timing revc-classes
+	cat $(REVC_SPARES)/spares.txt | sed -n '/^used/,$$p'
+	$(REVC_PYTHON) revc/wiring.py --def $(REVC_RESULTS)/6_final.def --nets $(REVC_RESULTS)/revc_1_patch.nets
+	@for step in revc_1_patch revc_2_route revc_3_final revc_4_gds; do \
+	  echo "$$step: $$(cat $(REVC_LOGS)/$$step.seconds 2>/dev/null || echo '-') s"; \
+	done

@@ -1,23 +1,24 @@
-# Revision C in metal: timing at one corner in a session of its own, in
-# sign-off's order: parasitics are extracted with the kit's rules and read
-# first, then the constraints, so that the ports' reference register is
-# chosen on the extracted clock tree of this corner; clocks are propagated.
-# Writes a summary line and every endpoint's worst setup and hold slack.
+# Revision C in metal: timing at one corner in a session of its own, as
+# sign-off times it: the layout from its DEF, the parasitics of
+# revc/extract.tcl read first, then the constraints, so that the ports'
+# reference register is chosen on this corner's extracted clock tree; clocks
+# propagated, timed on chip variation. Writes a summary line, the worst
+# paths, and every endpoint's worst setup and hold slack.
+foreach lef $::env(REPORT_LEFS) {
+  read_lef $lef
+}
 foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
-read_db $::env(REPORT_ODB)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(REPORT_FILE).spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+read_def $::env(REPORT_DEF)
+read_spef $::env(REPORT_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
+sta::set_analysis_type_cmd on_chip_variation
 
 set corner $::env(REPORT_CORNER)
 set setup [sta::worst_slack_cmd max]

@@ -41,6 +41,28 @@ kladno_ces_1ghz,setup_slack_ns,0.008953
 kladno_ces_1ghz,synth_cells,52853
 kladno_ces_1ghz,timed_endpoints,60420
 kladno_ces_1ghz,wire_length_um,649514
+kladno_ces_1ghz_eco,bench_cpl_to_sem_cycles,5
+kladno_ces_1ghz_eco,bench_cycles,240997
+kladno_ces_1ghz_eco,bench_cycles_per_chunk,2
+kladno_ces_1ghz_eco,bench_head_to_chunk_cycles,8
+kladno_ces_1ghz_eco,bench_rounds,40
+kladno_ces_1ghz_eco,bench_share_error_pct,0.687
+kladno_ces_1ghz_eco,bench_window_cycles,216936
+kladno_ces_1ghz_eco,bench_window_end_ns,229793
+kladno_ces_1ghz_eco,bench_window_start_ns,12857
+kladno_ces_1ghz_eco,cell_area_um2,9284.86
+kladno_ces_1ghz_eco,core_area_um2,47922
+kladno_ces_1ghz_eco,die_area_um2,49831.5
+kladno_ces_1ghz_eco,excepted_endpoints,0
+kladno_ces_1ghz_eco,exceptions,2
+kladno_ces_1ghz_eco,hold_slack_ns,0.001121
+kladno_ces_1ghz_eco,metal_only_cell_changes,0
+kladno_ces_1ghz_eco,period_ns,1
+kladno_ces_1ghz_eco,power_mw,110.018
+kladno_ces_1ghz_eco,setup_slack_ns,0.009503
+kladno_ces_1ghz_eco,synth_cells,52738
+kladno_ces_1ghz_eco,timed_endpoints,60420
+kladno_ces_1ghz_eco,wire_length_um,650537
 kladno_ces_eco,bench_cpl_to_sem_cycles,5
 kladno_ces_eco,bench_cycles,240997
 kladno_ces_eco,bench_cycles_per_chunk,2
