@@ -680,36 +680,146 @@ Revision C in metal
 Revision C (KLADNO-CES specification, Revisions) is taken into the 1 GHz
 grade's signed-off layout as a change in metal alone: no cell is added,
 removed, moved or resized, and the filler and decap cells stay where they
-are. Only the spare cells' wiring and the nets of the changed function
-change. The stage is ``revc/`` (``make revc-layout``) and starts from the
-grade's final database as ``make grade-layout`` builds it.
+are. Only the wiring of the cells that the change uses and the nets of the
+changed function change. The stage is ``revc/`` (``make revc-layout``); it
+starts from the grade's final database as ``make grade-layout`` builds it.
 
-1. The revision C RTL (``revc/rtl.patch`` on a copy of the grade's RTL) is
-   synthesised with the grade's script and constraints; its netlist is the
+1. The revision C RTL (``revc/rtl.patch`` on copies of the grade's RTL) is
+   synthesised with the grade's script and constraints. That netlist keeps
+   every register, the fault queue's eight unread code bits too, and is the
    one that sign-off's equivalence check compares with the final layout.
+   For the comparison of step 2 the same RTL is synthesised once more
+   without the keep attribute of those bits, so that registers that nothing
+   reads may go: the eight bits stand in the layout untouched either way.
 2. ``eco/cones.py``, the comparison of revision B's ECO, compares the
    grade's layout with that netlist endpoint by endpoint over random
    patterns of the shared registers, macro outputs and inputs (the grade's
    own synthesized netlist against its layout first, as a check of the
    comparison), and writes the gates that mend each changed endpoint from
-   the layout's own nets.
-3. ``revc/spares.py`` writes those gates as one module of assignments,
-   maps it with gatesyn with only the spare kinds allowed (a kind that the
-   mapped gates need more often than the six islands hold is barred and the
-   module mapped again), and gives each mapped gate the nearest free spare
-   of its kind to the cells that it connects. It writes which spares it
-   used, from which island, and which are left.
+   the layout's own nets, and the gates that are then left without loads.
+3. ``revc/spares.py`` groups those gates by the new nets that join them,
+   writes each group as a module of assignments, and maps it with gatesyn
+   onto the kinds of cell that stand within reach of the group: the spare
+   cells and the gates that the change leaves without loads, which stand
+   where the old logic was. A cell may also serve a kind whose function it
+   computes with inputs tied together (an OA332 as a three-input AND, a
+   NAND as an inverter). An input driven by an inverter or two-input gate,
+   through buffers, is given as that gate's function, so that the mapper
+   sees complementary inputs. An output whose pins are all on one gate takes
+   that gate into the module, which then drives the gate's own output net.
+   Each module is mapped against the grade's arrival and required times
+   (``revc/arrivals.tcl``), the reach grows until the mapped gates fit, and
+   each gate takes the nearest free cell that computes it. A net of the
+   layout that gets three or more loads over 50 um from its driver reaches
+   them through a spare buffer. The stage writes which cells it used, from
+   which island, and which are left.
 4. ``revc/patch.tcl`` makes the connections: a used spare's inputs leave
-   their tie nets, the new nets join spares and the layout's pins, and the
-   outputs of gates that drive nothing any more are left open, as a spare's
-   output is. Every net that gains or loses a pin loses its wires.
+   their tie nets, a used gate leaves all its nets first, new nets join the
+   cells and the layout's pins, and a net left with a driver and no load is
+   taken away, its driver's output left open as a spare's is. A gate left
+   without loads whose input loses its driver takes the net of another of
+   its inputs, or the nearest tie net, so that no input is open. Tie nets
+   that still hold spares stay kept from repair. Every net that gains or
+   loses a pin loses its wires.
 5. ``revc/route.tcl`` routes those nets and nothing else: while the router
    runs, every other routed net is marked special, which the router leaves
    alone, with a copy of its wires as special shapes for the router to
-   avoid; afterwards the copies go, and the script checks that every held
-   net has the wires that it had. The router's own check of the whole
-   block then runs.
+   avoid; afterwards the copies go, the script checks that every held net
+   has the wires that it had, and the router's check of the whole block
+   must find no violation.
 6. The stock final report and GDS merge with the grade's settings.
+7. ``make revc-timing`` times the grade's layout and revision C's at SS, TT
+   and FF as sign-off does: one corner a session, parasitics extracted in
+   openroad from the final DEF with the kit's via resistances, read before
+   the constraints, and timing on chip variation. It fails on negative setup
+   at SS or hold at FF. On the MMU input pin registers its slack equals
+   sign-off's at SS and FF (``make revc-correlation``, at most 2 ps apart;
+   ``make revc-correlation-bad`` fails on FF slack against SS's), where the
+   flow's own final report, which times both corners in one session, reads
+   hold there about 6 ps better.
 
-Timing after the change is mended in metal only: a spare inverter pair or
-gate as a buffer or delay, or a net on another layer or track.
+Result
+~~~~~~
+
+In run ``signoff-revc-7ebeb11``: no cell added, removed, moved or resized,
+61 nets routed again by the stage (sign-off counts 67 nets whose wiring
+differs, those taken away included), on M2 to M7 (``make revc-report``:
+M2 225, M3 358, M4 497, M5 531, M6 192 and M7 84 um of wire). The change
+uses 13 of the 252 spare cells, all in the TLB island (AO21, AO22, AO32,
+OA222 twice, OR2 twice, AND2, NOR2, three INVx1 and the OR2x4 that buffers
+``fault_is_dst_q`` to the fault queue), and eight of the twelve gates that it
+leaves without loads, at the fault port and the TLB result registers; four
+such gates stay without loads. 239 spares are left: every island keeps all
+its kinds but the TLB island, which has no AND2, AO21, AO22, AO32, NOR2 or
+OR2x4 left, six of its nine INVx1 and two of its four OR2x2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack, ps
+     - Setup at SS, before
+     - after
+     - Hold at FF, before
+     - after
+   * - MMU input pin registers
+     - +9.0
+     - +9.5
+     - +1.3
+     - +1.1
+   * - TLB result registers
+     - +58.1
+     - +55.3
+     - +10.0
+     - +10.0
+   * - TLB macro inputs
+     - +60.1
+     - +27.3
+     - +56.5
+     - +56.6
+   * - Fault queue
+     - +183.2
+     - +173.6
+     - +18.6
+     - +18.5
+   * - Fault port registers
+     - +142.1
+     - +142.2
+     - +14.6
+     - +14.4
+   * - All other endpoints
+     - +14.8
+     - +15.3
+     - +7.4
+     - +7.3
+
+(``make revc-classes``; "before" is the grade's layout rebuilt by
+``make grade-layout``.) The TLB macro inputs lose 33 ps: the patch's gates
+in the TLB island read compare nets of the tag compare, which also drive
+the refill's macro enables, through wires of 30 to 50 um.
+
+What the spare set can and cannot take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands hold combinational kinds only (revision B's): no flip-flop, no
+mux, no NAND, and no buffer above x4. A change that needs a register (a
+new state bit, a pipeline stage, a delayed copy of a signal) cannot be
+taken in metal at all. A mux is made from an AO22 or an OA222 with an
+inverter, and a NAND from an OAI22 or an inverter after an AND; revision C
+needed neither. The grade's islands stand at the centres of their units,
+and two places that a late change touches most lack one:
+
+- No island stands near the fault queue and port (x 22 to 37 um, y 109 to
+  146 um); the nearest, the TLB island, is about 110 um away. Revision C's
+  first mapping put the fault port logic there and missed setup by 618 ps.
+  It was taken with the gates that the change left without loads next to
+  the port, and with the RTL's queue encoding chosen so that they were
+  enough.
+- The TLB island (60, 57 um) stands 30 to 40 um east of the tag compare (x
+  20 to 45 um). Gates placed there load compare nets that other paths
+  share: the macro enables lost 33 ps.
+
+A next layout should hold an island at the fault queue and port and one
+west of the TLB island, at the tag compare; a few flip-flops in each
+island, kept off the scan chains and the clock tree until used; AO22 and
+OA222 in numbers for muxes; NAND2 and NOR2 beside the inverters; and a
+BUFx8 or two for long nets.

@@ -315,12 +315,43 @@ clock arrival, as sign-off timed them. The request handshake differs from
 revision B's: ``mmu_req_valid`` is low for at least one cycle after each
 request transfer (KLADNO-CES interface, The 1 GHz grade).
 
+The MMU input pin registers (``u_tlb.rsp_pin_q``, ``u_tlb.rsp_pin_valid_q``
+and ``u_tlb.req_ready_pin_q``) are clocked on a branch of their own: a
+BUFx8 fed from a leaf net of the tree about 121 um away, 37 ps ahead of the
+registers' mean arrival at SS and 14 ps at FF (KLADNO-CES floorplan, MMU
+input pin registers). Their window is +9.0 ps of setup at SS and +1.3 ps of
+hold at FF in the grade's sign-off, and +9.5 and +1.1 ps in revision C's. The
+branch is part of the block's clock tree and its lead is in the views'
+Liberty models, so a parent keeps the window only if it keeps what the
+block was signed off against: the clock at ``clk`` with the SDC's 35 ps
+setup and 8 ps hold uncertainty and no more insertion skew between the
+block's ``clk`` pin and the MMU fabric's clock than the budgets allow; the
+MMU inputs driven at most 765 ps and at least 0 ps after the block's mean
+clock arrival, as the views' SDC states them, with a driver no weaker than
+BUFx4; and no change inside the block. Hold at FF has 1 ps to spare, so a
+parent whose MMU fabric launches its responses earlier than the mean
+arrival, or reaches the pins through less than the modelled wire, must add
+its own delay on those inputs.
+
 ``make views`` also writes the grade's views into
 ``build/views/grade_1ghz``, under the same names and by the same scripts as
 the ECO's, and ``make views-check`` checks them against the grade's last
 sign-off run. On the grade's views (run ``signoff-grade-7422def``) each of
 the four worst slacks agreed with sign-off's within 2.0 ps, in both modes
 at every corner, with no endpoint unconstrained.
+
+Revision C
+----------
+
+Revision C is the 1 GHz grade with the read-permission check, changed in
+metal only: the die, pin shapes, pin order, supply pins, scan ports and
+chains, placement and every cell are the grade's, and its SDC files and
+budgets are the grade's. A parent that holds the grade can take revision C's
+GDS, LEF, netlist and views in its place; only the wiring of 61 nets on M2
+to M7 and the function differ. Its fault port adds code 4 (KLADNO-CES
+interface, Semaphore write and fault report). ``make views`` writes its
+views into ``build/views/revc`` by the same scripts, and ``make
+views-check`` checks them against revision C's last sign-off run.
 
 Estimates
 ---------

@@ -197,18 +197,9 @@ revc-timing: $(foreach side,before after,$(foreach corner,$(REVC_CORNERS),$(REVC
 	  print(f"revision C, flow timing: setup at SS {setup * 1000:+.1f} ps, hold at FF {hold * 1000:+.1f} ps"); \
 	  sys.exit(1 if setup < 0 or hold < 0 else 0)'
 
-# setup endpoints by class of path at SS, before and after
-$(REVC_TIMING)/classes_%.txt: $(REVC_START) $(REVC_RESULTS)/6_final.odb grade_1ghz/flow/path_classes.tcl
-	mkdir -p $(REVC_TIMING)
-	REPORT_CORNER=SS REPORT_LIBS="$(call flow_corner_libs,SS)" \
-	  REPORT_ODB=$(if $(filter before,$*),$(REVC_START_ODB),$(REVC_RESULTS)/6_final.odb) \
-	  REPORT_SDC=$(abspath $(GRADE_SDC_FUNC)) REPORT_PARASITICS=extract REPORT_TREE_BUILT=1 \
-	  REPORT_SLACK_LIMIT=0 REPORT_FILE=$(abspath $@) \
-	  PLATFORM_DIR=$(ASAP7_DIR) FLOW_DIR=$(abspath flow) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
-	  $(PNR_SCRIPT) grade_1ghz/flow/path_classes.tcl > $(REVC_TIMING)/classes_$*.log
-
-revc-classes: $(REVC_TIMING)/classes_before.txt $(REVC_TIMING)/classes_after.txt
-	head -n 20 $^
+# worst setup and hold slack by group of endpoints, before and after
+revc-classes: revc-timing
+	$(REVC_PYTHON) revc/classes.py --folder $(REVC_TIMING)
 
 # the flow's slack on the MMU input pin registers against sign-off's, at SS
 # (setup) and FF (hold), after make revc-signoff; within 2 ps

@@ -12,7 +12,11 @@ a check of the write-permission bit on every destination translation, taken
 as an ECO on the signed-off layout: a chunk bound for a read-only page faults
 its instance instead of issuing. The 1 GHz grade is revision B at 1.000 ns,
 laid out anew as a drop-in for the same chip floorplan: the same die, pin
-shapes and pin order, with spare-cell islands for later changes.
+shapes and pin order, with spare-cell islands for later changes. Revision C
+adds a check of the read-permission bit on every source translation (code
+4), taken into the grade's signed-off layout in metal alone, on its spare
+cells and the gates that the change frees: no cell added, removed, moved or
+resized.
 
 ![Routed layout of the 1 GHz grade](runs/kladno_ces_1ghz.png)
 
@@ -24,7 +28,9 @@ descriptor-queue macros in facing pairs, the semaphore and count macros on
 the east, the clock tree, and the chunkers along the engine ports on the
 south, and its placed cells coloured by unit, the spare cells in yellow.
 `runs/kladno_ces.png` and `runs/kladno_ces_units.png` show the frozen design
-of release 1.0 (KLADNO-CES floorplan).
+of release 1.0, and `runs/kladno_ces_1ghz_eco.png` revision C's routed block
+(run `signoff-revc-7ebeb11`), which differs from the grade's only in the
+wiring of 61 nets (KLADNO-CES floorplan, Revision C in metal).
 
 ## Targets and results
 
@@ -34,34 +40,37 @@ revision B on that database, signed off in run `signoff-eco-47c1ffa`, a
 clean clone of commit `47c1ffa`. Both were signed off against the 850 MHz
 limits. The 1 GHz grade is revision B with the grade's RTL changes (commit
 `aef8c97`), laid out by the flow of commit `7422def` and signed off against
-the grade's limits in run `signoff-grade-7422def`. Every figure below comes
-from those three runs unless another run is named.
+the grade's limits in run `signoff-grade-7422def`. Revision C is the grade
+with the patch `revc/rtl.patch`, taken in metal on the grade's final
+layout by `revc/` and signed off against the grade's limits in run
+`signoff-revc-7ebeb11` (commit `7ebeb11`). Every figure below comes from
+those four runs unless another run is named.
 
-| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` |
-| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps |
-| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps |
-| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps |
-| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met |
-| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) |
-| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells |
-| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) |
-| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% |
-| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | |
-| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) |
-| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed |
-| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` |
-| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same |
-| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) |
-| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) |
-| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 |
-| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% |
-| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 |
-| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 |
-| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) |
-| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 |
+| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 |
+| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps |
+| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps |
+| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps |
+| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met |
+| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) |
+| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells | 52,738 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized |
+| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) |
+| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% |
+| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | | 0 placed or sized; 13 of 252 spares and 8 freed gates wired in, 61 nets routed again (sign-off: 67 nets rerouted) |
+| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) |
+| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed |
+| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` | the grade's 820 |
+| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) |
+| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) |
+| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) |
+| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 |
+| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% |
+| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 |
+| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 |
+| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) | 55.3 ps at `lookup_write_ok_q` with the read check (estimate) |
+| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 |
 
 The sustained workload (`+test=workload +seed=1`) draws transfer lengths,
 page-crossing offsets, every chunk size, weights from 1 to 15 and completion
@@ -110,7 +119,21 @@ Closed:
   last hold ends. The scan flush and the four-state check pass on it, and
   CI runs its function checks, its flow through placement with the early
   check and the proof of its placed netlist beside release 1.0's.
-- The hand-off views of the ECO and of the grade (`make views`): GDS,
+- Revision C is specified (KLADNO-CES specification, Translation and
+  Revisions; KLADNO-CES interface, fault codes and ordering), reviewed
+  before its sign-off (rows C-1 to C-7 of the design review), and taken
+  into the grade's signed-off layout in metal alone by the scripted stage
+  `revc/`: the comparison of revision B's ECO finds the changed cones,
+  each group of new gates is mapped with gatesyn onto the cells within
+  reach (spares and the gates that the change frees) against the grade's
+  timing, and only the changed nets are routed while every other net is
+  held. SIGNOFF PASS in run `signoff-revc-7ebeb11` with `base_layers`,
+  pins, pin order and outline kept and no cell added, removed, moved or
+  resized; its bench adds `+test=read_permission` and read-denied pages in
+  the drawn workload, both planted faults of the read check are caught,
+  and the scan flush and four-state check pass on it. Its per-corner
+  timing (`make revc-timing`) equals sign-off's on the MMU pin registers.
+- The hand-off views of the ECO, of the grade and of revision C (`make views`): GDS,
   abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a plain SDC of
   each mode and corner that loads in a plain timing session
   (`make views-check`).
@@ -122,8 +145,20 @@ Open, and not signed off beyond what sign-off reads:
   the macros, the power and the IR drop are estimates.
 - The grade's MMU input pins hold their window with a few ps on each side:
   setup +9.0 ps at SS and hold +1.3 ps at FF on the response pin registers
-  (runs `grade-t3` to `grade-t13`). Any later change of the layout near
-  them must be signed off again.
+  (runs `grade-t3` to `grade-t13`), +9.5 and +1.1 ps in revision C. Any
+  later change of the layout near them must be signed off again.
+- Revision C's patch depends on the netlist it is compared with: against a
+  synthesis that keeps the queue's unread code bits the same rules missed
+  setup by 70 to 322 ps (run `revc-t3`), so the comparison takes a synthesis
+  of the same RTL in which unread registers may go. The spare set has no
+  island near the fault queue and port or at the TLB's tag compare; the
+  change took the TLB macro enables from +60.1 to +27.3 ps, and the TLB
+  island has few kinds left (KLADNO-CES floorplan, Revision C in metal,
+  which says what a next layout's spare set must hold).
+- A chunk whose source is read-denied and whose destination is
+  write-denied can report code 3 instead of 4 where the destination's
+  denial is found first (review row C-2); the interface states the
+  outcome.
 - Two mutants survive in every design that no port can show (a
   register-file write clock inverted and a TLB macro enable stuck at one;
   run `mutants-3569526` gives the reasons). They are within the bars, so
@@ -142,7 +177,8 @@ Open, and not signed off beyond what sign-off reads:
 The project needs the machine's `signoff` command (the sign-off, configured
 in `signoff/kladno_ces.toml` and `signoff/kladno_ces_eco.toml`, both with
 the specification's limits in `signoff/kladno_ces.limits.toml`, and in
-`signoff/kladno_ces_1ghz.toml` with the grade's limits in
+`signoff/kladno_ces_1ghz.toml` and `signoff/kladno_ces_1ghz_eco.toml`
+(revision C) with the grade's limits in
 `signoff/kladno_ces_1ghz.limits.toml`),
 OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, `openroad`,
 OpenSTA (`sta`), Verilator, and the four tools that `tools/README.rst`
@@ -150,13 +186,14 @@ lists with their versions and steps.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL. The grade's function checks, flow through placement, floorplan check, early check and proof run beside release 1.0's |
+| `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL. The grade's function checks, flow through placement, floorplan check, early check and proof, and revision C's function checks, run beside release 1.0's |
 | `make synth` | Netlist, cell count and timing by class in `build/synth` |
 | `make place`, `make eco` | The frozen design's layout flow to placement, and to the routed and repaired block |
 | `make eco-layout` | Revision B as an ECO on the frozen design's routed database, in `build/eco` (`make eco-report` for its figures) |
 | `make grade-synth`, `make grade-place`, `make grade-layout` | The 1 GHz grade's synthesis, layout flow to placement, and to the routed block with its ECO stages, in `build/grade_1ghz` |
-| `make signoff` | The whole sign-off of the frozen design, then of the ECO, then the own checks on both, then the sign-off and own checks of the grade; `SIGNOFF_ARGS=--release` for the release bars |
-| `make views`, `make views-check` | The hand-off views of the ECO in `build/views` and of the grade in `build/views/grade_1ghz`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
+| `make revc-layout` | Revision C in metal on the grade's routed database, in `build/revc` (`make revc-report`, `make revc-timing`, `make revc-classes`, `make revc-correlation` for its figures and timing) |
+| `make signoff` | The whole sign-off of the frozen design, then of the ECO, then the own checks on both, then the sign-off and own checks of the grade and of revision C; `SIGNOFF_ARGS=--release` for the release bars |
+| `make views`, `make views-check` | The hand-off views of the ECO in `build/views`, of the grade in `build/views/grade_1ghz` and of revision C in `build/views/revc`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
 | `make grade-classes`, `make grade-hold-buffers`, `make grade-figures` | The grade's setup endpoints by class of path on a saved stage, its hold buffers by where their chains end, and its final-netlist figures with the spare cells apart |
 | `make figures`, `make clock-report`, `make slack-correlation` | Final-netlist figures, clock and slack of each corner, and the flow's slack against sign-off's |
 | `make model` | The protocol models, outside CI |
@@ -167,7 +204,8 @@ lists with their versions and steps.
   clocking, floorplan and its revisions
 - `doc/interface.rst`: ports, packet formats, handshakes and ordering
 - `doc/design_review.rst`: review findings, closure rows and the reviews of
-  revision B and of the 1 GHz grade, with the test or run for each
+  revision B, of the 1 GHz grade and of revision C, with the test or run for
+  each
 - `doc/floorplan.rst`: floorplan, pins, power grid, scan, clock tree and
   routing, derived
 - `doc/integration.rst`: constraints, hand-off views, port budgets and what
