@@ -351,7 +351,10 @@ GDS, LEF, netlist and views in its place; only the wiring of 61 nets on M2
 to M7 and the function differ. Its fault port adds code 4 (KLADNO-CES
 interface, Semaphore write and fault report). ``make views`` writes its
 views into ``build/views/revc`` by the same scripts, and ``make
-views-check`` checks them against revision C's last sign-off run.
+views-check`` checks them against revision C's last sign-off run. On
+revision C's views (run ``signoff-revc-7ebeb11``) each of the four worst
+slacks agreed with sign-off's within 2.5 ps (setup at SS, 7.1 against
+9.5 ps), in both modes at every corner, with no endpoint unconstrained.
 
 Estimates
 ---------

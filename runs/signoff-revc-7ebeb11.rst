@@ -70,3 +70,9 @@ Timing before and after (``make revc-classes``, one corner a session)
 
 Own checks (``make revc-own-checks``)
   Scan flush 64 of 64 chains; four-state reset check 16 of 16.
+
+Views (``make revc-views revc-views-check``)
+  GDS, netlist, SPEF, Liberty and plain SDC of each mode and corner in
+  ``build/views/revc``; the six SDC files load in a plain timing session
+  and their four worst slacks agree with this run's within 2.5 ps (setup
+  at SS 7.1 against 9.5 ps), 11 minutes.
