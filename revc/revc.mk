@@ -149,7 +149,9 @@ $(REVC_RESULTS)/6_final.gds: $(REVC_RESULTS)/6_final.odb
 	$(REVC_ORFS) do-gds > /dev/null && \
 	echo "$$(( $$(date +%s) - start ))" > $(REVC_LOGS)/revc_4_gds.seconds
 
-revc-layout: revc-source $(REVC_RESULTS)/6_final.gds
+# the signed-off netlist is built with the layout, which compares with the
+# other synthesis
+revc-layout: revc-source revc-synth $(REVC_RESULTS)/6_final.gds
 
 # arrival and required times of the grade's final layout at SS, by which
 # revc/spares.py maps each patch for time
