@@ -43,3 +43,7 @@ revc-t1,ca76a91,sign-off slack,-440.8,not measured,not measured,not measured,not
 revc-t2,43ca06c,sign-off slack,9.5,0.0,1.1,not measured,not measured,not measured
 revc-t3,7ebeb11,sign-off slack,-70.4,not measured,not measured,not measured,not measured,not measured
 signoff-revc-7ebeb11,7ebeb11,sign-off,9.5,0.0,1.1,not measured,0,9284.9
+release-974a7d9-frozen,95a4e7c,release sign-off,21.0,0.0,8.3,not measured,0,9413
+release-974a7d9-eco,95a4e7c,release sign-off,22.8,0.0,8.4,not measured,0,9416
+release-974a7d9-grade,95a4e7c,release sign-off,9.0,0.0,1.3,not measured,0,9284.9
+release-974a7d9-revc,974a7d9,release sign-off,9.5,0.0,1.1,not measured,0,9284.9

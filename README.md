@@ -85,14 +85,19 @@ three configurations in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.1 is commit `9ebdcea`. From a clean checkout of it,
+Release 1.2 is commit `974a7d9`. On a clean checkout of `95a4e7c`,
 `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0's frozen design
-and ECO and the 1 GHz grade to GDS, gave SIGNOFF PASS at the release bars on
-all three configurations, with each final DEF equal to its recorded run's
-byte for byte, and passed the project's own checks on all three (run
-`release-9ebdcea`). Later commits add only run records, documents and one
-comment of a flow script. Release 1.0 is commit `ad4dc20` (run
-`release-ad4dc20`); its two designs build from main as released.
+and ECO and the 1 GHz grade to GDS and gave SIGNOFF PASS at the release
+bars on all three, with the record check comparing each with
+`runs/signoff.csv`, and the project's own checks passed on them; revision
+C's layout was rebuilt too, but its sign-off found its synthesized netlist
+missing. Commit `974a7d9` adds that netlist to `make revc-layout`, and in
+the same clone at `974a7d9` revision C's sign-off at the release bars and
+its own checks passed (run `release-974a7d9`, which gives the four final
+DEFs' SHA-256). Later commits add only that run's record and this status.
+Release 1.1 is commit `9ebdcea` (run `release-9ebdcea`) and release 1.0
+commit `ad4dc20` (run `release-ad4dc20`); their designs build from main as
+released, and the files that make them are unchanged.
 
 Closed:
 
