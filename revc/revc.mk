@@ -133,6 +133,46 @@ $(REVC_RESULTS)/revc_2_route.odb: $(REVC_RESULTS)/revc_1_patch.odb revc/route.tc
 revc-patch: $(REVC_RESULTS)/revc_1_patch.odb
 revc-route: $(REVC_RESULTS)/revc_2_route.odb
 
+# The bad cases of revc/route.tcl's two checks: it runs on the patched
+# database with a fault set by REVC_ROUTE_FAULT, and must stop at the check
+# that the fault is for. drop_wire takes one held net's wire away after the
+# route and appends it to a second held net: the check of the held wires
+# must find both. short adds a segment of one held net's wiring to a second
+# held net after their release: the held wires pass, and the router's check
+# of the routed block must report a short. Logs and the check's report go
+# to build/revc/route_bad, no database is written, and the router's report
+# of the held vias seen twice is deleted.
+REVC_ROUTE_BAD := $(abspath $(REVC_DIR)/route_bad)
+REVC_ROUTE_BAD_INPUT = $(if $(wildcard $(REVC_RESULTS)/revc_1_patch.odb),,revc-patch)
+
+.PHONY: revc-route-bad
+
+# $(1): the fault
+define revc_route_bad_run
+	$(REVC_ORFS) run RUN_SCRIPT=$(abspath revc/route.tcl) RUN_LOG_NAME_STEM=route \
+	  LOG_DIR=$(REVC_ROUTE_BAD)/$(1) REPORTS_DIR=$(REVC_ROUTE_BAD)/$(1) REVC_ROUTE_FAULT=$(1) \
+	  REVC_INPUT_ODB=$(REVC_RESULTS)/revc_1_patch.odb REVC_OUTPUT_ODB=$(REVC_ROUTE_BAD)/$(1)/route.odb \
+	  REVC_NETS=$(REVC_RESULTS)/revc_1_patch.nets > /dev/null
+endef
+
+revc-route-bad: $(REVC_ROUTE_BAD_INPUT)
+	rm -rf $(REVC_ROUTE_BAD)
+	mkdir -p $(REVC_ROUTE_BAD)
+	if $(call revc_route_bad_run,drop_wire); then \
+	  echo "revc-route-bad: the route with a held net's wire taken away passed"; exit 1; fi
+	grep -H '^REVC: \|REVC: .* held nets have other wires' $(REVC_ROUTE_BAD)/drop_wire/route.log
+	grep -q 'REVC: 2 held nets have other wires after the route' $(REVC_ROUTE_BAD)/drop_wire/route.log
+	test ! -e $(REVC_ROUTE_BAD)/drop_wire/route.odb
+	if $(call revc_route_bad_run,short); then \
+	  echo "revc-route-bad: the route with a planted short passed"; exit 1; fi
+	grep -H '^REVC: \|REVC: the router.s check finds violations' $(REVC_ROUTE_BAD)/short/route.log
+	grep -q '^REVC: [0-9]* held nets released with their own wires' $(REVC_ROUTE_BAD)/short/route.log
+	grep -q "REVC: the router's check finds violations on the routed block" $(REVC_ROUTE_BAD)/short/route.log
+	grep -A 2 '^violation type: Short$$' $(REVC_ROUTE_BAD)/short/revc_route_check.rpt
+	test ! -e $(REVC_ROUTE_BAD)/short/route.odb
+	rm -f $(REVC_ROUTE_BAD)/*/revc_route_drc.rpt
+	@echo "revc-route-bad: each check of revc/route.tcl fails on its bad case"
+
 
 # final database, DEF, netlist and SPEF by the stock final report with the
 # grade's settings, and the GDS by the stock merge

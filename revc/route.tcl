@@ -7,6 +7,17 @@
 read_db $::env(REVC_INPUT_ODB)
 set block [ord::get_db_block]
 
+# Fault injection, for the bad-input test of the two checks below (make
+# revc-route-bad) and for nothing else: it does nothing unless
+# REVC_ROUTE_FAULT is set. drop_wire takes the wire of the first held net
+# away after the route and appends it to the second held net; short adds a
+# segment of the first held net's wiring to the second's once both are
+# released.
+set fault [expr { [info exists ::env(REVC_ROUTE_FAULT)] ? $::env(REVC_ROUTE_FAULT) : "" }]
+if { $fault ni {"" drop_wire short} } {
+  error "REVC: unknown REVC_ROUTE_FAULT $fault"
+}
+
 set changed [dict create]
 foreach name [split [string trim [read [open $::env(REVC_NETS)]]] "\n"] {
   if { [$block findNet $name] == "NULL" } {
@@ -60,6 +71,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/revc_route_drc.rpt -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+if { $fault == "drop_wire" } {
+  set from [lindex $held_nets 0]
+  set to [lindex $held_nets 1]
+  [$to getWire] append [$from getWire]
+  odb::dbWire_destroy [$from getWire]
+  puts "REVC: fault drop_wire: the wire of [$from getName] taken away and appended to [$to getName]"
+}
 
 set unrouted {}
 foreach name [dict keys $changed] {
@@ -87,6 +105,32 @@ if { $moved > 0 } {
   error "REVC: $moved held nets have other wires after the route"
 }
 puts "REVC: [llength $held_nets] held nets released with their own wires"
+if { $fault == "short" } {
+  set from [lindex $held_nets 0]
+  set to [lindex $held_nets 1]
+  $itr begin [$from getWire]
+  while { [$itr next $shape] } {
+    if { ![$shape isVia] && [$shape getDX] != [$shape getDY] } {
+      break
+    }
+  }
+  set half [expr { min([$shape getDX], [$shape getDY]) / 2 }]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$to getWire]
+  $encoder newPath [$shape getTechLayer] ROUTED
+  if { [$shape getDX] > [$shape getDY] } {
+    set y [expr { [$shape yMin] + $half }]
+    $encoder addPoint [expr { [$shape xMin] + $half }] $y
+    $encoder addPoint [expr { [$shape xMax] - $half }] $y
+  } else {
+    set x [expr { [$shape xMin] + $half }]
+    $encoder addPoint $x [expr { [$shape yMin] + $half }]
+    $encoder addPoint $x [expr { [$shape yMax] - $half }]
+  }
+  $encoder end
+  puts "REVC: fault short: [$to getName] given a segment of [$from getName] on [[$shape getTechLayer] getName] at\
+    ([$shape xMin] [$shape yMin]) ([$shape xMax] [$shape yMax])"
+}
 
 # the rules on the whole routed block, held wires and new ones together
 set check $::env(REPORTS_DIR)/revc_route_check.rpt

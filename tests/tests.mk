@@ -64,11 +64,17 @@ XCHECK_BAD_OUTPUT := flt_valid
 
 xcheck xcheck-bad: BENCH_TOP := xcheck_tb
 
+# Revision C and the designs that take its RTL check read permission, and
+# their package names fault code 4: the bench then expects its read-denied
+# page to fault with code 4 (+read_check); on other designs the page is
+# copied like any other.
+XCHECK_READ_CHECK ?= $(if $(shell grep -l 'FAULT_SRC_READ' $(RTL_FILES) 2>/dev/null),+read_check)
+
 # $(1): folder of the logs, $(2): RTL files, $(3): further runs
 define xcheck_run
 $(CHECK_PYTHON) scripts/bench_run.py --tag xcheck --out $(1) --timeout $(CHECK_TIMEOUT) \
   --require $(2) $(CELL_MODELS) \
-  --run "rtl=$(SIM_RUN) $(CELL_MODELS) $(MACRO_MODELS) $(2) $(XCHECK_BENCH)" $(3)
+  --run "rtl=$(SIM_RUN) $(CELL_MODELS) $(MACRO_MODELS) $(2) $(XCHECK_BENCH) $(XCHECK_READ_CHECK)" $(3)
 endef
 
 xcheck:
@@ -76,7 +82,7 @@ xcheck:
 	test ! -f $(XCHECK_NETLIST) || $(CHECK_PYTHON) scripts/gate_netlist.py --netlist $(XCHECK_NETLIST) \
 	  --models $(GATE_MODELS) --out $(XCHECK_OUT)/netlist.v
 	$(call xcheck_run,$(XCHECK_OUT),$(RTL_FILES),--require $(XCHECK_NETLIST) \
-	  --run "netlist=$(GATE_SIM) $(GATE_MODELS) $(MACRO_MODELS) $(XCHECK_OUT)/netlist.v $(XCHECK_BENCH)") \
+	  --run "netlist=$(GATE_SIM) $(GATE_MODELS) $(MACRO_MODELS) $(XCHECK_OUT)/netlist.v $(XCHECK_BENCH) $(XCHECK_READ_CHECK)") \
 	  | tee $(CHECKS_BUILD)/xcheck.log
 
 # the check must fail on the edited output and on nothing else

@@ -17,6 +17,18 @@ module xcheck_tb;
   localparam int FAULTING_INST = 2;
   localparam int OUTPUT_COUNT = 7;
 
+  // The read-denied page: the MMU model returns its translation with
+  // read_ok clear and write_ok set, so that a copy whose source lies on it
+  // reaches revision C's read check (a denied source lookup, fault code 4)
+  // and its fault path with known values. The host makes the page readable
+  // when it sends the clear for that fault, so the copy then retires. On a
+  // design without the read check (+read_check not given) the page is just a
+  // page and its chunks issue.
+  localparam int READ_DENIED_INST = 1;
+  localparam logic [47:0] READ_DENIED_SRC = 48'h0000_1400_0000;
+  localparam logic [26:0] READ_DENIED_VPN = READ_DENIED_SRC[47:21];
+  localparam logic [26:0] PPN_XOR = 27'h40_0155;
+
   logic          clk;
   logic          rst_n;
   logic          scan_en;
@@ -57,6 +69,7 @@ module xcheck_tb;
     logic         priv;
     logic [2:0]   inst;
     logic [255:0] data;
+    bit           makes_readable;
   } packet_t;
 
   typedef struct {
@@ -67,6 +80,7 @@ module xcheck_tb;
   typedef struct {
     int          due;
     logic [63:0] data;
+    bit          read_denied_page;
   } response_t;
 
   packet_t     packets[$];
@@ -82,9 +96,19 @@ module xcheck_tb;
   int semaphores;
   int fault_reports;
   bit fault_given;
-  bit clear_queued;
   bit traffic_done;
   int traffic_done_cycle;
+
+  // the read-denied page: what the design is expected to do with it, and
+  // what it did
+  bit read_check;
+  bit page_readable;
+  int expected_reports;
+  int denied_responses;
+  int read_reports;
+  int read_reports_elsewhere;
+  int chunks_while_denied;
+  int chunks_after_readable;
 
   string output_name [OUTPUT_COUNT] = '{"ing_ready", "ing_cfg_ready", "eng_chunk_valid", "mmu_req_valid",
                                         "sem_valid", "flt_valid", "flt_halted"};
@@ -99,6 +123,7 @@ module xcheck_tb;
     packet.priv = 1'b1;
     packet.inst = 3'(inst);
     packet.data = 'x;
+    packet.makes_readable = 1'b0;
     if (write_sched) begin
       packet.data[7:0] = mask;
       packet.data[11:8] = weight;
@@ -119,6 +144,7 @@ module xcheck_tb;
     packet.priv = 1'b0;
     packet.inst = 3'(inst);
     packet.data = 'x;
+    packet.makes_readable = 1'b0;
     packet.data[47:0] = src_va;
     packet.data[95:48] = dst_va;
     packet.data[127:96] = length;
@@ -128,7 +154,9 @@ module xcheck_tb;
   endfunction
 
   // a burst: three instances configured, descriptors of one to three
-  // chunks, one of them across a 2 MiB page, and a zero-length one
+  // chunks, one of them across a 2 MiB page, a zero-length one, and one whose
+  // source is the read-denied page, with another of its instance queued
+  // behind it
   initial begin
     packets.push_back(config_packet(0, 1'b1, 1'b1, 1'b0, 8'hff, 4'd2, 3'd0, 27'h123));
     packets.push_back(config_packet(1, 1'b1, 1'b1, 1'b0, 8'h0f, 4'd1, 3'd1, 27'h456));
@@ -137,9 +165,18 @@ module xcheck_tb;
     packets.push_back(descriptor(1, 48'h0000_003f_f800, 48'h0000_3000_0000, 32'd6000, 2));
     packets.push_back(descriptor(0, 48'h0000_1100_0000, 48'h0000_2100_0000, 32'd0, 3));
     packets.push_back(descriptor(FAULTING_INST, 48'h0000_5000_0000, 48'h0000_6000_0000, 32'd4096, 4));
+    packets.push_back(descriptor(READ_DENIED_INST, READ_DENIED_SRC, 48'h0000_2400_0000, 32'd4096, 7));
     packets.push_back(descriptor(1, 48'h0000_1200_0010, 48'h0000_2200_0000, 32'd300, 5));
     packets.push_back(descriptor(0, 48'h0000_1300_0000, 48'h0000_2300_0000, 32'd8192, 6));
-    descriptors = 6;
+    descriptors = 7;
+  end
+
+  // Revision C and the designs derived from it check read permission; the
+  // check's rules give +read_check for them. They report the read-denied
+  // page once, with code 4; other designs report only the MMU fault.
+  initial begin
+    read_check = $test$plusargs("read_check");
+    expected_reports = read_check ? 2 : 1;
   end
 
   // clock, counted in rising edges
@@ -218,18 +255,31 @@ module xcheck_tb;
         semaphores++;
       end
       if (flt_valid === 1'b1) begin
-        fault_reports++;
-        if (!clear_queued && flt_inst === 3'(FAULTING_INST)) begin
-          packets.push_back(config_packet(FAULTING_INST, 1'b0, 1'b0, 1'b1, 'x, 'x, 'x, 'x));
-          clear_queued = 1'b1;
-        end
+        take_fault_report();
       end
-      if (!traffic_done && packets.size() == 0 && semaphores == descriptors && fault_reports == 1) begin
+      if (!traffic_done && packets.size() == 0 && semaphores == descriptors && fault_reports == expected_reports) begin
         traffic_done = 1'b1;
         traffic_done_cycle = cycle;
       end
     end
   end
+
+  // Every report is taken at once and its instance cleared. A code 4 report
+  // must name the read-denied page's instance and a source address on that
+  // page; the host makes the page readable as it sends that clear.
+  task automatic take_fault_report();
+    packet_t clear;
+    fault_reports++;
+    clear = config_packet(flt_inst, 1'b0, 1'b0, 1'b1, 'x, 'x, 'x, 'x);
+    if (flt_code === 4'd4) begin
+      read_reports++;
+      if (flt_inst !== 3'(READ_DENIED_INST) || flt_va[47:21] !== READ_DENIED_VPN) begin
+        read_reports_elsewhere++;
+      end
+      clear.makes_readable = 1'b1;
+    end
+    packets.push_back(clear);
+  endtask
 
   task automatic host();
     logic ready;
@@ -246,6 +296,9 @@ module xcheck_tb;
       ing_priv = packets[0].priv;
       ing_inst = packets[0].inst;
       ing_data = packets[0].data;
+      if (packets[0].makes_readable) begin
+        page_readable = 1'b1;
+      end
       void'(packets.pop_front());
       packets_sent++;
     end
@@ -261,6 +314,13 @@ module xcheck_tb;
         completion.tag = eng_chunk_data[128 * engine + 112 +: 8];
         completions[engine].push_back(completion);
         chunks++;
+        if (eng_chunk_data[128 * engine + 21 +: 27] === (READ_DENIED_VPN ^ PPN_XOR)) begin
+          if (page_readable) begin
+            chunks_after_readable++;
+          end else begin
+            chunks_while_denied++;
+          end
+        end
       end
       eng_cpl_valid[engine] = 1'b0;
       eng_cpl_data[16 * engine +: 16] = 'x;
@@ -273,18 +333,22 @@ module xcheck_tb;
   endtask
 
   // The first request of the faulting instance gets a fault, whose other
-  // fields are ignored; the rest translate with read and write allowed.
+  // fields are ignored; the rest translate with write allowed, and with read
+  // allowed except on the read-denied page until the host has made it
+  // readable, which a response follows when it is given.
   task automatic mmu();
     response_t response;
     if (mmu_req_valid === 1'b1) begin
       response.due = cycle + MMU_DELAY;
       response.data = 'x;
       response.data[32:30] = mmu_req_data[59:57];
+      response.read_denied_page = 1'b0;
       if (mmu_req_data[56:54] == 3'(FAULTING_INST) && !fault_given) begin
         response.data[29] = 1'b1;
         fault_given = 1'b1;
       end else begin
-        response.data[29:0] = {1'b0, 1'b1, 1'b1, mmu_req_data[26:0] ^ 27'h40_0155};
+        response.data[29:0] = {1'b0, 1'b1, 1'b1, mmu_req_data[26:0] ^ PPN_XOR};
+        response.read_denied_page = mmu_req_data[26:0] === READ_DENIED_VPN;
       end
       responses.push_back(response);
       mmu_requests++;
@@ -293,10 +357,28 @@ module xcheck_tb;
     mmu_rsp_data = 'x;
     if (responses.size() > 0 && responses[0].due <= cycle) begin
       response = responses.pop_front();
+      if (response.read_denied_page && !page_readable) begin
+        response.data[27] = 1'b0;
+        denied_responses++;
+      end
       mmu_rsp_valid = 1'b1;
       mmu_rsp_data = response.data;
     end
   endtask
+
+  // The read-denied page was translated with read_ok clear and copied in
+  // the end. With the read check: one code 4 report, on the page, and no
+  // chunk from it before the host made it readable. Without: no code 4
+  // report, and its chunks issue under the denied translation.
+  function automatic bit read_denial_passed();
+    if (denied_responses == 0 || chunks_while_denied + chunks_after_readable == 0) begin
+      return 1'b0;
+    end
+    if (read_check) begin
+      return read_reports == 1 && read_reports_elsewhere == 0 && chunks_while_denied == 0;
+    end
+    return read_reports == 0 && chunks_while_denied > 0;
+  endfunction
 
   // end of the run and the results
   initial begin
@@ -320,6 +402,9 @@ module xcheck_tb;
              traffic_done ? "pass" : "FAIL", packets_sent, packets_sent + packets.size(), semaphores, chunks,
              mmu_requests, fault_reports,
              traffic_done ? $sformatf("done in cycle %0d", traffic_done_cycle) : "not done by the cycle limit");
+    $display("xcheck read denial: %s, %s, %0d responses with read_ok clear, %0d code 4 reports (%0d not on the page), %0d chunks from the page before it was made readable, %0d after",
+             read_denial_passed() ? "pass" : "FAIL", read_check ? "read check expected" : "no read check expected",
+             denied_responses, read_reports, read_reports_elsewhere, chunks_while_denied, chunks_after_readable);
     $display("xcheck done, %0d cycles", last);
     $finish;
   end
