@@ -42,6 +42,7 @@ endif
 include eco/eco.mk
 include grade_1ghz/grade.mk
 include revc/revc.mk
+include compact/compact.mk
 
 # own checks: scan flush, four-state reset check, protocol models
 ifneq ($(wildcard tests/tests.mk),)

@@ -823,3 +823,161 @@ west of the TLB island, at the tag compare; a few flip-flops in each
 island, kept off the scan chains and the clock tree until used; AO22 and
 OA222 in numbers for muxes; NAND2 and NOR2 beside the inverters; and a
 BUFx8 or two for long nets.
+
+Compact derivative
+------------------
+
+The compact derivative (KLADNO-CES specification, The compact derivative)
+is revision C's function at 850 MHz in a smaller outline. Its settings,
+``compact/flow/config.mk``, include the 1 GHz grade's, which include
+release 1.0's, and name what differs: the outline, the macro and pin plan
+(``compact/flow/geometry.tcl``, ``macros.tcl``, ``pins.tcl``), the spare
+set (``spare_set.tcl``, ``spare_cells.tcl``), and no clock branch for the
+MMU pin registers (``MMU_CLOCK_LEAD`` = 0). Release 1.0's grid, scan swap
+and stitch, clock tree, repair and routing hooks serve unchanged, with the
+grade's setup repair at placement, scan chains regrouped by clock leaf, the
+scripted ECO round and the delay-cell stage. The released designs' scripts
+are not changed.
+
+Outline
+~~~~~~~
+
+``compact/flow/floorplan.tcl`` applies release 1.0's rule (Outline) at 60%
+and adds the spare set's area to the cells. On the netlist of revision C
+synthesized at 850 MHz (52,676 cells, of which 14 are macros, from
+``make compact-synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells
+     - 7,721.6 um2
+   * - Spare cells (8 islands, ties included)
+     - 56.8 um2
+   * - Macros (14)
+     - 17,224.0 um2
+   * - Core at 60%
+     - 250.020 x 166.860 um (4,630 sites, 618 rows), 59.93%
+   * - Die, with release 1.0's margins of 2.052 and 2.160 um
+     - 254.124 x 171.180 um = 43,500.9 um2
+   * - Against release 1.0's die of 49,831.5 um2
+     - 12.7% smaller; the goal is at most 43,850 um2
+
+The derived outline is written into ``compact/flow/config.mk`` as
+``CORE_AREA`` and ``DIE_AREA``. The floorplan step also holds the eight
+fault queue registers that nothing reads (bit 2 of each code, kept by the
+RTL) through its sweep of unread logic, and releases them before the scan
+swap (``compact/flow/scan_swap.tcl``), so that the layout holds every
+register of the synthesized netlist.
+
+Macros
+~~~~~~
+
+Release 1.0 stacks the two TLB macros on the west edge, which needs a core
+of 2 x 84 um plus two halos and four rows (174.1 um); the compact core is
+166.86 um tall, 1.14 um short even of the two macros touching. They form a
+step instead:
+
+- ``u_tlb_ram[0]`` flush with the north-west corner of the core, MY, its
+  pins facing east (x 2.052 to 18.772 um, y 84.816 to 168.816 um);
+- ``u_tlb_ram[1]`` on the south edge of the core, two halos east of the
+  first (x 23.814 to 40.534 um, y 2.160 to 86.160 um), R0, its pins facing
+  west into the pocket under ``u_tlb_ram[0]`` (x 2.05 to 21.3 um, y 2.2 to
+  82.3 um), which holds the MMU pins and their registers.
+
+The pins of the two macros then stand in two columns 5 um apart in x, one
+above the other, as release 1.0's stood in one column: the tag compare and
+hit select, which read all 256 data bits, sit at the step between them.
+
+The queue macros keep release 1.0's two rows of two facing pairs with
+12 um channels. The upper row stands back to back with the semaphore pair
+(its east end two halos from ``u_sem_ram[0]``), which leaves 15.8 um of
+cells between ``u_tlb_ram[0]``'s pins and queue 0 (release 1.0: 19.6 um).
+The lower row starts two halos east of ``u_tlb_ram[1]``, 5.994 um east of
+the upper row, and ends 15.7 um short of the count pair. The semaphore and
+count pairs stand as in release 1.0, flush east. The rules are in
+``floorplan_places`` of ``compact/flow/geometry.tcl``; it stops the flow if
+the lower row reaches the count pair's halo or if less than a channel's
+width is left east of ``u_tlb_ram[0]``.
+
+.. code-block:: text
+
+              north: flt_*       ing_*                          sem_*
+      +----------------------------------------------------------------+
+      |TLB0 |TLB | DQ0> <DQ1  DQ2> <DQ3 |SEM0  SEM1                    |
+      |     |log.| .DQ4> <DQ5  DQ6> <DQ7  |  CNT0 CNT1                 |
+    W |MMU  |TLB1|  read mux, cursors, arbiters,    retire             | E
+      |regs |    | chunker 0 | 1 | ...              | chunker 7        |
+      +----------------------------------------------------------------+
+                   south: eng 0 ... eng 7, each over its own slice
+
+The band under the lower queue row, from the core's south edge to the
+row's halo at y 62.9 um, is 60.7 um tall (release 1.0: 73 um) and 209 um
+wide from ``u_tlb_ram[1]``'s halo to the east edge (release 1.0: 251 um):
+the read mux, cursors, arbiters and chunkers have 30% less area there, and
+global placement spreads them into the room east of the lower row and in
+the channels.
+
+Pins
+~~~~
+
+``compact/flow/pins.tcl`` is release 1.0's script with the regions of the
+compact plan: the same edges, layers and order, each group spread over its
+part of the shorter edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Pins
+     - Place
+   * - North
+     - 65, 270, 181
+     - Faults from ``u_tlb_ram[0]``'s halo to the upper queue row (18.3 um),
+       ingress over the upper row (162.0 um), semaphores from the row's end
+       to the east corner (48.0 um)
+   * - South
+     - 8 x 147
+     - Eight slices of 26.1 um from ``u_tlb_ram[1]``'s halo to the east
+       corner (release 1.0: 31.1 um), 0.17 um apart (0.2 um)
+   * - West
+     - 131
+     - On M6, four tracks apart, centred on the pocket under
+       ``u_tlb_ram[0]``
+   * - East
+     - 131
+     - Below the count macros, as in release 1.0
+
+Sign-off holds release 1.0's pin edges and order with its ``[frozen]``
+table (``keep = ["pin_order"]``, started from the frozen design's final
+layout).
+
+Power grid
+~~~~~~~~~~
+
+Release 1.0's grid (Power grid) unchanged. The cells' power is about the
+same as release 1.0's at 850 MHz, on 13% less area, so the current per
+strap under the cells rises by about 15%: release 1.0's drop scaled so
+stays within the 3% budget, which sign-off measures.
+
+Spare cells
+~~~~~~~~~~~
+
+The set answers what revision C found (What the spare set can and cannot
+take). Each island holds the grade's kinds, with AO22x1 and OA222x2 raised
+to 6 each for muxes, NAND2x1 and NOR2x1 at 4 each beside the inverters, and
+one BUFx8 for a long net: 57 cells and 14 tie cells. Eight islands:
+
+- ``tlb``: the centre of the TLB's lookup registers, as in the grade;
+- ``tag_compare``: the centre of the standard cells that read the TLB
+  macros' outputs, at the step;
+- ``fault_queue``: the centre of the fault queue and fault port registers
+  (``u_cpl.fault_*``, ``u_cpl.flt_*``);
+- four chunker islands and one completion island, as in the grade.
+
+Spare flip-flops join each island only if sign-off accepts a flip-flop
+that no chain holds (``COMPACT_SPARE_FLOPS``); the result of that trial is
+given below.

@@ -701,6 +701,11 @@ Revisions
        layout of the 1 GHz grade, with the grade's spare cells: no cell is
        added, removed, moved or resized (KLADNO-CES floorplan, Revision C in
        metal).
+   * - C, compact
+     - Revision C's function at 850 MHz (``clk`` at 1.176 ns), laid out anew
+       from RTL in an outline derived at 60% starting utilisation, at most
+       43,850 um2 of die, with release 1.0's pin edges and pin order (see
+       The compact derivative). No RTL change.
 
 The 1 GHz grade
 ---------------
@@ -916,3 +921,47 @@ The layout of revision C is the signed-off layout of the grade, changed in
 metal only: the new logic is made from the grade's spare cells, and only
 their wiring and the changed nets are routed anew (KLADNO-CES floorplan,
 Revision C in metal).
+
+The compact derivative
+----------------------
+
+The compact derivative, ``kladno_ces_compact``, is revision C's function for
+a chip floorplan that gives the block about 12% less area: the 1 GHz grade's
+RTL with revision C's change, unchanged, at the requirements' 850 MHz. It is
+laid out anew from RTL in a smaller outline.
+
+- Function: revision C's, with its bench and its planted faults. The
+  sizing parameter ``CHUNK_BUF_DEPTH`` stays 4: the area comes from the
+  outline, not from the function. The fault queue keeps bit 2 of each
+  code, which its RTL marks to keep (Revision C), so the layout holds those
+  eight registers too.
+- Clock and margins: release 1.0's. ``clk`` at 1.176 ns in the ``func``
+  mode and 10 ns in ``shift``, the released 850 MHz constraint files
+  unchanged, setup at SS, hold at SS, TT and FF, 5% on-chip variation,
+  35 ps of setup and 8 ps of hold uncertainty, and release 1.0's port
+  budgets (Timing plan). The MMU input window is release 1.0's: at SS the
+  data path may take 1176 - 765 - 35 - 23 (setup) - 0.05 x (400 + 400) =
+  about 313 ps less the pin register's skew from the mean, and hold at FF
+  asks about 39 ps plus that skew, so the MMU pin registers need no clock
+  branch of their own.
+- Outline: a 1.5:1 rectangle, wider than tall, derived by the rule of
+  release 1.0 (KLADNO-CES floorplan, Outline) at 60% starting utilisation
+  of the synthesized cells, the spare cells and the macros, and written
+  into the derivative's settings once derived. The die must not exceed
+  43,850 um2, 12% below release 1.0's 49,831.5 um2.
+- Macros: the 14 macros at full size. A core about 167 um tall no longer
+  holds the two TLB macros (84 um each) stacked on the west edge with their
+  halos, so they form a step (KLADNO-CES floorplan, Compact derivative).
+- Pins: release 1.0's edges and order on every edge, spread over the
+  shorter edges, on the same layers.
+- Power: release 1.0's grid and IR drop budget of 3% per rail with the
+  requirements' macro power.
+- Scan, clock gates and thresholds as in release 1.0: chains of at most 300
+  flip-flops, shift at 100 MHz, SLVT at most 35% of the standard cells.
+- Cycle bounds: sustained issue at most 3.0 cycles a chunk, share error at
+  most 5%, queue head to chunk at most 9 cycles and last completion to
+  semaphore at most 8, as for revision C (Latency, Throughput).
+- Spare cells: islands at the fault queue and port and at the TLB's tag
+  compare besides the unit centres, with the kinds that revision C found
+  missing (KLADNO-CES floorplan, Compact derivative).
+

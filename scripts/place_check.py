@@ -1,4 +1,10 @@
-"""Floorplan check of a placed DEF against the settings of flow/config.mk."""
+"""Floorplan check of a placed DEF against the settings of flow/config.mk.
+
+--plan compact checks the compact derivative's macro plan (KLADNO-CES
+floorplan, Compact derivative): the two TLB macros as a step, u_tlb_ram[0]
+flush with the north-west corner as MY and u_tlb_ram[1] on the south edge
+as R0, east of the first's halo. Several --config files are read in order,
+a later one overriding an earlier one's settings."""
 
 import argparse
 import re
@@ -94,7 +100,7 @@ def find_macros(placed, library):
     return found, problems
 
 
-def check_macros(report, placed, library, settings):
+def check_macros(report, placed, library, settings, plan):
     core_lx, core_ly, core_ux, core_uy = placed.core()
     core_width = core_ux - core_lx
     core_height = core_uy - core_ly
@@ -109,10 +115,26 @@ def check_macros(report, placed, library, settings):
     faults = []
     channel = float(settings["MACRO_CHANNEL"])
 
-    # TLB flush with the west edge, pins facing east
-    for index, component in found["u_tlb_ram"].items():
-        if abs(component.x - core_lx) > PLACE_TOLERANCE or component.orient != "FN":
-            faults.append("TLB %d not flush west as MY" % index)
+    if plan == "compact":
+        # TLB step: u_tlb_ram[0] in the north-west corner, pins east;
+        # u_tlb_ram[1] on the south edge east of its halo, pins west
+        halo = float(settings["MACRO_HALO"])
+        tlb = found["u_tlb_ram"]
+        if 0 in tlb:
+            lx, ly, ux, uy = macro_box(tlb[0], library)
+            if abs(lx - core_lx) > PLACE_TOLERANCE or core_uy - uy > 0.27 + PLACE_TOLERANCE or tlb[0].orient != "FN":
+                faults.append("TLB 0 not in the north-west corner as MY")
+        if 1 in tlb:
+            lx, ly, ux, uy = macro_box(tlb[1], library)
+            if abs(ly - core_ly) > PLACE_TOLERANCE or tlb[1].orient != "N":
+                faults.append("TLB 1 not on the south edge as R0")
+            if 0 in tlb and lx < macro_box(tlb[0], library)[2] + 2 * halo - PLACE_TOLERANCE:
+                faults.append("TLB 1 within TLB 0's halo")
+    else:
+        # TLB flush with the west edge, pins facing east
+        for index, component in found["u_tlb_ram"].items():
+            if abs(component.x - core_lx) > PLACE_TOLERANCE or component.orient != "FN":
+                faults.append("TLB %d not flush west as MY" % index)
 
     # queue macros: facing pairs in the upper middle, the left one mirrored
     for index, component in found["u_dq_ram"].items():
@@ -142,7 +164,8 @@ def check_macros(report, placed, library, settings):
                 faults.append("%s %d outside the upper east" % (stem, index))
         if 1 in members and abs(macro_box(members[1], library)[2] - core_ux) > PLACE_TOLERANCE:
             faults.append("%s 1 not flush east" % stem)
-    report.check("macro regions", not faults, "; ".join(faults) or "TLB west, DQ upper middle, SEM and CNT upper east")
+    report.check("macro regions", not faults, "; ".join(faults) or "%s, DQ upper middle, SEM and CNT upper east" % (
+        "TLB step on the west" if plan == "compact" else "TLB west"))
 
 
 def check_keepouts(report, placed, library, settings):
@@ -272,16 +295,19 @@ def check_layers(report, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append", help="make settings, in order; default flow/config.mk")
+    parser.add_argument("--plan", choices=("release", "compact"), default="release")
     arguments = parser.parse_args()
 
-    settings = layout.read_config(arguments.config)
+    settings = {}
+    for path in arguments.config or ["flow/config.mk"]:
+        settings.update(layout.read_config(path))
     placed = layout.read_def(arguments.def_path)
     library = layout.read_lefs(layout.kit_lefs(settings))
 
     report = Report()
     check_outline(report, placed, library, settings)
-    check_macros(report, placed, library, settings)
+    check_macros(report, placed, library, settings, arguments.plan)
     check_keepouts(report, placed, library, settings)
     check_pins(report, placed)
     check_scan(report, placed, library, settings)
