@@ -44,6 +44,28 @@ include grade_1ghz/grade.mk
 include revc/revc.mk
 include compact/compact.mk
 
+# make signoff: the five designs' layouts one after the other (each takes
+# minutes), then their whole sign-off runs in two lanes side by side, each
+# run at SIGNOFF_LANE_JOBS threads, then the project's own checks on each
+# design. A lane is a comma-separated list of configurations run in order;
+# scripts/signoff_lanes.sh records each run's verdict, time and the
+# machine's peak memory in use in build/signoff/lanes/summary.tsv.
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_LANE_JOBS ?= 7
+SIGNOFF_LANES ?= $(COMPACT_CONFIG),$(SIGNOFF_CONFIG),$(ECO_CONFIG) $(GRADE_CONFIG),$(REVC_CONFIG)
+SIGNOFF_LANES_OUT := build/signoff/lanes
+SIGNOFF_LAYOUTS := eco-layout grade-layout revc-layout compact-layout
+SIGNOFF_OWN_CHECKS := own-checks grade-own-checks revc-own-checks compact-own-checks
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	status=0; \
+	scripts/signoff_lanes.sh $(SIGNOFF_LANES_OUT) $(SIGNOFF_LANE_JOBS) "$(SIGNOFF_ARGS)" $(SIGNOFF_LANES) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; \
+	exit $$status
+
 # own checks: scan flush, four-state reset check, protocol models
 ifneq ($(wildcard tests/tests.mk),)
 include tests/tests.mk
@@ -73,6 +95,7 @@ help:
 	@echo "xcheck        four-state reset check of RTL and netlist (xcheck-bad: its bad case)"
 	@echo "eco-layout    revision B as an ECO on the frozen design's routed database (eco-report: its figures)"
 	@echo "revc-layout   revision C in metal on the 1 GHz grade's routed database (revc-timing, revc-classes: its timing)"
+	@echo "compact-layout the compact derivative: revision C at 850 MHz in the compact outline (compact-place-check, compact-classes)"
 	@echo "views         the ECO's hand-off views in build/views (views-check: their check; views-frozen)"
 	@echo "figures       cell count, utilisation and SLVT share of the final netlist"
 	@echo "model         the protocol models, outside CI"
@@ -132,8 +155,11 @@ CI_STEPS := tools-check ci-function ci-eco-function place-check place-check-bad 
 # The 1 GHz grade's steps run beside release 1.0's, each group in order and
 # with its own log; the tools check comes first.
 CI_GRADE_STEPS := grade-ci-function grade-place-check grade-ci-early grade-ci-equivalence
-# revision C's function checks run beside both
+# revision C's function checks run beside both, and the compact
+# derivative's flow through placement with its floorplan check, that check's
+# bad case and sign-off's early check beside them
 CI_REVC_STEPS := revc-ci-function
+CI_COMPACT_STEPS := compact-place-check compact-place-check-bad compact-ci-early
 CI_LOGS := build/ci
 
 .PHONY: ci-steps
@@ -143,11 +169,12 @@ ci: tools-check
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(filter-out tools-check,$(CI_STEPS))" > $(CI_LOGS)/release.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_GRADE_STEPS)" > $(CI_LOGS)/grade.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_REVC_STEPS)" > $(CI_LOGS)/revc.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_COMPACT_STEPS)" > $(CI_LOGS)/compact.log 2>&1 & \
 	wait
-	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log $(CI_LOGS)/revc.log
+	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log $(CI_LOGS)/revc.log $(CI_LOGS)/compact.log
 	@passed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step passed: '); \
 	failed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step failed: '); \
-	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) $(CI_REVC_STEPS) | wc -w); \
+	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) $(CI_REVC_STEPS) $(CI_COMPACT_STEPS) | wc -w); \
 	echo "ci: $$((passed + 1)) passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $$expected
 

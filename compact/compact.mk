@@ -134,3 +134,91 @@ compact-place-check-bad: compact-place
 	! $(FLOW_PYTHON) scripts/place_check.py --def $(COMPACT_PLACE_BAD)/placed.def --plan compact \
 	  $(addprefix --config ,$(COMPACT_PLACE_CONFIGS)) > $(COMPACT_PLACE_BAD)/check.log
 	grep '^FAIL  macro regions .*TLB 1' $(COMPACT_PLACE_BAD)/check.log
+
+# the whole sign-off of the derivative; its [frozen] start is the frozen
+# design's final layout, for release 1.0's pin order
+.PHONY: compact-signoff compact-check-design compact-own-checks compact-ci-function compact-ci-early \
+  compact-figures compact-classes
+
+compact-signoff: compact-layout eco
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+compact-check-design: compact-source
+	signoff run $(COMPACT_CONFIG) --only lock,design
+
+# The project's own checks on the derivative: the scan flush through every
+# chain of the final netlist, and the four-state reset check of its RTL and
+# its synthesized netlist with the read-denied page.
+compact-own-checks: compact-layout
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v \
+	  SCAN_REPORT=$(COMPACT_REPORTS)/scan_chains.txt CHECKS_BUILD=$(COMPACT_DIR)/checks
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(COMPACT_SYNTH_NETLIST) \
+	  RTL_FILES="$(COMPACT_RTL_FILES)" CHECKS_BUILD=$(COMPACT_DIR)/checks
+
+# continuous integration of the derivative: the flow through placement with
+# the floorplan check and its bad case, and sign-off's early check on the
+# placed design
+compact-ci-early: compact-source compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW_BUILD)/3_place.def -j $(THREADS) \
+	  --out build/signoff/ci_compact_early | tee $(COMPACT_DIR)/ci_early.log
+	grep -q '^SIGNOFF PARTIAL' $(COMPACT_DIR)/ci_early.log
+
+# setup endpoints by class of path at SS on a saved stage:
+# make compact-classes CLASSES_STAGE=3_place CLASSES_PARASITICS=placement
+compact-classes:
+	REPORT_CORNER=SS REPORT_LIBS="$(call flow_corner_libs,SS)" REPORT_ODB=$(COMPACT_RESULTS)/$(CLASSES_STAGE).odb \
+	  REPORT_SDC=$(abspath $(COMPACT_SDC_FUNC)) REPORT_PARASITICS=$(CLASSES_PARASITICS) REPORT_TREE_BUILT=$(CLASSES_TREE_BUILT) \
+	  REPORT_SLACK_LIMIT=$(CLASSES_LIMIT) REPORT_FILE=$(COMPACT_REPORTS)/classes_$(CLASSES_STAGE).txt \
+	  PLATFORM_DIR=$(ASAP7_DIR) FLOW_DIR=$(abspath flow) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
+	  $(COMPACT_PNR_SCRIPT) grade_1ghz/flow/path_classes.tcl > $(COMPACT_LOGS)/classes_$(CLASSES_STAGE).log
+	head -n 30 $(COMPACT_REPORTS)/classes_$(CLASSES_STAGE).txt
+
+# final-netlist figures of the derivative, spare cells apart
+compact-figures:
+	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(COMPACT_FLOW_BUILD)/6_final.def --config flow/config.mk
+
+# hand-off views of the derivative in build/views/compact, written and
+# checked by the same rules as the others; make views and make views-check
+# take them in too
+COMPACT_VIEWS_DIR := build/views/compact
+COMPACT_VIEWS = VIEWS_LAYOUT=compact-layout VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS_DIR=$(COMPACT_VIEWS_DIR) \
+  FLOW_SDC=$(COMPACT_SDC_FUNC) VIEWS_SIGNOFF_REPORT=build/signoff/$(COMPACT)/report.json GRADE_VIEWS_NESTED=1
+
+.PHONY: compact-views compact-views-check
+
+compact-views:
+	$(MAKE) --no-print-directory views $(COMPACT_VIEWS)
+
+compact-views-check:
+	$(MAKE) --no-print-directory views-check $(COMPACT_VIEWS)
+
+ifndef GRADE_VIEWS_NESTED
+views: compact-views
+views-check: compact-views-check
+endif
+
+# the derivative's routed block and its placed cells by unit, for the README
+runs/kladno_ces_compact.png: $(COMPACT_FLOW_BUILD)/6_final.def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(COMPACT_WORK)/6_final.def \
+	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
+	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(COMPACT_THREADS) flow/final_picture.tcl > $(COMPACT_LOGS)/final_picture.log
+	ls -l $@
+
+runs/kladno_ces_compact_units.png: $(COMPACT_FLOW_BUILD)/6_final.def scripts/unit_picture.py
+	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH)
+	ls -l $@
+
+# a trial's placed cells by unit for its run record: make compact-trial-picture TRIAL=t1
+COMPACT_TRIAL_STAGE ?= 3_place
+
+.PHONY: compact-trial-picture compact-band
+
+compact-trial-picture:
+	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $(COMPACT_FLOW_BUILD)/$(COMPACT_TRIAL_STAGE).def \
+	  --config flow/config.mk --png runs/compact-$(TRIAL).png --width $(FLOW_UNITS_WIDTH)
+	ls -l runs/compact-$(TRIAL).png
+
+# cell density of the band under the queue rows and of the queue channels
+# on a saved stage: make compact-band COMPACT_TRIAL_STAGE=6_final
+compact-band:
+	PYTHONPATH=scripts $(FLOW_PYTHON) compact/band_report.py --def $(COMPACT_FLOW_BUILD)/$(COMPACT_TRIAL_STAGE).def

@@ -255,17 +255,14 @@ $(VIEWS_CHECK_DIR)/%.pass:
 	$(call views_check_run,$(views_stem)_$*.sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS_CHECK_DIR)/$*.log)
 	touch $@
 
-# The whole sign-off of the frozen design and then of the ECO, each on its
-# final DEF and GDS, and the project's own checks on both. A sign-off run
-# needs most of the memory, so the two run one after the other.
+# The whole sign-off of the frozen design on its final DEF and GDS; make
+# signoff (Makefile) runs it with the others' and the own checks.
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv after a
 # change that moves them, and --release applies the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-frozen
-
-signoff: signoff-frozen eco-signoff own-checks
+.PHONY: signoff-frozen
 
 signoff-frozen: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

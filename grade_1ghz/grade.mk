@@ -206,7 +206,7 @@ grade-figures:
 
 # The project's own checks on the grade: the scan flush through every chain
 # of the final netlist, and the four-state reset check of its RTL and its
-# synthesized netlist. make signoff runs the grade's sign-off and these after
+# synthesized netlist. make signoff runs the grade's sign-off and these beside
 # release 1.0's two designs.
 .PHONY: grade-own-checks
 
@@ -216,4 +216,3 @@ grade-own-checks: grade-layout
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(GRADE_SYNTH_NETLIST) \
 	  RTL_FILES="$(GRADE_RTL_FILES)" CHECKS_BUILD=$(GRADE_DIR)/checks
 
-signoff: grade-signoff grade-own-checks

@@ -275,8 +275,6 @@ revc-own-checks: revc-layout
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(REVC_SYNTH_NETLIST) \
 	  RTL_FILES="$(call revc_design,design["files"])" CHECKS_BUILD=$(REVC_DIR)/checks
 
-signoff: revc-signoff revc-own-checks
-
 # continuous integration of revision C: its function checks
 revc-ci-function: revc-source
 	mkdir -p $(REVC_DIR)

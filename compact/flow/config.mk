@@ -9,13 +9,15 @@ export COMPACT_FLOW_DIR = $(PROJECT_DIR)/compact/flow
 # outline: derived by compact/flow/floorplan.tcl at 60% of cells, spare
 # cells and macros, 1.5:1 (KLADNO-CES floorplan, Compact derivative), and
 # written here from that derivation on the netlist of revision C at 850 MHz
-# (7,721.6 um2 of standard cells, 56.8 um2 of spare cells, 17,224.0 um2 of
-# macros): a 250.020 x 166.860 um core at 59.93%
-export CORE_AREA = 2.052 2.160 252.072 169.020
-export DIE_AREA = 0 0 254.124 171.180
+# (7,721.6 um2 of standard cells, 71.0 um2 of spare cells, 17,224.0 um2 of
+# macros): a 250.128 x 166.860 um core at 59.94%
+export CORE_AREA = 2.052 2.160 252.180 169.020
+export DIE_AREA = 0 0 254.232 171.180
 export FLOORPLAN_UTILISATION = 60
 
-# macro and pin plan
+# macro and pin plan; the semaphore pair's channel takes what the aligned
+# queue rows leave, at least COMPACT_SEM_CHANNEL_MIN um
+export COMPACT_SEM_CHANNEL_MIN = 5.0
 export PRE_FLOORPLAN_TCL = $(COMPACT_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(COMPACT_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(COMPACT_FLOW_DIR)/macros.tcl

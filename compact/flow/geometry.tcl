@@ -79,29 +79,22 @@ proc floorplan_places { } {
   set strip [expr { $halo + $strip_rows * $row }]
   set dq_top [floorplan_snap_down [expr { $core_uy - $strip }] $row $core_ly]
 
-  # semaphore and count macros: facing pairs flush with the east edge, as in
-  # release 1.0
-  set sem_left [expr { $core_ux - 2 * $sem_width - $channel }]
+  # count macros: a facing pair flush with the east edge below the semaphore
+  # pair, as in release 1.0
   set sem_y [floorplan_snap_down [expr { $dq_top - $sem_height }] $row $core_ly]
-  dict set plan sem 0 [list [floorplan_snap_down $sem_left $site $core_lx] $sem_y MY]
-  dict set plan sem 1 [list [expr { $core_ux - $sem_width }] $sem_y R0]
   set cnt_y [floorplan_snap_down [expr { $sem_y - 2 * $halo - $cnt_height }] $row $core_ly]
   set cnt_left [expr { $core_ux - 2 * $cnt_width - $channel }]
   dict set plan cnt 0 [list [floorplan_snap_down $cnt_left $site $core_lx] $cnt_y MY]
   dict set plan cnt 1 [list [expr { $core_ux - $cnt_width }] $cnt_y R0]
 
-  # Queue macros: two rows of two facing pairs, as in release 1.0. The upper
-  # row stands back to back with the semaphore pair, which leaves the most
-  # room between it and u_tlb_ram[0]'s pins; the lower row, beside
-  # u_tlb_ram[1], starts two halos east of it, or under the upper row where
-  # that is further east.
-  set upper_left [floorplan_snap_down [expr { $sem_left - 2 * $halo - $dq_block_width }] $site $core_lx]
-  set lower_left [expr { max($upper_left, [floorplan_snap_up [expr { $tlb1_right + 2 * $halo }] $site $core_lx]) }]
-  set lower_right [expr { $lower_left + $dq_block_width }]
-  if { $lower_right + 2 * $halo > $cnt_left + 1e-6 } {
-    utl::error FLW 931 [format "the lower queue row ends at %.3f um, past the count pair's halo at %.3f um" \
-      [expr { $lower_right + 2 * $halo }] $cnt_left]
-  }
+  # Queue macros: release 1.0's two rows of two facing pairs, one above the
+  # other so that each pair's channel runs straight through both rows, two
+  # halos east of u_tlb_ram[1]. The semaphore pair stands back to back with
+  # the upper row, flush east, and its channel takes what is left; its
+  # 64-bit words need far less than the queue pairs' 12 um.
+  set row_left [floorplan_snap_up [expr { $tlb1_right + 2 * $halo }] $site $core_lx]
+  set upper_left $row_left
+  set lower_left $row_left
   set tlb0_logic [expr { $upper_left - $halo - ($core_lx + $tlb_width + $halo) }]
   if { $tlb0_logic < $channel } {
     utl::error FLW 932 [format "%.2f um of logic east of u_tlb_ram\[0\], below the channel's %.1f um" $tlb0_logic $channel]
@@ -120,7 +113,20 @@ proc floorplan_places { } {
       dict set plan dq $index [list $x $y R0]
     }
   }
-  set upper_right [expr { $upper_left + $dq_block_width }]
+  set upper_right [expr { [lindex [dict get $plan dq 3] 0] + $dq_width }]
+  set lower_right [expr { [lindex [dict get $plan dq 7] 0] + $dq_width }]
+  if { $lower_right + 2 * $halo > $cnt_left + 1e-6 } {
+    utl::error FLW 933 [format "the lower queue row ends at %.3f um, past the count pair's halo at %.3f um" \
+      [expr { $lower_right + 2 * $halo }] $cnt_left]
+  }
+  set sem0_x [floorplan_snap_up [expr { $upper_right + 2 * $halo }] $site $core_lx]
+  set sem_channel [expr { $core_ux - $sem_width - ($sem0_x + $sem_width) }]
+  if { $sem_channel < $::env(COMPACT_SEM_CHANNEL_MIN) } {
+    utl::error FLW 931 [format "the semaphore pair's channel is %.3f um, below %.1f um" $sem_channel \
+      $::env(COMPACT_SEM_CHANNEL_MIN)]
+  }
+  dict set plan sem 0 [list $sem0_x $sem_y MY]
+  dict set plan sem 1 [list [expr { $core_ux - $sem_width }] $sem_y R0]
   set dq_bottom [lindex [dict get $plan dq 7] 1]
   set tlb0_bottom [expr { $tlb0_y - $halo }]
 
@@ -139,5 +145,6 @@ proc floorplan_places { } {
     [expr { max($upper_right, $lower_right) }] $dq_top]
   dict set plan tlb_step [list $tlb1_x $tlb1_right $tlb0_bottom]
   dict set plan logic_east_of_tlb0 $tlb0_logic
+  dict set plan sem_channel $sem_channel
   return $plan
 }

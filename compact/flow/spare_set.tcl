@@ -27,18 +27,25 @@ set ::spare_set {
 set ::spare_flop_master SDFHx1_ASAP7_75t_R
 set ::spare_tie_inputs 16
 
-# islands by the logic that a late change is most likely to touch: the TLB's
-# lookup result and its tag compare, the fault queue and the fault port,
-# the chunkers in pairs, and the completion unit
+# Islands by the logic that a late change is most likely to touch: the
+# TLB's lookup registers; the tag compare at each TLB macro's readers, since
+# the two macros' pins face apart across the step; the fault queue and the
+# fault port; the chunkers in pairs; and the completion unit's two parts,
+# the retirement state by the semaphore and count macros and the engine
+# completion queues by the chunkers. A pattern list of the form
+# {readers NAME} stands for the standard cells that read the outputs of the
+# macro instance NAME.
 set ::spare_islands [list \
   tlb [list "u_tlb.lookup_*_q*"] \
-  tag_compare [list "readers of the fakeram_256x128 outputs"] \
-  fault_queue [list "u_cpl.fault_*" "u_cpl.flt_*" "u_tlb.fault_*"] \
+  tag_compare_0 [list readers "u_tlb.gen_ram\\\[0\\\].u_tlb_ram.u_macro"] \
+  tag_compare_1 [list readers "u_tlb.gen_ram\\\[1\\\].u_tlb_ram.u_macro"] \
+  fault_queue [list "u_cpl.fault_*" "u_cpl.flt_*"] \
   chunkers_01 [list "gen_engine\\\[0\\\].u_chunker.*" "gen_engine\\\[1\\\].u_chunker.*"] \
   chunkers_23 [list "gen_engine\\\[2\\\].u_chunker.*" "gen_engine\\\[3\\\].u_chunker.*"] \
   chunkers_45 [list "gen_engine\\\[4\\\].u_chunker.*" "gen_engine\\\[5\\\].u_chunker.*"] \
   chunkers_67 [list "gen_engine\\\[6\\\].u_chunker.*" "gen_engine\\\[7\\\].u_chunker.*"] \
-  completion [list "u_cpl.*"]]
+  retirement [list "u_cpl.retire_*" "u_cpl.record_*" "u_cpl.prev_*" "u_cpl.sem_*" "u_cpl.inval_*"] \
+  completion_queues [list "u_cpl.gen_cpl_queue*" "u_cpl.pin_cpl*" "u_cpl.pin_valid*"]]
 
 # area of the whole spare set in um2, ties included, for the outline
 proc spare_set_area { } {
