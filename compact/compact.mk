@@ -20,8 +20,8 @@ COMPACT_RTL_FILES = $(call compact_design,design["files"])
 
 compact-source: $(COMPACT_DESIGN)
 
-$(COMPACT_DESIGN): $(GRADE_SOURCE_DESIGN) eco/source.py $(REVC_PATCHES) revc/plusargs.txt $(shell find tb rtl grade_1ghz/rtl -type f)
-	$(COMPACT_PYTHON) eco/source.py --design $(GRADE_SOURCE_DESIGN) --out $(COMPACT_DIR) --copy grade_1ghz rtl tb \
+$(COMPACT_DESIGN): compact/design.json eco/source.py $(REVC_PATCHES) revc/plusargs.txt $(shell find tb rtl grade_1ghz/rtl -type f)
+	$(COMPACT_PYTHON) eco/source.py --design compact/design.json --out $(COMPACT_DIR) --copy grade_1ghz rtl tb \
 	  $(addprefix --patch ,$(REVC_PATCHES))
 	$(COMPACT_PYTHON) -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
 	  design["bench"]["plusargs"] += [line.strip() for line in open("revc/plusargs.txt") if line.strip() and not line.startswith("#")]; \

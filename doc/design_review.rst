@@ -584,3 +584,138 @@ ones. The findings are below; each was found on the state named in it.
        reset check on revision C, and ``make signoff`` runs them.
      - ``make revc-own-checks``.
      - See the release record (release-1.2).
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (KLADNO-CES specification, The compact
+derivative; KLADNO-CES floorplan, Compact derivative) was reviewed before
+its first placement by a reviewer who had no part in it and read the
+requirements, those sections, release 1.0's and the grade's floorplan
+scripts and the derivative's own. The reviewer worked these cases through
+the plan by calculation on the derivative's floorplan database (macros,
+pins and grid placed, no cell placed) and on the grade's placed and routed
+databases and records: the two TLB macros in a core 166.86 um tall against
+the MMU window at SS and FF; the queue pairs' inner pin edges at 60%; the
+eight chunker slices and 1,176 south pins; the power grid and the drop
+with denser cells; hold at FF and the hold buffers; the scan chains by
+clock leaf; the reach of the spare islands. These hold as planned: the MMU
+pins stand on M6 within about 21 um of their registers in the pocket, the
+data path at SS has about 313 ps less the pin register's skew and hold at
+FF asks about 64 ps with margin; each TLB macro holds two ways, so about
+30 bits a macro cross the step, not 256; the lookup path keeps about
+230 ps at 1.176 ns, estimated from revision C's +55.3 ps at 1 GHz
+(typical-only macro view); 13,083 scan flip-flops make 64 chains of 204 to
+205; the south pins stand 0.171 um apart, about 7 M5 and 5 M7 tracks a
+pin. Release 1.0's own figures were taken from its records, its database
+not being built at the time, and the congestion and density figures were
+calculated, not measured. The findings are below; the first placement
+followed the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - K-1
+     - The queue rows stood 5.994 um apart in x (upper row back to back
+       with a 12 um semaphore channel, lower row two halos east of
+       ``u_tlb_ram[1]``), so only 6.06 of each 12.05 um channel ran straight
+       through both rows: each upper pair's 256 read bits had to jog 6 um
+       across the 5 um gap between the rows, about 256 horizontal tracks
+       against some 236 there, at the place where the grade's global route
+       is tightest (110% at the bottom of queue pair 1's upper channel).
+     - high
+     - Both rows start two halos east of ``u_tlb_ram[1]`` (x 45.576 um),
+       one above the other; the semaphore pair stands two halos from the
+       rows' end, flush east, and its channel takes what is left (6.088 um,
+       at least ``COMPACT_SEM_CHANNEL_MIN`` = 5 um, for 64-bit words). 21.8 um
+       of cells now stand east of ``u_tlb_ram[0]``.
+     - Global route of run ``compact-t1``; sign-off's routing check.
+     - RESULT-K1
+   * - K-2
+     - The band under the queue rows had no density budget: in the grade it
+       holds 78% of the cell area at 39.0%; the compact band has 12,662 um2
+       of rows, so the same cells would stand at about 56% there, near the
+       placement density of 60%, and the plan sent the overflow into the
+       queue channels.
+     - high
+     - ``make compact-band`` reports the band's and the channels' density
+       on any stage; each trial is judged on it at placement and global
+       route, with the congestion map, before detailed routing.
+     - Run ``compact-t1`` (placement, global route, final layout).
+     - RESULT-K2
+   * - K-3
+     - The one tag-compare island averaged the readers of both TLB macros,
+       whose pins face apart across the step 83 um apart in y: its centre
+       fell at about (21, 62) um on ``u_tlb_ram[1]``'s halo, some 41 um from
+       each group, worse than the 30 to 40 um that cost revision C 33 ps at
+       the macro enables.
+     - moderate
+     - One island at each macro's readers (``tag_compare_0``, east of
+       ``u_tlb_ram[0]``; ``tag_compare_1``, in the pocket); an island whose
+       centre falls on a macro or halo moves to the nearest free point
+       within 30 um, else the flow stops.
+     - The spare-cell report of run ``compact-t1``.
+     - RESULT-K3
+   * - K-4
+     - The completion island's centre averaged three separate groups; in
+       the grade it fell on queue macro 7 and its cells were legalised into
+       queue pair 1's channel, beside no completion logic; the compact plan
+       would repeat that.
+     - moderate
+     - Two islands: ``retirement`` at the retirement and semaphore state,
+       ``completion_queues`` at the engine completion queues; the fault
+       queue has its own island. Centres are kept off macros and halos as
+       in K-3.
+     - The spare-cell report of run ``compact-t1``.
+     - RESULT-K4
+   * - K-5
+     - The plan's drop estimate took 13% less area as 15% more current a
+       strap, but the rows shrink by 24.9%, so the cells' current per area
+       rises about 1.33 times, and the mesh has 12 straps a rail instead of
+       13: release 1.0's 1.78% scales to 1.9 to 2.6%.
+     - minor
+     - The floorplan document gives the corrected estimate; sign-off
+       measures the drop against 3%.
+     - Sign-off's ``ir`` check on the derivative.
+     - RESULT-K5
+   * - K-6
+     - The spare-cell paragraph promised a trial's result that it did not
+       give; off-chain spare flip-flops would fail the place check's rule
+       that every scan flip-flop is in a chain, and would not be kept from
+       repair.
+     - minor
+     - The sentence says the trial decides, and the set holds no flip-flop
+       until it has (``COMPACT_SPARE_FLOPS`` = 0).
+     - The spare flip-flop trial (KLADNO-CES floorplan, Compact derivative,
+       Spare cells).
+     - RESULT-K6
+   * - K-7
+     - Figures that did not match the database: the south span compared
+       with 251 um instead of release 1.0's 248.9 um; the upper row stood
+       4.982 um from ``u_sem_ram[0]``, short of two halos; release 1.0's
+       Timing repair section gives 1,283 hold buffers where its records and
+       the README give 2,101.
+     - minor
+     - The compact figures are those of the floorplan step on the committed
+       settings; the semaphore pair is placed from the row's real end. The
+       release 1.0 section is left as released.
+     - Reading of the floorplan log against the document.
+     - Fixed for the derivative; the release 1.0 figure stays open as
+       stated (the section names no run for its count).
+   * - K-8
+     - The requirements set 52% starting utilisation; the derivative starts
+       at 60%, and neither the review table nor the README's targets said
+       so.
+     - minor
+     - Recorded here, in the specification (The compact derivative) and in
+       the README's targets as a departure of the derivative, for a chip
+       floorplan that gives it 12% less area.
+     - Reading of the documents.
+     - Fixed.

@@ -837,7 +837,9 @@ MMU pin registers (``MMU_CLOCK_LEAD`` = 0). Release 1.0's grid, scan swap
 and stitch, clock tree, repair and routing hooks serve unchanged, with the
 grade's setup repair at placement, scan chains regrouped by clock leaf, the
 scripted ECO round and the delay-cell stage. The released designs' scripts
-are not changed.
+are not changed. The plan below was reviewed before the first placement
+(KLADNO-CES design review, Compact derivative); the figures are those of
+the floorplan step on the committed settings.
 
 Outline
 ~~~~~~~
@@ -854,23 +856,25 @@ synthesized at 850 MHz (52,676 cells, of which 14 are macros, from
      - Figure
    * - Standard cells
      - 7,721.6 um2
-   * - Spare cells (8 islands, ties included)
-     - 56.8 um2
+   * - Spare cells (10 islands of 57 cells and 14 ties)
+     - 71.0 um2
    * - Macros (14)
      - 17,224.0 um2
    * - Core at 60%
-     - 250.020 x 166.860 um (4,630 sites, 618 rows), 59.93%
+     - 250.128 x 166.860 um (4,632 sites, 618 rows), 59.94%
    * - Die, with release 1.0's margins of 2.052 and 2.160 um
-     - 254.124 x 171.180 um = 43,500.9 um2
+     - 254.232 x 171.180 um = 43,519.4 um2
    * - Against release 1.0's die of 49,831.5 um2
-     - 12.7% smaller; the goal is at most 43,850 um2
+     - 12.67% smaller; the goal is at most 43,850 um2
 
 The derived outline is written into ``compact/flow/config.mk`` as
-``CORE_AREA`` and ``DIE_AREA``. The floorplan step also holds the eight
-fault queue registers that nothing reads (bit 2 of each code, kept by the
-RTL) through its sweep of unread logic, and releases them before the scan
-swap (``compact/flow/scan_swap.tcl``), so that the layout holds every
-register of the synthesized netlist.
+``CORE_AREA`` and ``DIE_AREA``. Release 1.0's requirement of 52% starting
+utilisation is left for this derivative, whose chip floorplan gives it
+12% less area (KLADNO-CES design review, row K-8). The floorplan step also
+holds the eight fault queue registers that nothing reads (bit 2 of each
+code, kept by the RTL) through its sweep of unread logic, and releases them
+before the scan swap (``compact/flow/scan_swap.tcl``), so that the layout
+holds every register of the synthesized netlist.
 
 Macros
 ~~~~~~
@@ -887,38 +891,43 @@ step instead:
   west into the pocket under ``u_tlb_ram[0]`` (x 2.05 to 21.3 um, y 2.2 to
   82.3 um), which holds the MMU pins and their registers.
 
-The pins of the two macros then stand in two columns 5 um apart in x, one
-above the other, as release 1.0's stood in one column: the tag compare and
-hit select, which read all 256 data bits, sit at the step between them.
+Each macro holds two ways of the four-way TLB, so the tag compare and hit
+select of each way read only their own macro, next to its pins; only the
+selected entry's fields cross the step.
 
 The queue macros keep release 1.0's two rows of two facing pairs with
-12 um channels. The upper row stands back to back with the semaphore pair
-(its east end two halos from ``u_sem_ram[0]``), which leaves 15.8 um of
-cells between ``u_tlb_ram[0]``'s pins and queue 0 (release 1.0: 19.6 um).
-The lower row starts two halos east of ``u_tlb_ram[1]``, 5.994 um east of
-the upper row, and ends 15.7 um short of the count pair. The semaphore and
-count pairs stand as in release 1.0, flush east. The rules are in
+12 um channels, one row above the other so that each pair's channel runs
+straight through both rows, from two halos east of ``u_tlb_ram[1]``
+(x 45.576 um): 21.8 um of cells stand between ``u_tlb_ram[0]``'s pins and
+queue 0 (release 1.0: 19.6 um). The semaphore pair stands back to back with
+the upper row, two halos from its end, flush east; its channel takes what
+is left, 6.088 um, against the 12 um of release 1.0, since its 64-bit words
+need about 3 um of vertical tracks at 60% use. The count pair stands as in
+release 1.0, 15.8 um east of the lower row. The rules are in
 ``floorplan_places`` of ``compact/flow/geometry.tcl``; it stops the flow if
-the lower row reaches the count pair's halo or if less than a channel's
+the semaphore channel falls under ``COMPACT_SEM_CHANNEL_MIN`` (5 um), if
+the lower row reaches the count pair's halo, or if less than a channel's
 width is left east of ``u_tlb_ram[0]``.
 
 .. code-block:: text
 
               north: flt_*       ing_*                          sem_*
       +----------------------------------------------------------------+
-      |TLB0 |TLB | DQ0> <DQ1  DQ2> <DQ3 |SEM0  SEM1                    |
-      |     |log.| .DQ4> <DQ5  DQ6> <DQ7  |  CNT0 CNT1                 |
+      |TLB0 |TLB | DQ0> <DQ1  DQ2> <DQ3 |SEM0 SEM1                     |
+      |     |log.| DQ4> <DQ5  DQ6> <DQ7 |  CNT0 CNT1                   |
     W |MMU  |TLB1|  read mux, cursors, arbiters,    retire             | E
       |regs |    | chunker 0 | 1 | ...              | chunker 7        |
       +----------------------------------------------------------------+
                    south: eng 0 ... eng 7, each over its own slice
 
 The band under the lower queue row, from the core's south edge to the
-row's halo at y 62.9 um, is 60.7 um tall (release 1.0: 73 um) and 209 um
-wide from ``u_tlb_ram[1]``'s halo to the east edge (release 1.0: 251 um):
-the read mux, cursors, arbiters and chunkers have 30% less area there, and
-global placement spreads them into the room east of the lower row and in
-the channels.
+row's halo at y 62.9 um and from ``u_tlb_ram[1]``'s halo to the east edge,
+has 12,662 um2 of rows (release 1.0's band: 18,030 um2). In the grade it
+held 78% of the standard-cell area at 39.0% (``make compact-band`` reads
+any stage's DEF); the same cells come to about 56% here, under the
+placement density of 60%, so the band's density is measured at placement
+and global route of each trial rather than assumed (KLADNO-CES design
+review, row K-2).
 
 Pins
 ~~~~
@@ -936,13 +945,14 @@ part of the shorter edge.
      - Place
    * - North
      - 65, 270, 181
-     - Faults from ``u_tlb_ram[0]``'s halo to the upper queue row (18.3 um),
-       ingress over the upper row (162.0 um), semaphores from the row's end
-       to the east corner (48.0 um)
+     - Faults from ``u_tlb_ram[0]``'s halo to the queue rows (24.3 um),
+       ingress over the rows (162.0 um), semaphores from the rows' end to
+       the east corner (42.1 um)
    * - South
      - 8 x 147
      - Eight slices of 26.1 um from ``u_tlb_ram[1]``'s halo to the east
-       corner (release 1.0: 31.1 um), 0.17 um apart (0.2 um)
+       corner, 209.1 um in all (release 1.0: 31.1 um slices over 248.9 um),
+       0.17 um apart (0.2 um)
    * - West
      - 131
      - On M6, four tracks apart, centred on the pocket under
@@ -959,9 +969,12 @@ Power grid
 ~~~~~~~~~~
 
 Release 1.0's grid (Power grid) unchanged. The cells' power is about the
-same as release 1.0's at 850 MHz, on 13% less area, so the current per
-strap under the cells rises by about 15%: release 1.0's drop scaled so
-stays within the 3% budget, which sign-off measures.
+same as release 1.0's at 850 MHz, but the rows shrink by a quarter (25,775
+to 19,352 um2 beside the macros), so the cells' current per unit area rises
+about 1.33 times, and the M8 and M9 mesh has 12 straps a rail instead of
+13. Release 1.0's drop scaled so lies between 1.9% (macros dominating) and
+2.6% (cells dominating), within the 3% budget, which sign-off measures
+(KLADNO-CES design review, row K-5).
 
 Spare cells
 ~~~~~~~~~~~
@@ -969,15 +982,28 @@ Spare cells
 The set answers what revision C found (What the spare set can and cannot
 take). Each island holds the grade's kinds, with AO22x1 and OA222x2 raised
 to 6 each for muxes, NAND2x1 and NOR2x1 at 4 each beside the inverters, and
-one BUFx8 for a long net: 57 cells and 14 tie cells. Eight islands:
+one BUFx8 for a long net: 57 cells and 14 tie cells. Ten islands, each at
+the centre of the registers or cells it serves:
 
-- ``tlb``: the centre of the TLB's lookup registers, as in the grade;
-- ``tag_compare``: the centre of the standard cells that read the TLB
-  macros' outputs, at the step;
-- ``fault_queue``: the centre of the fault queue and fault port registers
+- ``tlb``: the TLB's lookup registers, as in the grade;
+- ``tag_compare_0`` and ``tag_compare_1``: the standard cells that read
+  each TLB macro's outputs, one island at each macro, since their pins face
+  apart across the step;
+- ``fault_queue``: the fault queue and fault port registers
   (``u_cpl.fault_*``, ``u_cpl.flt_*``);
-- four chunker islands and one completion island, as in the grade.
+- four chunker islands, as in the grade;
+- ``retirement``: the retirement and semaphore state of the completion
+  unit, by the semaphore and count macros;
+- ``completion_queues``: the engine completion queues and their pin
+  registers.
 
-Spare flip-flops join each island only if sign-off accepts a flip-flop
-that no chain holds (``COMPACT_SPARE_FLOPS``); the result of that trial is
-given below.
+An island whose centre falls on a macro or its halo moves to the nearest
+point on a 0.5 um grid at least 4 um clear of every halo; more than 30 um
+stops the flow (``compact/flow/spare_cells.tcl``). The grade's completion
+island, centred on three separate groups, stood in a queue channel; here
+each island's report (``spare_cells.txt``) gives its centre, the cells
+found there and how far it moved.
+
+Whether spare flip-flops can join the set is decided by a trial of
+sign-off on a spare flip-flop that no chain holds
+(``COMPACT_SPARE_FLOPS``, 0 until then).

@@ -2,8 +2,9 @@
 # Runs whole sign-off runs in lanes side by side: each argument is one lane,
 # a comma-separated list of configurations run one after the other. Every
 # run's log goes to OUT/NAME.log; OUT/summary.tsv gets one line a run with
-# its verdict, its time and the machine's peak memory in use while it ran
-# (sampled every 5 s, so with two lanes it counts both runs). The script
+# its verdict, its time, the peak resident memory of the run's own process
+# tree, and the machine's peak memory in use while it ran (both sampled
+# every 5 s; with two lanes the machine's figure counts both runs). The script
 # fails if any run's last line is not SIGNOFF PASS, or if a run left no
 # verdict.
 # usage: signoff_lanes.sh OUT JOBS "ARGS" LANE [LANE ...]
@@ -14,10 +15,24 @@ args=$3
 shift 3
 mkdir -p "$out"
 summary=$out/summary.tsv
-printf 'config\tlane\tverdict\tseconds\tpeak_used_mb\n' > "$summary"
+printf 'config\tlane\tverdict\tseconds\tpeak_run_mb\tpeak_machine_mb\n' > "$summary"
+
+# resident memory of a process and all of its descendants, in MB
+tree_mb() {
+  ps -e -o pid=,ppid=,rss= | awk -v root="$1" '
+    { parent[$1] = $2; rss[$1] = $3 }
+    END {
+      for (pid in parent) {
+        p = pid
+        while (p != "" && p != 0 && p != root) p = parent[p]
+        if (p == root) total += rss[pid]
+      }
+      print int(total / 1024)
+    }'
+}
 
 run_lane() {
-  local lane=$1 configs=$2 config name start pid peak used verdict
+  local lane=$1 configs=$2 config name start pid peak used tree run verdict
   for config in ${configs//,/ }; do
     name=$(basename "$config" .toml)
     start=$(date +%s)
@@ -25,14 +40,17 @@ run_lane() {
     signoff run "$config" -j "$jobs" $args > "$out/$name.log" 2>&1 &
     pid=$!
     peak=0
+    run=0
     while kill -0 "$pid" 2> /dev/null; do
       used=$(free -m | awk '/^Mem:/ { print $3 }')
       if [ "${used:-0}" -gt "$peak" ]; then peak=$used; fi
+      tree=$(tree_mb "$pid")
+      if [ "${tree:-0}" -gt "$run" ]; then run=$tree; fi
       sleep 5
     done
     wait "$pid"
     verdict=$(grep -E '^SIGNOFF [A-Z]+' "$out/$name.log" | tail -n 1)
-    printf '%s\t%s\t%s\t%d\t%d\n' "$config" "$lane" "${verdict:-no verdict}" $(( $(date +%s) - start )) "$peak" >> "$summary"
+    printf '%s\t%s\t%s\t%d\t%d\t%d\n' "$config" "$lane" "${verdict:-no verdict}" $(( $(date +%s) - start )) "$run" "$peak" >> "$summary"
     echo "lane $lane: $config: ${verdict:-no verdict}"
   done
 }
