@@ -9,8 +9,8 @@ export COMPACT_FLOW_DIR = $(PROJECT_DIR)/compact/flow
 # outline: derived by compact/flow/floorplan.tcl at 60% of cells, spare
 # cells and macros, 1.5:1 (KLADNO-CES floorplan, Compact derivative), and
 # written here from that derivation on the netlist of revision C at 850 MHz
-# (7,721.6 um2 of standard cells, 71.0 um2 of spare cells, 17,224.0 um2 of
-# macros): a 250.128 x 166.860 um core at 59.94%
+# (7,721.6 um2 of standard cells, 76.8 um2 of spare cells, 17,224.0 um2 of
+# macros): a 250.128 x 166.860 um core at 59.95%
 export CORE_AREA = 2.052 2.160 252.180 169.020
 export DIE_AREA = 0 0 254.232 171.180
 export FLOORPLAN_UTILISATION = 60
@@ -28,7 +28,7 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(COMPACT_FLOW_DIR)/macros.tcl $(COMPA
 
 # spare-cell islands after global placement
 export POST_GLOBAL_PLACE_TCL = $(COMPACT_FLOW_DIR)/global_place.tcl
-export COMPACT_SPARE_FLOPS = 0
+export COMPACT_SPARE_FLOPS = 2
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(COMPACT_FLOW_DIR)/global_place.tcl $(COMPACT_FLOW_DIR)/spare_cells.tcl \
   $(COMPACT_FLOW_DIR)/spare_set.tcl
 

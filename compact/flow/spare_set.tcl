@@ -4,7 +4,11 @@
 # of its count there, and adds what revision C found missing (KLADNO-CES
 # floorplan, What the spare set can and cannot take): AO22 and OA222 for
 # two-way multiplexers, NAND2 and NOR2 beside the inverters, and a BUFx8.
-# COMPACT_SPARE_FLOPS scan flip-flops join each island when set above zero.
+# COMPACT_SPARE_FLOPS flip-flops join each island: DFFHQNx1, the synthesized
+# flip-flop before the scan swap, with its clock tied low like its data, so
+# that no chain holds it and the clock tree does not clock it; sign-off
+# takes such a register as tied, with no entry (KLADNO-CES floorplan,
+# Compact derivative, Spare cells).
 set ::spare_set {
   INVx1 9
   OA332x1 9
@@ -24,7 +28,7 @@ set ::spare_set {
   OR5x1 1
   BUFx8 1
 }
-set ::spare_flop_master SDFHx1_ASAP7_75t_R
+set ::spare_flop_master DFFHQNx1_ASAP7_75t_R
 set ::spare_tie_inputs 16
 
 # Islands by the logic that a late change is most likely to touch: the
@@ -68,7 +72,7 @@ proc spare_set_area { } {
   if { $flops > 0 } {
     set master [[ord::get_db] findMaster $::spare_flop_master]
     set area [expr { $area + $flops * [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
-    incr inputs [expr { 4 * $flops }]
+    incr inputs [expr { 2 * $flops }]
   }
   set tie [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
   set ties [expr { int(ceil(double($inputs) / $::spare_tie_inputs)) + 1 }]
