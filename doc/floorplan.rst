@@ -832,9 +832,10 @@ is revision C's function at 850 MHz in a smaller outline. Its settings,
 ``compact/flow/config.mk``, include the 1 GHz grade's, which include
 release 1.0's, and name what differs: the outline, the macro and pin plan
 (``compact/flow/geometry.tcl``, ``macros.tcl``, ``pins.tcl``), the spare
-set (``spare_set.tcl``, ``spare_cells.tcl``), and no clock branch for the
-MMU pin registers (``MMU_CLOCK_LEAD`` = 0). Release 1.0's grid, scan swap
-and stitch, clock tree, repair and routing hooks serve unchanged, with the
+set (``spare_set.tcl``, ``spare_cells.tcl``), the power grid's M8 offset
+(``pdn.tcl``), and no clock branch for the MMU pin registers
+(``MMU_CLOCK_LEAD`` = 0). Release 1.0's scan swap and stitch, clock tree,
+repair and routing hooks serve unchanged, with the
 grade's setup repair at placement, scan chains regrouped by clock leaf, the
 scripted ECO round and the delay-cell stage. The released designs' scripts
 are not changed. The plan below was reviewed before the first placement
@@ -856,12 +857,12 @@ synthesized at 850 MHz (52,676 cells, of which 14 are macros, from
      - Figure
    * - Standard cells
      - 7,721.6 um2
-   * - Spare cells (10 islands of 57 cells and 14 ties)
-     - 71.0 um2
+   * - Spare cells (10 islands of 59 cells and 14 ties)
+     - 76.8 um2
    * - Macros (14)
      - 17,224.0 um2
    * - Core at 60%
-     - 250.128 x 166.860 um (4,632 sites, 618 rows), 59.94%
+     - 250.128 x 166.860 um (4,632 sites, 618 rows), 59.95%
    * - Die, with release 1.0's margins of 2.052 and 2.160 um
      - 254.232 x 171.180 um = 43,519.4 um2
    * - Against release 1.0's die of 49,831.5 um2
@@ -968,22 +969,33 @@ layout).
 Power grid
 ~~~~~~~~~~
 
-Release 1.0's grid (Power grid) unchanged. The cells' power is about the
-same as release 1.0's at 850 MHz, but the rows shrink by a quarter (25,775
-to 19,352 um2 beside the macros), so the cells' current per unit area rises
-about 1.33 times, and the M8 and M9 mesh has 12 straps a rail instead of
-13. Release 1.0's drop scaled so lies between 1.9% (macros dominating) and
-2.6% (cells dominating), within the 3% budget, which sign-off measures
-(KLADNO-CES design review, row K-5).
+Release 1.0's grid (Power grid), with one change in
+``compact/flow/pdn.tcl``: the M8 mesh's offset. The cells' power is about
+the same as release 1.0's at 850 MHz, but the rows shrink by a quarter
+(25,775 to 19,352 um2 beside the macros), so the cells' current per unit
+area rises about 1.33 times, and the M8 and M9 mesh has 12 straps a rail
+instead of 13. Release 1.0's drop scaled so lies between 1.9% (macros
+dominating) and 2.6% (cells dominating) (KLADNO-CES design review, row
+K-5). Sign-off read 2.80% on the first layout (run ``compact-t1``) and
+3.81% on VDD on the second (run ``compact-t2``), both at the middle of the
+north strip above the queue macros, where the ingress pin registers, the
+write data register and the buffers that carry the write data to all eight
+queue macros stand in a strip 2.5 um tall; everywhere else the drop stayed
+under 1.4%. With release 1.0's offset of 2.0 um, the mesh's top M8 pair
+stood at y 155.4 and 158.0 um, over the upper queue row, and the strip took
+its supply through about 10 um of each M7 strap. The compact grid moves the
+M8 offset to 11.84 um, computed from the core's top edge, so that the top
+pair lies over the strip (VSS at y 165.2 um, VDD at 167.8 um); the pitch
+and widths are release 1.0's.
 
 Spare cells
 ~~~~~~~~~~~
 
 The set answers what revision C found (What the spare set can and cannot
 take). Each island holds the grade's kinds, with AO22x1 and OA222x2 raised
-to 6 each for muxes, NAND2x1 and NOR2x1 at 4 each beside the inverters, and
-one BUFx8 for a long net: 57 cells and 14 tie cells. Ten islands, each at
-the centre of the registers or cells it serves:
+to 6 each for muxes, NAND2x1 and NOR2x1 at 4 each beside the inverters, one
+BUFx8 for a long net, and two flip-flops: 59 cells and 14 tie cells. Ten
+islands, each at the centre of the registers or cells it serves:
 
 - ``tlb``: the TLB's lookup registers, as in the grade;
 - ``tag_compare_0`` and ``tag_compare_1``: the standard cells that read
@@ -1004,6 +1016,20 @@ island, centred on three separate groups, stood in a queue channel; here
 each island's report (``spare_cells.txt``) gives its centre, the cells
 found there and how far it moved.
 
-Whether spare flip-flops can join the set is decided by a trial of
-sign-off on a spare flip-flop that no chain holds
-(``COMPACT_SPARE_FLOPS``, 0 until then).
+The spare flip-flops (``COMPACT_SPARE_FLOPS``, two an island) are
+DFFHQNx1, the synthesized flip-flop before the scan swap, with their clock
+and data tied low: no chain holds them, the clock tree does not clock them,
+and they are left free of ``dont_touch``, since the tree builder stops at a
+kept register. Whether sign-off accepts such a register was tried before
+they joined the set, on copies of the grade's routed layout with three
+spare flip-flops each, with sign-off's structure, equivalence, RTL,
+crossing, placement, grid, routing and timing checks: a DFFHQNx1 and an
+SDFHx1 with their clocks tied low, and an SDFHx1 on a leaf clock net. All
+three passed with no configuration entry; sign-off takes a tied clock pin
+as a tied register, and its equivalence and RTL checks leave out registers
+that drive nothing. Sign-off does not trace scan chains; the project's place
+check counts scan flip-flops outside every chain, so an SDFHx1 spare would
+fail it, while a DFFHQNx1 is no scan flip-flop. A change that uses a spare
+flip-flop moves its clock onto a nearby leaf net of the tree (a change of a
+clock net) and leaves it outside the chains. Drc, lvs, power and the drop
+were not run in that trial.
