@@ -1,16 +1,23 @@
-# The compact derivative's power grid: release 1.0's (flow/pdn.tcl), with
-# the M8 mesh shifted so that one pair of its straps lies over the north
-# strip above the queue macros. That strip holds the ingress pin registers,
-# the write data register and their buffers; with release 1.0's offset its
-# nearest M8 strap stood 9.8 um below it, over the macros, the strip took
-# its supply through the M7 straps from there, and the static drop reached
-# 3.81% on VDD in the middle of the strip (run compact-t2). The pitch and
-# widths are release 1.0's; only the offset differs. The offset puts the
-# top pair's VSS strap 3.82 um and its VDD strap 1.22 um below the core's
-# top edge (each 1.6 um wide, 1 um apart).
+# The compact derivative's power grid: release 1.0's (flow/pdn.tcl) with two
+# changes, both for the north strip above the queue macros, which holds the
+# ingress pin registers, the write data register and the buffers that carry
+# the write data to all eight queue macros in rows 2.5 um tall.
+# - The M8 mesh is shifted so that one pair of its straps lies over the
+#   strip: with release 1.0's offset its nearest M8 strap stood 9.8 um
+#   below it, over the macros, and the static drop reached 3.81% on VDD in
+#   the middle of the strip (run compact-t2). The offset puts the top pair's
+#   VSS strap 3.82 um and its VDD strap 1.22 um below the core's top edge
+#   (each 1.6 um wide, 1 um apart).
+# - With the M8 pair there the drop still reached 4.51% (run compact-t3):
+#   the strip's rails took up to 0.13 mA each through single-cut via stacks
+#   from M2 to M5 every 5.4 um, some 46 ohm a stack, and along 2.7 um of
+#   18 nm rail. The core's M5 straps stand at half release 1.0's pitch,
+#   2.7 um, which doubles the stacks on every rail and halves the rail's
+#   run to the nearest one.
 source $::env(COMPACT_FLOW_DIR)/geometry.tcl
 lassign [floorplan_core_box] core_lx core_ly core_ux core_uy
 set m8_pitch 21.6
+set m5_pitch 2.7
 set m8_offset [expr { fmod($core_uy - 3.82 - $core_ly, $m8_pitch) }]
 puts [format "M8 mesh offset %.3f um from the core's lower edge" $m8_offset]
 
@@ -24,7 +31,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset $m8_offset
