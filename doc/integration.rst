@@ -356,6 +356,26 @@ revision C's views (run ``signoff-revc-7ebeb11``) each of the four worst
 slacks agreed with sign-off's within 2.5 ps (setup at SS, 7.1 against
 9.5 ps), in both modes at every corner, with no endpoint unconstrained.
 
+The compact derivative
+----------------------
+
+The compact derivative is revision C's function at 850 MHz for a chip
+floorplan that gives the block 12% less area: a die of 254.232 by
+171.180 um (43,519.4 um2) against release 1.0's 272.214 by 183.060 um. Its
+constraint files are release 1.0's, unchanged, with release 1.0's budgets
+above. Its pins keep release 1.0's edges, layers and order on every edge,
+spread over the shorter edges: a parent that routes to release 1.0's pin
+order can keep it, but the pin positions differ (the south slices are
+26.1 um wide instead of 31.1 um and start 43.0 um from the west edge; the
+MMU pins are centred at y 42.2 um on the west edge). Its fault
+port reports code 4 as revision C's does. Its spare cells include two
+flip-flops an island with their clocks tied low; a change that uses one
+connects it to a nearby leaf net of the tree.
+
+``make views`` writes the derivative's views into ``build/views/compact``
+by the same scripts, and ``make views-check`` checks them against the
+derivative's last sign-off run. VIEWS-COMPACT
+
 Estimates
 ---------
 

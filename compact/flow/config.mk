@@ -26,7 +26,9 @@ COMPACT_GEOMETRY = $(COMPACT_FLOW_DIR)/geometry.tcl $(COMPACT_FLOW_DIR)/spare_se
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(COMPACT_FLOW_DIR)/floorplan.tcl $(COMPACT_FLOW_DIR)/pins.tcl $(COMPACT_GEOMETRY)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(COMPACT_FLOW_DIR)/macros.tcl $(COMPACT_GEOMETRY)
 
-# power grid: release 1.0's, with the M8 mesh over the north strip
+# power grid: release 1.0's, with the macro grid's halo 1 um inside the
+# rows' halo, so that the core's straps reach the lowest rail above a macro
+export COMPACT_MACRO_GRID_HALO = 1.5
 export PDN_TCL = $(COMPACT_FLOW_DIR)/pdn.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(COMPACT_FLOW_DIR)/pdn.tcl $(COMPACT_GEOMETRY)
 

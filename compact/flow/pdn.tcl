@@ -1,26 +1,18 @@
-# The compact derivative's power grid: release 1.0's (flow/pdn.tcl) with two
-# changes, both for the north strip above the queue macros, which holds the
-# ingress pin registers, the write data register and the buffers that carry
-# the write data to all eight queue macros in rows 2.5 um tall.
-# - The M8 mesh is shifted so that one pair of its straps lies over the
-#   strip: with release 1.0's offset its nearest M8 strap stood 9.8 um
-#   below it, over the macros, and the static drop reached 3.81% on VDD in
-#   the middle of the strip (run compact-t2). The offset puts the top pair's
-#   VSS strap 3.82 um and its VDD strap 1.22 um below the core's top edge
-#   (each 1.6 um wide, 1 um apart).
-# - With the M8 pair there the drop still reached 4.51% (run compact-t3):
-#   the strip's rails took up to 0.13 mA each through single-cut via stacks
-#   from M2 to M5 every 5.4 um, some 46 ohm a stack, and along 2.7 um of
-#   18 nm rail. The core's M5 straps stand at half release 1.0's pitch,
-#   2.7 um, which doubles the stacks on every rail and halves the rail's
-#   run to the nearest one.
-source $::env(COMPACT_FLOW_DIR)/geometry.tcl
-lassign [floorplan_core_box] core_lx core_ly core_ux core_uy
-set m8_pitch 21.6
-set m5_pitch 2.7
-set m8_offset [expr { fmod($core_uy - 3.82 - $core_ly, $m8_pitch) }]
-puts [format "M8 mesh offset %.3f um from the core's lower edge" $m8_offset]
-
+# The compact derivative's power grid: release 1.0's (flow/pdn.tcl) with one
+# change, the halo of the macro grid. The core grid's straps stop at the
+# macro grid's outline, the macro and its halo; with release 1.0's halo of
+# MACRO_HALO (2.5 um), which is also the rows' halo, the core's M5 straps
+# stopped just short of the lowest rail of the rows above a macro, and that
+# rail got no via stack: it took its supply along 18 nm of M1 and M2 from
+# its ends. On release 1.0's outline that cost little; in the compact
+# derivative the north strip above the queue macros, 2.5 um of rows over
+# 160 um that hold the write data register and the large inverters that
+# drive the write data to all eight queue macros, read 3.81% of static drop
+# on VDD on its lowest row alone (25 to 29 mV there, under 3 mV one row
+# higher; runs compact-t2 to compact-t4), with neither an M8 strap pair
+# over the strip (t3) nor M5 straps at half the pitch (t4) helping. The
+# macro grid's halo is COMPACT_MACRO_GRID_HALO (1.5 um), so that the core's
+# straps reach 1 um into the rows' halo and over that rail.
 # supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -31,10 +23,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset $m8_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,7 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
-set halo $::env(MACRO_HALO)
+set halo $::env(COMPACT_MACRO_GRID_HALO)
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
   -orient {R0 MY} -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
