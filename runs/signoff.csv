@@ -63,6 +63,27 @@ kladno_ces_1ghz_eco,setup_slack_ns,0.009503
 kladno_ces_1ghz_eco,synth_cells,52738
 kladno_ces_1ghz_eco,timed_endpoints,60420
 kladno_ces_1ghz_eco,wire_length_um,650537
+kladno_ces_compact,bench_cpl_to_sem_cycles,5
+kladno_ces_compact,bench_cycles,240997
+kladno_ces_compact,bench_cycles_per_chunk,2
+kladno_ces_compact,bench_head_to_chunk_cycles,8
+kladno_ces_compact,bench_rounds,40
+kladno_ces_compact,bench_share_error_pct,0.687
+kladno_ces_compact,bench_window_cycles,216936
+kladno_ces_compact,bench_window_end_ns,270237
+kladno_ces_compact,bench_window_start_ns,15119.8
+kladno_ces_compact,cell_area_um2,9297.39
+kladno_ces_compact,core_area_um2,41736.4
+kladno_ces_compact,die_area_um2,43519.4
+kladno_ces_compact,excepted_endpoints,0
+kladno_ces_compact,exceptions,2
+kladno_ces_compact,hold_slack_ns,0.006957
+kladno_ces_compact,period_ns,1.176
+kladno_ces_compact,power_mw,94.0418
+kladno_ces_compact,setup_slack_ns,0.051459
+kladno_ces_compact,synth_cells,52662
+kladno_ces_compact,timed_endpoints,60420
+kladno_ces_compact,wire_length_um,681824
 kladno_ces_eco,bench_cpl_to_sem_cycles,5
 kladno_ces_eco,bench_cycles,240997
 kladno_ces_eco,bench_cycles_per_chunk,2
