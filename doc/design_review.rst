@@ -637,7 +637,7 @@ followed the fixes.
        at least ``COMPACT_SEM_CHANNEL_MIN`` = 5 um, for 64-bit words). 21.8 um
        of cells now stand east of ``u_tlb_ram[0]``.
      - Global route of run ``compact-t1``; sign-off's routing check.
-     - RESULT-K1
+     - Fixed: channels aligned; global route 193 tracks over capacity, 0.2% of the die above 100%, tightest 110% at queue 2's pin edge between the rows, as in release 1.0 and the grade; detailed route 0 violations, run signoff-compact-7469017.
    * - K-2
      - The band under the queue rows had no density budget: in the grade it
        holds 78% of the cell area at 39.0%; the compact band has 12,662 um2
@@ -649,7 +649,7 @@ followed the fixes.
        on any stage; each trial is judged on it at placement and global
        route, with the congestion map, before detailed routing.
      - Run ``compact-t1`` (placement, global route, final layout).
-     - RESULT-K2
+     - Measured, within the placement density: the band at 51.9% after placement and 53.0% after routing, the channels at 45 to 50% (runs compact-t1 to signoff-compact-7469017).
    * - K-3
      - The one tag-compare island averaged the readers of both TLB macros,
        whose pins face apart across the step 83 um apart in y: its centre
@@ -662,7 +662,7 @@ followed the fixes.
        centre falls on a macro or halo moves to the nearest free point
        within 30 um, else the flow stops.
      - The spare-cell report of run ``compact-t1``.
-     - RESULT-K3
+     - Fixed: ``tag_compare_0`` at (25.4, 104.3) um and ``tag_compare_1`` at (16.8, 59.8) um, moved 4.0 and 3.5 um off the halos, each at its own macro's 218 to 221 readers (run compact-t1 and later).
    * - K-4
      - The completion island's centre averaged three separate groups; in
        the grade it fell on queue macro 7 and its cells were legalised into
@@ -674,7 +674,7 @@ followed the fixes.
        queue has its own island. Centres are kept off macros and halos as
        in K-3.
      - The spare-cell report of run ``compact-t1``.
-     - RESULT-K4
+     - Fixed: ``retirement`` at (216.9, 115.1) um, moved 9.4 um off the semaphore pair's halo; ``completion_queues`` at (226.3, 45.2) um; ``fault_queue`` at (34.2, 132.1) um.
    * - K-5
      - The plan's drop estimate took 13% less area as 15% more current a
        strap, but the rows shrink by 24.9%, so the cells' current per area
@@ -684,7 +684,7 @@ followed the fixes.
      - The floorplan document gives the corrected estimate; sign-off
        measures the drop against 3%.
      - Sign-off's ``ir`` check on the derivative.
-     - RESULT-K5
+     - Found short: sign-off read 2.80 to 4.51% on the north strip's lowest rail in runs compact-t1 to compact-t4, which the review's scaling did not foresee; fixed by the macro grid's halo (KLADNO-CES floorplan, Compact derivative, Power grid): 2.21% on VDD and 2.32% on VSS, run signoff-compact-7469017.
    * - K-6
      - The spare-cell paragraph promised a trial's result that it did not
        give; off-chain spare flip-flops would fail the place check's rule
@@ -695,7 +695,7 @@ followed the fixes.
        until it has (``COMPACT_SPARE_FLOPS`` = 0).
      - The spare flip-flop trial (KLADNO-CES floorplan, Compact derivative,
        Spare cells).
-     - RESULT-K6
+     - Fixed: the trial passed; two DFFHQNx1 an island, clocks tied low, run signoff-compact-7469017.
    * - K-7
      - Figures that did not match the database: the south span compared
        with 251 um instead of release 1.0's 248.9 um; the upper row stood

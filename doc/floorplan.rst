@@ -832,7 +832,7 @@ is revision C's function at 850 MHz in a smaller outline. Its settings,
 ``compact/flow/config.mk``, include the 1 GHz grade's, which include
 release 1.0's, and name what differs: the outline, the macro and pin plan
 (``compact/flow/geometry.tcl``, ``macros.tcl``, ``pins.tcl``), the spare
-set (``spare_set.tcl``, ``spare_cells.tcl``), the power grid's M8 offset
+set (``spare_set.tcl``, ``spare_cells.tcl``), the power grid's macro halo
 (``pdn.tcl``), and no clock branch for the MMU pin registers
 (``MMU_CLOCK_LEAD`` = 0). Release 1.0's scan swap and stitch, clock tree,
 repair and routing hooks serve unchanged, with the
@@ -970,23 +970,31 @@ Power grid
 ~~~~~~~~~~
 
 Release 1.0's grid (Power grid), with one change in
-``compact/flow/pdn.tcl``: the M8 mesh's offset. The cells' power is about
+``compact/flow/pdn.tcl``: the macro grid's halo. The cells' power is about
 the same as release 1.0's at 850 MHz, but the rows shrink by a quarter
 (25,775 to 19,352 um2 beside the macros), so the cells' current per unit
 area rises about 1.33 times, and the M8 and M9 mesh has 12 straps a rail
 instead of 13. Release 1.0's drop scaled so lies between 1.9% (macros
 dominating) and 2.6% (cells dominating) (KLADNO-CES design review, row
-K-5). Sign-off read 2.80% on the first layout (run ``compact-t1``) and
-3.81% on VDD on the second (run ``compact-t2``), both at the middle of the
-north strip above the queue macros, where the ingress pin registers, the
-write data register and the buffers that carry the write data to all eight
-queue macros stand in a strip 2.5 um tall; everywhere else the drop stayed
-under 1.4%. With release 1.0's offset of 2.0 um, the mesh's top M8 pair
-stood at y 155.4 and 158.0 um, over the upper queue row, and the strip took
-its supply through about 10 um of each M7 strap. The compact grid moves the
-M8 offset to 11.84 um, computed from the core's top edge, so that the top
-pair lies over the strip (VSS at y 165.2 um, VDD at 167.8 um); the pitch
-and widths are release 1.0's.
+K-5).
+
+Sign-off read more: 2.80%, 3.81%, 4.51% and 4.10% on VDD in runs
+``compact-t1`` to ``compact-t4``, each time in the middle of the north
+strip above the queue macros, where the write data register and the large
+inverters that carry the write data to all eight queue macros stand in
+rows 2.5 um tall over 160 um; everywhere else under 1.6%. By row, the drop
+sat on the strip's lowest row alone (22.6 to 28.7 mV between x 110 and
+150 um, against 1.3 to 2.9 mV one row higher). The core grid's straps stop
+at the macro grid's outline, the macro and its halo; with release 1.0's
+halo of 2.5 um, which is also the rows' halo, no via stack from M2 to M5
+reached the lowest rail above a macro, which took its supply along 18 nm of
+M1 and M2 from the strip's ends. An M8 strap pair moved over the strip
+(``compact-t3``) and M5 straps at half the pitch (``compact-t4``) did not
+reach that rail and were taken back. The macro grid's halo is 1.5 um
+(``COMPACT_MACRO_GRID_HALO``), 1 um inside the rows' halo, so the core's
+straps reach the lowest rail above every macro: sign-off then read 2.21% on
+VDD and 2.32% on VSS (run ``signoff-compact-7469017``), the worst now
+beside queue pair 0's channel, not in the strip.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1033,3 +1041,43 @@ fail it, while a DFFHQNx1 is no scan flip-flop. A change that uses a spare
 flip-flop moves its clock onto a nearby leaf net of the tree (a change of a
 clock net) and leaves it outside the chains. Drc, lvs, power and the drop
 were not run in that trial.
+
+Result
+~~~~~~
+
+Run ``signoff-compact-7469017`` (commit ``7469017``) signed off the layout
+with SIGNOFF PASS; the trials that led to it are runs ``compact-t1`` to
+``compact-t4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die and core
+     - 254.232 x 171.180 um (43,519.4 um2, 12.67% below release 1.0's);
+       core 250.128 x 166.860 um
+   * - Utilisation: at start, after placement, after routing
+     - 59.95%, 63.31%, 63.91% (cells, taps and macros over the core)
+   * - Band under the queue rows, after placement and routing
+     - 51.9%, 53.0%; the queue channels 45 to 50%
+   * - Global route
+     - 193 tracks over capacity on 191 edges, 0.2% of the die above 100%,
+       tightest 110% at queue 2's pin edge between the rows; detailed route
+       0 violations
+   * - Cells
+     - 60,377 placed and 730 spare (20 flip-flops); 850 hold buffers; SLVT
+       5.1%
+   * - Timing
+     - setup +51.5 ps at SS; hold +17.4 / +14.9 / +7.0 ps at SS / TT / FF;
+       shift +6,407 ps; port registers 9.5 ps from the mean arrival
+   * - Drop and power
+     - 2.21% on VDD, 2.32% on VSS; 94.0 mW on the drawn workload
+       (estimates)
+
+.. image:: ../runs/kladno_ces_compact_units.png
+
+The picture (``make runs/kladno_ces_compact_units.png``) colours the
+placed cells of the signed-off layout by unit as above, with the spare
+cells in yellow.
+

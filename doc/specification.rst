@@ -954,10 +954,10 @@ laid out anew from RTL in a smaller outline.
   halos, so they form a step (KLADNO-CES floorplan, Compact derivative).
 - Pins: release 1.0's edges and order on every edge, spread over the
   shorter edges, on the same layers.
-- Power: release 1.0's grid, with its M8 mesh placed so that a pair of
-  straps lies over the strip above the queue macros (KLADNO-CES floorplan,
-  Compact derivative, Power grid), and the IR drop budget of 3% per rail
-  with the requirements' macro power.
+- Power: release 1.0's grid, with the macro grid's halo inside the rows'
+  halo so that the core's straps reach the lowest rail above each macro
+  (KLADNO-CES floorplan, Compact derivative, Power grid), and the IR drop
+  budget of 3% per rail with the requirements' macro power.
 - Scan, clock gates and thresholds as in release 1.0: chains of at most 300
   flip-flops, shift at 100 MHz, SLVT at most 35% of the standard cells.
 - Cycle bounds: sustained issue at most 3.0 cycles a chunk, share error at

@@ -47,3 +47,8 @@ release-974a7d9-frozen,95a4e7c,release sign-off,21.0,0.0,8.3,not measured,0,9413
 release-974a7d9-eco,95a4e7c,release sign-off,22.8,0.0,8.4,not measured,0,9416
 release-974a7d9-grade,95a4e7c,release sign-off,9.0,0.0,1.3,not measured,0,9284.9
 release-974a7d9-revc,974a7d9,release sign-off,9.5,0.0,1.1,not measured,0,9284.9
+compact-t1,60869e6,sign-off,36.3,0.0,5.4,204,0,9358
+compact-t2,68aed69,sign-off,60.8,0.0,6.1,141,0,9415.1
+compact-t3,d1c11ed,sign-off,not kept,not kept,not kept,136,0,not kept
+compact-t4,7f1b542,sign-off,not kept,not kept,not kept,253,0,not kept
+signoff-compact-7469017,7469017,sign-off,51.5,0.0,7.0,193,0,9297.4

@@ -16,13 +16,22 @@ shapes and pin order, with spare-cell islands for later changes. Revision C
 adds a check of the read-permission bit on every source translation (code
 4), taken into the grade's signed-off layout in metal alone, on its spare
 cells and the gates that the change frees: no cell added, removed, moved or
-resized.
+resized. The compact derivative is revision C's function at 850 MHz, laid
+out anew in an outline 12.67% smaller than release 1.0's, with release
+1.0's pin edges and pin order, for a chip floorplan that gives the block
+less area.
 
-![Routed layout of the 1 GHz grade](runs/kladno_ces_1ghz.png)
+![Routed layout of the compact derivative](runs/kladno_ces_compact.png)
 
-![Placed cells of the 1 GHz grade by unit](runs/kladno_ces_1ghz_units.png)
+![Placed cells of the compact derivative by unit](runs/kladno_ces_compact_units.png)
 
-The pictures are the routed block of the 1 GHz grade from run
+The pictures are the routed block of the compact derivative from run
+`signoff-compact-7469017` and its placed cells coloured by unit, the spare
+cells in yellow: the two TLB macros as a step on the west, the eight
+descriptor-queue macros in facing pairs, the semaphore and count macros on
+the east, and the chunkers along the engine ports on the south.
+`runs/kladno_ces_1ghz.png` and `runs/kladno_ces_1ghz_units.png` show the
+routed block of the 1 GHz grade from run
 `signoff-grade-7422def`: the TLB macros on the west edge, the eight
 descriptor-queue macros in facing pairs, the semaphore and count macros on
 the east, the clock tree, and the chunkers along the engine ports on the
@@ -43,34 +52,36 @@ limits. The 1 GHz grade is revision B with the grade's RTL changes (commit
 the grade's limits in run `signoff-grade-7422def`. Revision C is the grade
 with the patch `revc/rtl.patch`, taken in metal on the grade's final
 layout by `revc/` and signed off against the grade's limits in run
-`signoff-revc-7ebeb11` (commit `7ebeb11`). Every figure below comes from
-those four runs unless another run is named.
+`signoff-revc-7ebeb11` (commit `7ebeb11`). The compact derivative is
+revision C's RTL at 850 MHz, laid out by `compact/` and signed off against
+its own limits in run `signoff-compact-7469017` (commit `7469017`). Every
+figure below comes from those five runs unless another run is named.
 
-| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 |
-| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps |
-| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps |
-| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps |
-| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met |
-| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) |
-| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells | 52,738 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized |
-| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) |
-| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% |
-| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | | 0 placed or sized; 13 of 252 spares and 8 freed gates wired in, 61 nets routed again (sign-off: 67 nets rerouted) |
-| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) |
-| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed |
-| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` | the grade's 820 |
-| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) |
-| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) |
-| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) |
-| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 |
-| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% |
-| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 |
-| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 |
-| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) | 55.3 ps at `lookup_write_ok_q` with the read check (estimate) |
-| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 |
+| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 | SIGNOFF PASS (30 checks); at `--release` in release 1.3 |
+| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps | +51.5 ps (1.176 ns) |
+| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps | +17.4 / +14.9 / +7.0 ps |
+| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps | +6,407 ps |
+| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met | met (release 1.0's) |
+| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 9.5 ps |
+| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells | 52,738 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,662 synthesized, 60,377 placed and 730 spare cells (20 flip-flops) |
+| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 5.1% (`make compact-figures`) |
+| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% | 1.5:1, 60% at start (review row K-8): die 254.232 x 171.180 um (43,519.4 um2, goal at most 43,850), core 250.128 x 166.860 um; 12.67% below release 1.0's die; 59.95% at start, 63.31% placed, 63.91% after routing |
+| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | | 0 placed or sized; 13 of 252 spares and 8 freed gates wired in, 61 nets routed again (sign-off: 67 nets rerouted) |  |
+| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the shorter edges |
+| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed |
+| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 850 |
+| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) | M2 to M7; M8 and M9 power only |
+| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 2.32% (estimate) |
+| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 94.0 mW (estimate) |
+| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
+| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% | 0.687% |
+| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 | 8 |
+| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 | 5 |
+| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) | 55.3 ps at `lookup_write_ok_q` with the read check (estimate) | +195.0 ps at `lookup_ppn_q`, +255.2 ps at `lookup_write_ok_q` (flow's extraction, estimate) |
+| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 | 28 / 20 |
 
 The sustained workload (`+test=workload +seed=1`) draws transfer lengths,
 page-crossing offsets, every chunk size, weights from 1 to 15 and completion
@@ -138,12 +149,50 @@ Closed:
   the drawn workload, both planted faults of the read check are caught,
   and the scan flush and four-state check pass on it. Its per-corner
   timing (`make revc-timing`) equals sign-off's on the MMU pin registers.
-- The hand-off views of the ECO, of the grade and of revision C (`make views`): GDS,
+- The compact derivative is specified (KLADNO-CES specification, The
+  compact derivative), its plan reviewed before its first placement (rows
+  K-1 to K-8 of the design review: queue rows aligned, spare islands at
+  each TLB macro's readers, at the fault queue and apart for retirement and
+  the completion queues), and laid out by `compact/` from revision C's RTL
+  at 850 MHz: an outline derived at 60% (die 43,519.4 um2, goal at most
+  43,850 um2), the TLB macros as a step, release 1.0's pin edges and order,
+  a spare set with muxes, NANDs, NORs, a BUFx8 and two tied flip-flops in
+  each of ten islands, and release 1.0's grid with the macro grid's halo
+  inside the rows' halo, which took the static drop from up to 4.51% to
+  2.32% (runs `compact-t1` to `compact-t4`). SIGNOFF PASS in run
+  `signoff-compact-7469017` with pin order kept against the frozen design;
+  both planted faults of the read check are caught, and the scan flush and
+  four-state check pass on it.
+- Revision C's routing stage fails on a held net with a wire taken away
+  and on a planted short (`make revc-route-bad`, run `revc-route-bad`), and
+  the four-state check's MMU model holds a read-denied page, which revision
+  C and the compact derivative report with code 4.
+- `make signoff` runs the five designs' sign-off runs in two lanes side by
+  side and records each run's time and peak memory.
+- The hand-off views of the ECO, of the grade, of revision C and of the compact derivative (`make views`): GDS,
   abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a plain SDC of
   each mode and corner that loads in a plain timing session
   (`make views-check`).
 
 Open, and not signed off beyond what sign-off reads:
+
+- The compact derivative's detailed routing was started with the global
+  router reporting 193 tracks over capacity (0.2% of the die above 100%,
+  tightest 110% at a queue pair's pin edge), as release 1.0's flow did with
+  156; detailed routing cleared them, but the pin edges of the queue pairs
+  stay the block's tightest routing. Its band under the queue rows stands at
+  53% after routing, against the grade's 39%.
+- The compact derivative's TLB lookup slack in the table is the flow's
+  extraction at SS (one session), not sign-off's; like every path through a
+  macro it rests on the typical-only view.
+- The four-state check decides whether a design has the read check by the
+  name `FAULT_SRC_READ` in its RTL, and its MMU model has one read-denied
+  page (a TLB hit after a refill); a read-denied destination, a denial in
+  the cycle of another instance's MMU fault and one during a drain are left
+  to the bench.
+- Release 1.0's floorplan document gives 1,283 hold buffers in its Timing
+  repair section where its records give 2,101; the section names no run
+  and is left as released (review row K-7).
 
 - The macros' timing views are typical only and their power is the
   requirements' estimate (scaled to 1 GHz for the grade), so paths through
@@ -159,7 +208,8 @@ Open, and not signed off beyond what sign-off reads:
   island near the fault queue and port or at the TLB's tag compare; the
   change took the TLB macro enables from +60.1 to +27.3 ps, and the TLB
   island has few kinds left (KLADNO-CES floorplan, Revision C in metal,
-  which says what a next layout's spare set must hold).
+  which says what a next layout's spare set must hold; the compact
+  derivative's set holds it, the grade's stays as released).
 - A chunk whose source is read-denied and whose destination is
   write-denied can report code 3 instead of 4 where the destination's
   denial is found first (review row C-2); the interface states the
@@ -184,21 +234,24 @@ in `signoff/kladno_ces.toml` and `signoff/kladno_ces_eco.toml`, both with
 the specification's limits in `signoff/kladno_ces.limits.toml`, and in
 `signoff/kladno_ces_1ghz.toml` and `signoff/kladno_ces_1ghz_eco.toml`
 (revision C) with the grade's limits in
-`signoff/kladno_ces_1ghz.limits.toml`),
+`signoff/kladno_ces_1ghz.limits.toml`, and in
+`signoff/kladno_ces_compact.toml` with the compact derivative's limits in
+`signoff/kladno_ces_compact.limits.toml`),
 OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, `openroad`,
 OpenSTA (`sta`), Verilator, and the four tools that `tools/README.rst`
 lists with their versions and steps.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL. The grade's function checks, flow through placement, floorplan check, early check and proof, and revision C's function checks, run beside release 1.0's |
+| `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL. The grade's function checks, flow through placement, floorplan check, early check and proof, revision C's function checks, and the compact derivative's flow through placement with its floorplan check, that check's bad case and the early check, run beside release 1.0's |
 | `make synth` | Netlist, cell count and timing by class in `build/synth` |
 | `make place`, `make eco` | The frozen design's layout flow to placement, and to the routed and repaired block |
 | `make eco-layout` | Revision B as an ECO on the frozen design's routed database, in `build/eco` (`make eco-report` for its figures) |
 | `make grade-synth`, `make grade-place`, `make grade-layout` | The 1 GHz grade's synthesis, layout flow to placement, and to the routed block with its ECO stages, in `build/grade_1ghz` |
 | `make revc-layout` | Revision C in metal on the grade's routed database, in `build/revc` (`make revc-report`, `make revc-timing`, `make revc-classes`, `make revc-correlation` for its figures and timing) |
-| `make signoff` | The whole sign-off of the frozen design, then of the ECO, then the own checks on both, then the sign-off and own checks of the grade and of revision C; `SIGNOFF_ARGS=--release` for the release bars |
-| `make views`, `make views-check` | The hand-off views of the ECO in `build/views`, of the grade in `build/views/grade_1ghz` and of revision C in `build/views/revc`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
+| `make compact-layout` | The compact derivative's synthesis and layout flow to the routed block with its ECO stages, in `build/compact` (`make compact-place-check`, `make compact-band`, `make compact-classes`, `make compact-figures` for its checks and figures) |
+| `make signoff` | The five designs' layouts, then their whole sign-off runs in two lanes side by side (`scripts/signoff_lanes.sh`: the compact derivative, the frozen design and the ECO in one, the grade and revision C in the other, 7 threads each), then the own checks on each; `SIGNOFF_ARGS=--release` for the release bars |
+| `make views`, `make views-check` | The hand-off views of the ECO in `build/views`, of the grade in `build/views/grade_1ghz`, of revision C in `build/views/revc` and of the compact derivative in `build/views/compact`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
 | `make grade-classes`, `make grade-hold-buffers`, `make grade-figures` | The grade's setup endpoints by class of path on a saved stage, its hold buffers by where their chains end, and its final-netlist figures with the spare cells apart |
 | `make figures`, `make clock-report`, `make slack-correlation` | Final-netlist figures, clock and slack of each corner, and the flow's slack against sign-off's |
 | `make model` | The protocol models, outside CI |
@@ -209,8 +262,8 @@ lists with their versions and steps.
   clocking, floorplan and its revisions
 - `doc/interface.rst`: ports, packet formats, handshakes and ordering
 - `doc/design_review.rst`: review findings, closure rows and the reviews of
-  revision B, of the 1 GHz grade and of revision C, with the test or run for
-  each
+  revision B, of the 1 GHz grade, of revision C and of the compact
+  derivative's plan, with the test or run for each
 - `doc/floorplan.rst`: floorplan, pins, power grid, scan, clock tree and
   routing, derived
 - `doc/integration.rst`: constraints, hand-off views, port budgets and what
