@@ -103,6 +103,22 @@ foreach line [split $text "\n"] {
     dict set untimed endpoints $count
   } elseif { [regexp {There (?:are|is) (\d+) register/latch pins? with no clock} $line -> count] } {
     dict set untimed clock $count
+  } elseif { [regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $line -> count] } {
+    # Spare flip-flops stand with their clocks tied low (the compact
+    # derivative's islands); those pins, and no others, may be unclocked.
+    set tied 0
+    foreach pin [get_pins -quiet spare_*/CLK] {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net != "" && [string match "spare_*_low_*" [get_full_name $net]] } {
+        incr tied
+      }
+    }
+    if { $count == $tied } {
+      puts "pass  unclocked: $count register clock pins, all spare flip-flops' clocks tied low"
+    } else {
+      puts "FAIL  unclocked: $count register clock pins, of which $tied are spare flip-flops' tied clocks"
+      incr failures
+    }
   } elseif { [string trim $line] != "" } {
     puts "FAIL  check_setup: unread line: $line"
     incr failures
