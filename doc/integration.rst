@@ -376,7 +376,7 @@ connects it to a nearby leaf net of the tree.
 by the same scripts, and ``make views-check`` checks them against the
 derivative's last sign-off run. On its views (run
 ``signoff-compact-7469017``) each of the four worst slacks agreed with
-sign-off's within 0.7 ps, in both modes at every corner, with no endpoint
+sign-off's within 0.8 ps, in both modes at every corner, with no endpoint
 unconstrained; the 20 spare flip-flops' clock pins, tied low, are the only
 unclocked register pins.
 
