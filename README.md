@@ -96,19 +96,26 @@ three configurations in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.2 is commit `974a7d9`. On a clean checkout of `95a4e7c`,
-`make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0's frozen design
-and ECO and the 1 GHz grade to GDS and gave SIGNOFF PASS at the release
-bars on all three, with the record check comparing each with
-`runs/signoff.csv`, and the project's own checks passed on them; revision
-C's layout was rebuilt too, but its sign-off found its synthesized netlist
-missing. Commit `974a7d9` adds that netlist to `make revc-layout`, and in
-the same clone at `974a7d9` revision C's sign-off at the release bars and
-its own checks passed (run `release-974a7d9`, which gives the four final
-DEFs' SHA-256). Later commits add only that run's record and this status.
-Release 1.1 is commit `9ebdcea` (run `release-9ebdcea`) and release 1.0
-commit `ad4dc20` (run `release-ad4dc20`); their designs build from main as
-released, and the files that make them are unchanged.
+Release 1.3 is commit `0993934`: the compact derivative beside the four
+released designs. On a clean clone of `91c8424`, `make signoff
+SIGNOFF_ARGS=--release`, with `SIGNOFF_LANES` set to the four released
+designs in one lane, rebuilt
+release 1.0's frozen design and ECO, the 1 GHz grade and revision C to GDS,
+gave SIGNOFF PASS at the release bars on all four with the record check
+comparing each with `runs/signoff.csv`, and ran the project's own checks;
+their four final DEFs equal release 1.2's byte for byte. Beside that lane,
+the same clone, updated to `05921ed` (which changes only the compact
+derivative's files, documents and records), built the compact derivative
+and gave it SIGNOFF PASS at the release bars (31 checks, record 23 of 23).
+Nothing that builds the five designs differs between those commits and
+`0993934` (run `release-0993934`, which gives the five final DEFs'
+SHA-256, the times and the peak memory). Later commits add only that run's
+record and this status. Release 1.2 is commit `974a7d9` (run
+`release-974a7d9`), release 1.1 commit `9ebdcea` and release 1.0 commit
+`ad4dc20`; their designs build from main as released, and the files that
+make them are unchanged but for `make signoff`'s order of runs and a
+fault hook in revision C's routing stage that acts only when its test sets
+it.
 
 Closed:
 
@@ -175,6 +182,14 @@ Closed:
   (`make views-check`).
 
 Open, and not signed off beyond what sign-off reads:
+
+- `make signoff` as committed (the five designs in its default two lanes)
+  was not run whole from a clean clone: the release ran the four released
+  designs in one lane, and the compact derivative's layout and sign-off
+  beside it in the same clone after an update that changed only the
+  derivative's files (run `release-0993934`). Two sign-off runs side by side
+  peaked at 35.0 GB of the machine's 47 GB, each run's own processes at
+  about 19 GB.
 
 - The compact derivative's detailed routing was started with the global
   router reporting 193 tracks over capacity (0.2% of the die above 100%,
