@@ -52,3 +52,8 @@ compact-t2,68aed69,sign-off,60.8,0.0,6.1,141,0,9415.1
 compact-t3,d1c11ed,sign-off,not kept,not kept,not kept,136,0,not kept
 compact-t4,7f1b542,sign-off,not kept,not kept,not kept,253,0,not kept
 signoff-compact-7469017,7469017,sign-off,51.5,0.0,7.0,193,0,9297.4
+release-0993934-frozen,91c8424,release sign-off,21.0,0.0,8.3,not measured,0,9413.4
+release-0993934-eco,91c8424,release sign-off,22.8,0.0,8.4,not measured,0,9416.2
+release-0993934-grade,91c8424,release sign-off,9.0,0.0,1.3,not measured,0,9284.9
+release-0993934-revc,91c8424,release sign-off,9.5,0.0,1.1,not measured,0,9284.9
+release-0993934-compact,05921ed,release sign-off,51.5,0.0,7.0,not measured,0,9297.4
