@@ -97,3 +97,10 @@ Time and memory (``build/signoff/lanes/summary.tsv`` and
   side by side the machine's use peaked at 35.0 GB of 47 GB. The lane of
   four took 111 minutes of sign-off runs; the compact derivative's ran
   within it.
+
+Continuous integration
+  ``bash .ci/run`` with ``CI=true`` and an empty home on a clean clone of
+  ``0993934``: 21 steps passed, 0 failed, in 17 min 25 s (the four groups
+  side by side: release 1.0's, the grade's, revision C's and the compact
+  derivative's). An earlier dry run on ``68aed69`` also passed all 21 steps,
+  in 15 min 53 s.
