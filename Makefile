@@ -43,19 +43,24 @@ include eco/eco.mk
 include grade_1ghz/grade.mk
 include revc/revc.mk
 include compact/compact.mk
+include lp/lp.mk
 
-# make signoff: the five designs' layouts one after the other (each takes
-# minutes), then their whole sign-off runs in two lanes side by side, each
-# run at SIGNOFF_LANE_JOBS threads, then the project's own checks on each
-# design. A lane is a comma-separated list of configurations run in order;
-# scripts/signoff_lanes.sh records each run's verdict, time and the
-# machine's peak memory in use in build/signoff/lanes/summary.tsv.
-# SIGNOFF_ARGS=--release applies the release bars.
+# make signoff: the six designs' layouts one after the other (each takes
+# minutes), then their whole sign-off runs in two lanes side by side, then
+# the project's own checks on each design. A lane is a comma-separated list
+# of configurations run in order, at the lane's thread count (N: before the
+# list) or SIGNOFF_LANE_JOBS; scripts/signoff_lanes.sh records each run's
+# verdict, time, its own peak memory and the machine's in
+# build/signoff/lanes/summary.tsv. The three runs with the largest peaks
+# (the compact and low-power derivatives' and the frozen design's, about
+# 23 to 24 GB each at 7 threads) share the first lane, so that no two of
+# them overlap; the second lane's three (19 to 20 GB at 7 threads) run at
+# 5 threads beside them. SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_LANE_JOBS ?= 7
-SIGNOFF_LANES ?= $(COMPACT_CONFIG),$(SIGNOFF_CONFIG),$(ECO_CONFIG) $(GRADE_CONFIG),$(REVC_CONFIG)
+SIGNOFF_LANES ?= 7:$(COMPACT_CONFIG),$(LP_CONFIG),$(SIGNOFF_CONFIG) 5:$(ECO_CONFIG),$(GRADE_CONFIG),$(REVC_CONFIG)
 SIGNOFF_LANES_OUT := build/signoff/lanes
-SIGNOFF_LAYOUTS := eco-layout grade-layout revc-layout compact-layout
-SIGNOFF_OWN_CHECKS := own-checks grade-own-checks revc-own-checks compact-own-checks
+SIGNOFF_LAYOUTS := eco-layout grade-layout revc-layout compact-layout lp-layout
+SIGNOFF_OWN_CHECKS := own-checks grade-own-checks revc-own-checks compact-own-checks lp-own-checks
 
 .PHONY: signoff
 
@@ -96,6 +101,7 @@ help:
 	@echo "eco-layout    revision B as an ECO on the frozen design's routed database (eco-report: its figures)"
 	@echo "revc-layout   revision C in metal on the 1 GHz grade's routed database (revc-timing, revc-classes: its timing)"
 	@echo "compact-layout the compact derivative: revision C at 850 MHz in the compact outline (compact-place-check, compact-classes)"
+	@echo "lp-layout     the low-power derivative: the compact derivative with its macro clocks gated (lp-place-check, lp-classes)"
 	@echo "views         the ECO's hand-off views in build/views (views-check: their check; views-frozen)"
 	@echo "figures       cell count, utilisation and SLVT share of the final netlist"
 	@echo "model         the protocol models, outside CI"
@@ -160,6 +166,9 @@ CI_GRADE_STEPS := grade-ci-function grade-place-check grade-ci-early grade-ci-eq
 # bad case and sign-off's early check beside them
 CI_REVC_STEPS := revc-ci-function
 CI_COMPACT_STEPS := compact-place-check compact-place-check-bad compact-ci-early
+# the low-power derivative's flow through placement with the same floorplan
+# check and sign-off's early check, beside them
+CI_LP_STEPS := lp-place-check lp-ci-early
 CI_LOGS := build/ci
 
 .PHONY: ci-steps
@@ -170,11 +179,12 @@ ci: tools-check
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_GRADE_STEPS)" > $(CI_LOGS)/grade.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_REVC_STEPS)" > $(CI_LOGS)/revc.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_COMPACT_STEPS)" > $(CI_LOGS)/compact.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_LP_STEPS)" > $(CI_LOGS)/lp.log 2>&1 & \
 	wait
-	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log $(CI_LOGS)/revc.log $(CI_LOGS)/compact.log
+	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log $(CI_LOGS)/revc.log $(CI_LOGS)/compact.log $(CI_LOGS)/lp.log
 	@passed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step passed: '); \
 	failed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step failed: '); \
-	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) $(CI_REVC_STEPS) $(CI_COMPACT_STEPS) | wc -w); \
+	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) $(CI_REVC_STEPS) $(CI_COMPACT_STEPS) $(CI_LP_STEPS) | wc -w); \
 	echo "ci: $$((passed + 1)) passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $$expected
 

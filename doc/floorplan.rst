@@ -1081,3 +1081,140 @@ The picture (``make runs/kladno_ces_compact_units.png``) colours the
 placed cells of the signed-off layout by unit as above, with the spare
 cells in yellow.
 
+
+Low-power derivative
+--------------------
+
+The low-power derivative (KLADNO-CES specification, The low-power
+derivative) is the compact derivative with a clock gate in front of each
+macro clock pin. Its settings, ``lp/flow/config.mk``, include the compact
+derivative's and name what differs: the gates' places after global
+placement (``lp/flow/global_place.tcl``) and the macros' clock lead given
+to the gates (``lp/flow/pre_cts.tcl``). The outline, macro and pin plan,
+power grid, spare set, scan, repair, routing, ECO round and delay-cell
+stage are the compact derivative's, unchanged; the compact derivative's
+and the released designs' scripts are not changed. The plan below was
+written before the first placement.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+From the compact derivative's sign-off (run ``signoff-compact-7469017``,
+typical corner, drawn workload window), by class and by unit from its
+``power/instances.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - mW
+   * - Fixed macro estimates (the requirements' 3, 3, 5 and 1.5 mW a macro)
+     - 43.0
+   * - Macros' own views: 16 clock pins at 2.29 mW, and leakage
+     - 36.6 + 1.8
+   * - Flip-flops (13,103)
+     - 4.7
+   * - Combinational cells (47,093)
+     - 4.9
+   * - Clock tree buffers (799) and the 112 clock gates
+     - 2.9 + 0.05
+   * - Total
+     - 94.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Macros' views, mW
+     - Flip-flops, mW
+   * - ``u_dq`` (8 queue macros)
+     - 19.33
+     - 0.51
+   * - ``u_cpl`` (2 count and 2 semaphore macros)
+     - 14.25
+     - 1.55
+   * - ``u_tlb`` (2 TLB macros)
+     - 4.87
+     - 0.92
+   * - ``gen_engine[*].u_chunker``
+     -
+     - 0.94
+   * - ``u_ingress``
+     -
+     - 0.60
+   * - ``gen_engine[*].u_arb``
+     -
+     - 0.15
+
+Combinational cells and the clock tree are not named by unit in the flat
+netlist (4.9 and 2.9 mW). A macro clock pin draws 1.345 pJ at each rising
+and each falling edge, 2.29 mW at 850 MHz, whether the macro is enabled or
+not. With each clock stopped outside the cycles that use it, the expected
+saving is that power times the share of cycles without an access, from the
+same run's activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Enable duty
+     - Expected saving, mW
+   * - 8 queue macros
+     - 0.03 to 0.34%
+     - 18.26
+   * - 2 semaphore macros
+     - 1.43%
+     - 4.51
+   * - count macro 0, read and write ports
+     - 19.2%
+     - 3.70
+   * - count macro 1, read and write ports
+     - 80.1%
+     - 0.91
+   * - 2 TLB macros
+     - 100%
+     - 0
+   * - Total
+     -
+     - 27.4
+
+That gives about 66.7 mW before the gates' own power, against the goal of
+70.5 mW. The TLB macros are read at every cycle of the window (two lookups
+a chunk, one a cycle), so their gates save nothing on the drawn workload;
+they are kept for the cycles without lookups (an idle block, a halted
+instance), where the macros would otherwise draw 4.6 mW.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+- Places: after global placement each of the 16 gates is moved 1 um
+  outside its macro's edge at the height of the clock pin that it drives
+  (the pins are on the macro's west edge in the LEF, east where the macro
+  is mirrored), and the detailed placer legalises it there. The net from
+  the gate to the macro is a few microns long.
+- Clock tree: the tree builder treats each gate's clock pin as a sink of
+  the register tree and the gated net as a tree of its own with one sink.
+  Release 1.0 asks the tree for the macros' lead of ``MACRO_CLOCK_LEAD``
+  (50 ps at SS) on their clock pins; behind a gate, the lead is asked of
+  the gate's clock pin, longer by ``LP_GATE_DELAY`` (35 ps, the kit's
+  ICGx1 at SS from a 40 ps clock slew into a few femtofarads), so that the
+  macro pin's arrival stays where release 1.0 put it. The arrival at each
+  macro pin against the registers' mean is reported after the tree and
+  judged there.
+- Enable timing: each enable must reach its gate a latch setup before the
+  gate's clock, which arrives about 85 ps ahead of the registers at SS: the
+  enable paths (queue write or cursor load selection; lookup grant or TLB
+  state; semaphore record or retirement; completion stage valid bits) are
+  read at placement by class of path.
+- Hold into the macros: the macros need 50 ps of hold at every input; with
+  the macro pins' arrival unchanged, the hold buffers are expected near the
+  compact's count (850), counted at each trial.
+- Power grid and IR drop: the compact's grid; the current falls with the
+  power, so the drop is expected below the compact's 2.21 / 2.32%.
+- Spare set: the compact's islands, unchanged; the gates take no spare
+  cells.
+
+Each trial is judged at placement and global route (timing by class of
+path, the gates' places, congestion), and each routed trial by sign-off's
+power check run alone (``--only`` with its own ``--out``), class by class
+and by unit from ``power/instances.tsv``.

@@ -706,6 +706,12 @@ Revisions
        from RTL in an outline derived at 60% starting utilisation, at most
        43,850 um2 of die, with release 1.0's pin edges and pin order (see
        The compact derivative). No RTL change.
+   * - C, low power
+     - The compact derivative's function, die, core and pins with a clock
+       gate in front of each macro clock pin, so that a macro is clocked only
+       in a cycle that reads or writes it; at least 25% less power on the
+       drawn workload (see The low-power derivative). Cycle behaviour
+       unchanged.
 
 The 1 GHz grade
 ---------------
@@ -966,4 +972,110 @@ laid out anew from RTL in a smaller outline.
 - Spare cells: islands at the fault queue and port and at the TLB's tag
   compare besides the unit centres, with the kinds that revision C found
   missing (KLADNO-CES floorplan, Compact derivative).
+
+The low-power derivative
+------------------------
+
+The low-power derivative, ``kladno_ces_lp``, is the compact derivative with
+its power on the drawn workload brought at least 25% below the compact's
+94.0 mW, to at most 70.5 mW, as a drop-in for the same slot of the chip
+floorplan. Power is measured as for the compact derivative: the drawn
+workload (``+test=workload +seed=1``) over the bench's throughput window, at
+the typical corner, with the requirements' fixed macro estimates added
+(Power), so that the two designs compare item by item.
+
+- Function: revision C's, as released in the compact derivative, with its
+  bench and its two planted faults. Cycle behaviour is unchanged: every
+  macro is read and written in the same cycles as in the compact
+  derivative, and its read data hold while its clock is stopped, so the
+  bench figures are expected to stay the compact's (2.000 cycles a chunk,
+  0.687% share error, 8 and 5 cycles).
+- Clock, margins, port budgets, modes, scan, thresholds, outline, macros,
+  pins and power grid: the compact derivative's (The compact derivative),
+  with the released 850 MHz constraint files unchanged. The die, core and
+  pin shapes are the compact derivative's final layout's.
+- Power: of the compact's 94.0 mW, 43.0 mW are the fixed macro estimates
+  and 36.6 mW the 16 macro clock pins, each of which the macros' abstract
+  views charge 1.345 pJ at every clock edge whatever the enables (2.29 mW a
+  pin at 850 MHz); the queue macros are enabled in 0.03 to 0.34% of cycles,
+  the semaphore macros in 1.4%, the count macros' ports in 19% and 80%, the
+  TLB macros in every cycle of the window. A gate in front of each macro
+  clock pin removes the edges of the cycles that do not use the macro.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro's wrapper puts one clock gate (``ces_clock_gate``, the kit's
+``ICGx1``, as for the per-engine and per-instance gates) in front of each
+clock pin of its macro: 16 gates. A gate's enable is the macro's own chip
+enable (or port enable) of the same cycle, which the macro also keeps on
+its ``ce_in`` (``ren_in``, ``wen_in``) pin: the gate passes the next rising
+edge exactly when the macro reads or writes at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Gate (in front of)
+     - Enable
+     - Meaning in the cycle
+   * - ``u_dq.gen_queue[i].u_dq_ram.u_clock_gate`` (``u_macro.clk``), 8
+     - ``queue_write[i] || queue_read``
+     - ingress writes a descriptor of instance i, or the cursor loader
+       reads instance i's next descriptor
+   * - ``u_tlb.gen_ram[r].u_tlb_ram.u_clock_gate`` (``u_macro.clk``), 2
+     - ``lookup_grant_any || state_q == STATE_READ || ram_write[r]``
+     - a lookup is granted (both macros are read), a refill reads the set,
+       or a clear, an invalidation or a refill writes macro r
+   * - ``u_cpl.gen_sem[k].u_sem_ram.u_clock_gate`` (``u_macro.clk``), 2
+     - ``sem_rec_valid || retire_go``
+     - a transfer's semaphore record is written, or the oldest transfer's
+       record is read as it retires
+   * - ``u_cpl.gen_cnt[k].u_cnt_ram.u_read_gate`` (``u_macro.rclk``), 2
+     - ``s0_valid && s0_inst[2] == k``
+     - a completion of instances 4k to 4k+3 reads its count word
+   * - ``u_cpl.gen_cnt[k].u_cnt_ram.u_write_gate`` (``u_macro.wclk``), 2
+     - ``s1_valid && s1_inst[2] == k``
+     - the cycle after, the new count word is written
+
+- Read data: each macro's read data hold until its next read (the models
+  of ``rtl/models`` and the macros' own behaviour at a stopped clock). The
+  RTL takes a read's data in the cycle after it (the TLB's tag compare, the
+  count update with its bypass register, the semaphore record, the cursor
+  loader), and where it takes them later, no other access of that macro
+  comes between; a stopped clock keeps them as a running clock with the
+  enable low does.
+- Scan: each gate's test enable is ``scan_en``. In scan shift every gate
+  passes every edge, as the ungated clock did; the macros are not on the
+  chains and their contents are not tested by scan. In capture
+  (``scan_en`` = 0) the functional enable, driven from scan flip-flops,
+  decides, so the enables are tested by capture like any other logic.
+- Reset: reset is synchronous. Each enable is a function of registers that
+  reset clears (the write and read requests, the TLB's state, the
+  completion stages' valid bits, the retirement handshake), so from the
+  first clock edge in reset every enable is known and low, except the TLB's,
+  whose clear of the macros starts as reset ends. Before that first edge
+  the gates may pass an unknown edge to a macro whose contents no function
+  reads before writing them.
+- Timing: each gate stands beside its macro's clock pin. Release 1.0 clocks
+  each macro ahead of its registers (Timing plan); behind a gate, the gate's
+  clock pin takes that lead plus its own delay, so the macro pin keeps it.
+  The enable is timed at the gate: at SS it has the period less the gate's
+  lead and its latch setup. Hold at every macro input is timed against the
+  gated clock as before, at 50 ps.
+- Checks: each wrapper asserts that, out of reset and outside scan shift,
+  every edge of a gated macro clock comes with the macro's enable
+  (``macro_clock_on_access``, ``read_clock_on_read``,
+  ``write_clock_on_write``). A gate held open changes only power, which no
+  port shows: the bench sees it through these assertions.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+The compact derivative already gates its per-engine and per-instance state
+(112 gates). Of its 12.6 mW in cells, flip-flops take 4.7 mW and the clock
+tree 2.9 mW. Further register gating is decided from the flip-flop and tree
+power by unit of the compact's sign-off (KLADNO-CES floorplan, Low-power
+derivative): a group is gated where its saving is measurable against the
+cost of a gate and its enable's timing.
 

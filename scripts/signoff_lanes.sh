@@ -6,7 +6,8 @@
 # tree, and the machine's peak memory in use while it ran (both sampled
 # every 5 s; with two lanes the machine's figure counts both runs). The script
 # fails if any run's last line is not SIGNOFF PASS, or if a run left no
-# verdict.
+# verdict. A lane that starts with a number and a colon (7:a.toml,b.toml)
+# runs at that many threads instead of JOBS.
 # usage: signoff_lanes.sh OUT JOBS "ARGS" LANE [LANE ...]
 set -u -o pipefail
 out=$1
@@ -15,7 +16,7 @@ args=$3
 shift 3
 mkdir -p "$out"
 summary=$out/summary.tsv
-printf 'config\tlane\tverdict\tseconds\tpeak_run_mb\tpeak_machine_mb\n' > "$summary"
+printf 'config\tlane\tjobs\tverdict\tseconds\tpeak_run_mb\tpeak_machine_mb\n' > "$summary"
 
 # resident memory of a process and all of its descendants, in MB
 tree_mb() {
@@ -32,7 +33,7 @@ tree_mb() {
 }
 
 run_lane() {
-  local lane=$1 configs=$2 config name start pid peak used tree run verdict
+  local lane=$1 configs=$2 jobs=$3 config name start pid peak used tree run verdict
   for config in ${configs//,/ }; do
     name=$(basename "$config" .toml)
     start=$(date +%s)
@@ -50,7 +51,7 @@ run_lane() {
     done
     wait "$pid"
     verdict=$(grep -E '^SIGNOFF [A-Z]+' "$out/$name.log" | tail -n 1)
-    printf '%s\t%s\t%s\t%d\t%d\t%d\n' "$config" "$lane" "${verdict:-no verdict}" $(( $(date +%s) - start )) "$run" "$peak" >> "$summary"
+    printf '%s\t%s\t%s\t%s\t%d\t%d\t%d\n' "$config" "$lane" "$jobs" "${verdict:-no verdict}" $(( $(date +%s) - start )) "$run" "$peak" >> "$summary"
     echo "lane $lane: $config: ${verdict:-no verdict}"
   done
 }
@@ -58,13 +59,18 @@ run_lane() {
 lane=0
 for configs in "$@"; do
   lane=$((lane + 1))
-  run_lane "$lane" "$configs" &
+  lane_jobs=$jobs
+  if [[ $configs =~ ^([0-9]+):(.*)$ ]]; then
+    lane_jobs=${BASH_REMATCH[1]}
+    configs=${BASH_REMATCH[2]}
+  fi
+  run_lane "$lane" "$configs" "$lane_jobs" &
 done
 wait
 
 column -t -s $'\t' "$summary"
 runs=$(tail -n +2 "$summary" | wc -l)
-passed=$(tail -n +2 "$summary" | awk -F '\t' '$3 ~ /^SIGNOFF PASS/' | wc -l)
-expected=$(echo "$@" | tr ', ' '\n\n' | grep -c .)
+passed=$(tail -n +2 "$summary" | awk -F '\t' '$4 ~ /^SIGNOFF PASS/' | wc -l)
+expected=$(echo "$@" | tr ', ' '\n\n' | sed -E 's/^[0-9]+://' | grep -c .)
 echo "signoff lanes: $passed of $expected runs passed"
 test "$runs" -eq "$expected" && test "$passed" -eq "$expected"
