@@ -8,6 +8,7 @@
     "rtl/ces_chunker.sv",
     "grade_1ghz/rtl/ces_tlb.sv",
     "rtl/ces_cpl.sv",
+    "rtl/ces_macro_clock_gate.sv",
     "rtl/ces_sram_dq.sv",
     "rtl/ces_sram_tlb.sv",
     "rtl/ces_sram_cnt.sv",

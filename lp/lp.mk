@@ -220,3 +220,18 @@ lp-trial-picture:
 	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $(LP_FLOW_BUILD)/$(LP_TRIAL_STAGE).def \
 	  --config flow/config.mk --png runs/lp-$(TRIAL).png --width $(FLOW_UNITS_WIDTH)
 	ls -l runs/lp-$(TRIAL).png
+
+# the macro clock gates on a saved stage: each macro clock pin behind a gate
+# of its own, and each gate's distance from its pin
+# (make lp-gate-report LP_TRIAL_STAGE=3_place)
+.PHONY: lp-gate-report lp-clock-report
+
+lp-gate-report:
+	PYTHONPATH=scripts $(FLOW_PYTHON) lp/gate_report.py --def $(LP_FLOW_BUILD)/$(LP_TRIAL_STAGE).def \
+	  --config flow/config.mk | tee $(LP_REPORTS)/gate_report_$(LP_TRIAL_STAGE).txt
+
+# clock arrivals at the registers, gates and macros at SS, TT and FF on a
+# saved stage (make lp-clock-report REPORT_STAGE=4_cts REPORT_PARASITICS=placement)
+lp-clock-report:
+	$(MAKE) --no-print-directory clock-report FLOW_RESULTS=$(LP_RESULTS) FLOW_REPORTS=$(LP_REPORTS) \
+	  FLOW_SDC=$(LP_SDC_FUNC)

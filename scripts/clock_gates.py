@@ -47,10 +47,13 @@ def gated_registers(placed, gate):
 
 
 def gate_groups(placed, patterns, count):
-    """Gates of each index, for every pattern of named state."""
+    """Gates of each index, for every pattern of named state; a gate that
+    clocks no register (a macro's clock gate) is not one of them."""
     groups = {(pattern, index): [] for pattern in patterns for index in range(count)}
     for name, component in placed.components.items():
         if not component.master.startswith("ICG"):
+            continue
+        if gated_registers(placed, name) == 0:
             continue
         for pattern in patterns:
             match = re.search(pattern, layout.plain_name(name))
@@ -68,7 +71,8 @@ def main():
 
     placed = layout.read_def(arguments.def_path)
     gates = [name for name, component in placed.components.items() if component.master.startswith("ICG")]
-    print("clock gates: %d" % len(gates))
+    idle = [name for name in gates if gated_registers(placed, name) == 0]
+    print("clock gates: %d, of which %d clock no register" % (len(gates), len(idle)))
     missing = []
     for title, patterns, count in (("engine", ENGINE_STATE, arguments.engines),
                                    ("instance", INSTANCE_STATE, arguments.instances)):

@@ -40,6 +40,9 @@ proc report_macro_instances { } {
 proc report_latency { pin } {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
+  if { ![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6 } {
+    return ""
+  }
   return [expr { ($late + $early) / 2.0 }]
 }
 
@@ -65,12 +68,19 @@ set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 set gate_names [lmap gate $gates { get_full_name $gate }]
 set latency [dict create]
 set slews {}
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_full_name [get_property $pin instance]]
   if { $cell in $macro_names || $cell in $gate_names } {
     continue
   }
-  dict set latency [get_full_name $pin] [report_latency $pin]
+  set value [report_latency $pin]
+  # a register with no clock arrival: a spare flip-flop's tied clock
+  if { $value eq "" } {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  dict set latency [get_full_name $pin] $value
   lappend slews [get_property $pin slew_max_rise]
 }
 lassign [report_statistics [dict values $latency]] register_count register_low register_mean register_high
@@ -172,6 +182,7 @@ puts $stream ""
 puts $stream [format "  insertion delay %.1f, skew %.1f, largest slew at a register %.1f" \
   $register_mean [expr { $register_high - $register_low }] $slew_high]
 puts $stream [format "  registers on port paths: farthest %.1f from the mean (%s)" $port_offset $port_worst]
+puts $stream "  registers without a clock arrival (tied clocks of spare flip-flops): [llength $unclocked]"
 
 # each macro against the registers that drive its inputs
 puts $stream ""
