@@ -166,9 +166,10 @@ CI_GRADE_STEPS := grade-ci-function grade-place-check grade-ci-early grade-ci-eq
 # bad case and sign-off's early check beside them
 CI_REVC_STEPS := revc-ci-function
 CI_COMPACT_STEPS := compact-place-check compact-place-check-bad compact-ci-early
-# the low-power derivative's flow through placement with the same floorplan
-# check and sign-off's early check, beside them
-CI_LP_STEPS := lp-place-check lp-ci-early
+# the low-power derivative's four-state bad cases of the macro enables, its
+# flow through placement with the same floorplan check, the gate checks' bad
+# cases and sign-off's early check, beside them
+CI_LP_STEPS := xcheck-enable-bad lp-place-check lp-gates-bad lp-ci-early
 CI_LOGS := build/ci
 
 .PHONY: ci-steps

@@ -235,3 +235,28 @@ lp-gate-report:
 lp-clock-report:
 	$(MAKE) --no-print-directory clock-report FLOW_RESULTS=$(LP_RESULTS) FLOW_REPORTS=$(LP_REPORTS) \
 	  FLOW_SDC=$(LP_SDC_FUNC)
+
+# the two gate checks' bad cases on the placed design: a queue macro's gate
+# output taken off its clock pin must fail the gate report, and instance 0's
+# cursor gate renamed out of its unit must fail the per-instance gate count,
+# which the queue macro's own gate (no register behind it) must not satisfy
+LP_GATES_BAD := $(LP_DIR)/gates_bad
+
+.PHONY: lp-gates-bad
+
+lp-gates-bad: lp-place
+	mkdir -p $(LP_GATES_BAD)
+	sed -E 's/ \( u_dq\.gen_queue\\\[0\\\]\.u_dq_ram\.u_clock_gate\.u_icg GCLK \)//' \
+	  $(LP_FLOW_BUILD)/3_place.def > $(LP_GATES_BAD)/ungated.def
+	! cmp -s $(LP_FLOW_BUILD)/3_place.def $(LP_GATES_BAD)/ungated.def
+	! PYTHONPATH=scripts $(FLOW_PYTHON) lp/gate_report.py --def $(LP_GATES_BAD)/ungated.def \
+	  --config flow/config.mk > $(LP_GATES_BAD)/gate_report.log
+	grep -x 'FAIL  u_dq.gen_queue\\\[0\\\].u_dq_ram.u_macro/clk is not driven by a clock gate' $(LP_GATES_BAD)/gate_report.log
+	test $$(grep -c '^FAIL' $(LP_GATES_BAD)/gate_report.log) -eq 1
+	sed -E 's/u_dq\.gen_queue\\\[0\\\]\.u_cursor_gate\.u_icg/u_moved_cursor_gate/g' \
+	  $(LP_FLOW_BUILD)/3_place.def > $(LP_GATES_BAD)/no_cursor_gate.def
+	! cmp -s $(LP_FLOW_BUILD)/3_place.def $(LP_GATES_BAD)/no_cursor_gate.def
+	$(FLOW_PYTHON) scripts/clock_gates.py --def $(LP_FLOW_BUILD)/3_place.def > $(LP_GATES_BAD)/clock_gates_good.log
+	! $(FLOW_PYTHON) scripts/clock_gates.py --def $(LP_GATES_BAD)/no_cursor_gate.def > $(LP_GATES_BAD)/clock_gates.log
+	grep -x 'no clock gate on instance 0: ^u_dq\\.gen_queue\\\[(\\d+)\\\]\\.' $(LP_GATES_BAD)/clock_gates.log
+	@echo "lp-gates-bad: both checks fail on their bad case alone"

@@ -10,13 +10,22 @@ import time
 
 RESULT = re.compile(r"^(?P<item>[^:]+): (?P<verdict>pass|FAIL)(?P<detail>.*)$")
 
+# Assertion failures as poppy prints them: by default a line with the source
+# position and [ProcAssertFail], and the time and scope on the next line; with
+# --messages verilator one line with the time, the position and the scope.
+ASSERTION = re.compile(r"^\S+: (?P<where>\S+:\d+): \[ProcAssertFail\] ")
+ASSERTION_SCOPE = re.compile(r"^\s+Time: (?P<time>\S+)\s+Scope: (?P<scope>\S+)")
+ASSERTION_LINE = re.compile(r"^(\[(?P<time>[^\]]*)\] )?%\w+: (?P<where>\S+:\d+): Assertion failed in (?P<scope>[^:]+):")
+
 
 def run(command, log_path, timeout, tag):
     """Result lines of the bench as (item, passed, detail), and the problems of the run.
 
     The bench writes each result as 'TAG ITEM: pass ...' or 'TAG ITEM: FAIL ...'
-    and ends with 'TAG done'. Any other line that starts with the tag, a
-    missing end line, a non-zero exit or the time limit fails the run.
+    and ends with 'TAG done'. Any other line that starts with the tag, an
+    assertion failure that the simulator prints (one problem an assertion,
+    with its count and first time), a missing end line, a non-zero exit or the
+    time limit fails the run.
     """
     problems = []
     start = time.time()
@@ -31,9 +40,27 @@ def run(command, log_path, timeout, tag):
             return [], ["no end after %d s (%s)" % (timeout, log_path)], time.time() - start
     results = []
     done = False
+    assertions = {}
+    pending = None
     with open(log_path) as log:
         for line in log:
             line = line.rstrip()
+            if pending:
+                scope = ASSERTION_SCOPE.match(line)
+                note_assertion(assertions, scope.group("scope") if scope else pending, pending,
+                               scope.group("time") if scope else "unknown")
+                pending = None
+                if scope:
+                    continue
+            assertion = ASSERTION.match(line)
+            if assertion:
+                pending = assertion.group("where")
+                continue
+            assertion = ASSERTION_LINE.match(line)
+            if assertion:
+                note_assertion(assertions, assertion.group("scope"), assertion.group("where"),
+                               assertion.group("time") or "unknown")
+                continue
             if not line.startswith(tag + " "):
                 continue
             body = line[len(tag) + 1:]
@@ -45,6 +72,11 @@ def run(command, log_path, timeout, tag):
                                 result.group("detail").lstrip(", ")))
             else:
                 problems.append("unparsed line: " + line)
+    if pending:
+        note_assertion(assertions, pending, pending, "unknown")
+    for scope, (where, count, first) in assertions.items():
+        problems.append("assertion %s failed %d %s, first at time %s (%s)"
+                        % (scope, count, "time" if count == 1 else "times", first, where))
     if returncode != 0:
         problems.append("exit status %d (%s)" % (returncode, log_path))
     if not done:
@@ -52,6 +84,12 @@ def run(command, log_path, timeout, tag):
     elif not results:
         problems.append("the bench gave no result (%s)" % log_path)
     return results, problems, time.time() - start
+
+
+def note_assertion(assertions, scope, where, time):
+    """Counts one failure of the assertion named by its scope, keeping the first time."""
+    first_where, count, first = assertions.get(scope, (where, 0, time))
+    assertions[scope] = (first_where, count + 1, first)
 
 
 def main():

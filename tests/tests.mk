@@ -82,7 +82,7 @@ xcheck:
 	test ! -f $(XCHECK_NETLIST) || $(CHECK_PYTHON) scripts/gate_netlist.py --netlist $(XCHECK_NETLIST) \
 	  --models $(GATE_MODELS) --out $(XCHECK_OUT)/netlist.v
 	$(call xcheck_run,$(XCHECK_OUT),$(RTL_FILES),--require $(XCHECK_NETLIST) \
-	  --run "netlist=$(GATE_SIM) $(GATE_MODELS) $(MACRO_MODELS) $(XCHECK_OUT)/netlist.v $(XCHECK_BENCH) $(XCHECK_READ_CHECK)") \
+	  --run "netlist=$(GATE_SIM) +define+XCHECK_NETLIST $(GATE_MODELS) $(MACRO_MODELS) $(XCHECK_OUT)/netlist.v $(XCHECK_BENCH) $(XCHECK_READ_CHECK)") \
 	  | tee $(CHECKS_BUILD)/xcheck.log
 
 # the check must fail on the edited output and on nothing else
@@ -100,6 +100,55 @@ xcheck-bad:
 	! grep -v '^FAIL  rtl $(XCHECK_BAD_OUTPUT): ' $(XCHECK_OUT)_bad/failed.txt
 	tail -n 1 $(XCHECK_OUT)_bad/xcheck.log
 	@echo "xcheck-bad: the check fails on $(XCHECK_BAD_OUTPUT) alone"
+
+.PHONY: xcheck-enable-bad
+
+# The bad cases of the macro enables, on copies of the low-power
+# derivative's sources, whose wrappers gate each macro clock pin with the
+# macro's enable and assert that each gated edge outside scan shift is an
+# access:
+# - enable: the reset of the queue loader's valid removed in ces_dq.sv. It
+#   drives the semaphore macros' enable, which is then unknown through reset
+#   and at the first edge after it, so that the wrapper's assertion fails on
+#   the unknown clock edge as well.
+# - gate: the queue macros' clock gates enabled always. The enables stay
+#   known; the wrapper's assertion fails.
+# Each case must give its required line, and no FAIL line that its allowed
+# pattern does not match (poppy exits non-zero after a failed assertion).
+XCHECK_ENABLE_BAD_OUT = $(XCHECK_OUT)_enable_bad
+XCHECK_ENABLE_BAD_FILE_enable = $(LP_DIR)/src/rtl/ces_dq.sv
+XCHECK_ENABLE_BAD_EDIT_enable := /^ *load_valid_q <= 1.b0;$$/d
+XCHECK_ENABLE_BAD_REQUIRED_enable := ^FAIL  rtl enable u_sem_ram\.ce:
+XCHECK_ENABLE_BAD_ALLOWED_enable := ^FAIL  rtl( enable u_sem_ram\.ce|: assertion xcheck_tb\.dut\.u_cpl\.gen_sem\[[01]\]\.u_sem_ram\.macro_clock_on_access|: exit status)
+XCHECK_ENABLE_BAD_FILE_gate = $(LP_DIR)/src/rtl/ces_sram_dq.sv
+XCHECK_ENABLE_BAD_EDIT_gate := s/^\( *\.enable *\)(ce),$$/\1(1'b1),/
+XCHECK_ENABLE_BAD_REQUIRED_gate := ^FAIL  rtl: assertion xcheck_tb\.dut\.u_dq\.gen_queue\[[0-7]\]\.u_dq_ram\.macro_clock_on_access
+XCHECK_ENABLE_BAD_ALLOWED_gate := ^FAIL  rtl(: assertion xcheck_tb\.dut\.u_dq\.gen_queue\[[0-7]\]\.u_dq_ram\.macro_clock_on_access|: exit status)
+
+xcheck-enable-bad: BENCH_TOP := xcheck_tb
+xcheck-enable-bad: XCHECK_READ_CHECK = $(if $(shell grep -l 'FAULT_SRC_READ' $(LP_RTL_FILES) 2>/dev/null),+read_check)
+
+xcheck-enable-bad: lp-source
+	rm -rf $(XCHECK_ENABLE_BAD_OUT)
+	$(call xcheck_enable_bad_case,enable)
+	$(call xcheck_enable_bad_case,gate)
+	@echo "xcheck-enable-bad: each case fails on its own items alone"
+
+# $(1): the case
+define xcheck_enable_bad_case
+mkdir -p $(XCHECK_ENABLE_BAD_OUT)/$(1)
+cp --parents $(LP_RTL_FILES) $(XCHECK_ENABLE_BAD_OUT)/$(1)/
+sed -i -e "$(XCHECK_ENABLE_BAD_EDIT_$(1))" $(XCHECK_ENABLE_BAD_OUT)/$(1)/$(XCHECK_ENABLE_BAD_FILE_$(1))
+! cmp -s $(XCHECK_ENABLE_BAD_FILE_$(1)) $(XCHECK_ENABLE_BAD_OUT)/$(1)/$(XCHECK_ENABLE_BAD_FILE_$(1))
+if $(call xcheck_run,$(XCHECK_ENABLE_BAD_OUT)/$(1),$(addprefix $(XCHECK_ENABLE_BAD_OUT)/$(1)/,$(LP_RTL_FILES))) \
+  > $(XCHECK_ENABLE_BAD_OUT)/$(1)/xcheck.log; then \
+  echo "xcheck-enable-bad: the $(1) case passed"; exit 1; \
+fi
+grep '^FAIL' $(XCHECK_ENABLE_BAD_OUT)/$(1)/xcheck.log | tee $(XCHECK_ENABLE_BAD_OUT)/$(1)/failed.txt
+grep -q -E '$(XCHECK_ENABLE_BAD_REQUIRED_$(1))' $(XCHECK_ENABLE_BAD_OUT)/$(1)/failed.txt
+! grep -v -E '$(XCHECK_ENABLE_BAD_ALLOWED_$(1))' $(XCHECK_ENABLE_BAD_OUT)/$(1)/failed.txt
+tail -n 1 $(XCHECK_ENABLE_BAD_OUT)/$(1)/xcheck.log
+endef
 
 .PHONY: views-check-bad
 

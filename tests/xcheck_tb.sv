@@ -16,6 +16,8 @@ module xcheck_tb;
   localparam int COMPLETION_DELAY = 6;
   localparam int FAULTING_INST = 2;
   localparam int OUTPUT_COUNT = 7;
+  localparam int ENABLE_COUNT = 16;
+  localparam int ENABLE_GROUP_COUNT = 5;
 
   // The read-denied page: the MMU model returns its translation with
   // read_ok clear and write_ok set, so that a copy whose source lies on it
@@ -63,6 +65,65 @@ module xcheck_tb;
   logic          flt_ready;
 
   kladno_ces dut (.*);
+
+  // The enables of the 14 SRAM macros, each known from the same cycle as the
+  // outputs: an unknown enable is an unknown read or write of its macro, and
+  // where a clock gate in front of the macro's clock pin takes the enable, an
+  // unknown clock. In the RTL they are the wrappers' ports; the synthesized
+  // netlist is flat, and there they are the input pins of the macro instances,
+  // which keep their hierarchical names (XCHECK_NETLIST is defined for its
+  // run). A path that the design lacks stops the elaboration, and the run
+  // fails.
+  logic [ENABLE_COUNT-1:0] macro_enable;
+
+`ifdef XCHECK_NETLIST
+  assign macro_enable[0] = dut.\u_dq.gen_queue[0].u_dq_ram.u_macro .ce_in;
+  assign macro_enable[1] = dut.\u_dq.gen_queue[1].u_dq_ram.u_macro .ce_in;
+  assign macro_enable[2] = dut.\u_dq.gen_queue[2].u_dq_ram.u_macro .ce_in;
+  assign macro_enable[3] = dut.\u_dq.gen_queue[3].u_dq_ram.u_macro .ce_in;
+  assign macro_enable[4] = dut.\u_dq.gen_queue[4].u_dq_ram.u_macro .ce_in;
+  assign macro_enable[5] = dut.\u_dq.gen_queue[5].u_dq_ram.u_macro .ce_in;
+  assign macro_enable[6] = dut.\u_dq.gen_queue[6].u_dq_ram.u_macro .ce_in;
+  assign macro_enable[7] = dut.\u_dq.gen_queue[7].u_dq_ram.u_macro .ce_in;
+  assign macro_enable[8] = dut.\u_tlb.gen_ram[0].u_tlb_ram.u_macro .ce_in;
+  assign macro_enable[9] = dut.\u_tlb.gen_ram[1].u_tlb_ram.u_macro .ce_in;
+  assign macro_enable[10] = dut.\u_cpl.gen_sem[0].u_sem_ram.u_macro .ce_in;
+  assign macro_enable[11] = dut.\u_cpl.gen_sem[1].u_sem_ram.u_macro .ce_in;
+  assign macro_enable[12] = dut.\u_cpl.gen_cnt[0].u_cnt_ram.u_macro .ren_in;
+  assign macro_enable[13] = dut.\u_cpl.gen_cnt[1].u_cnt_ram.u_macro .ren_in;
+  assign macro_enable[14] = dut.\u_cpl.gen_cnt[0].u_cnt_ram.u_macro .wen_in;
+  assign macro_enable[15] = dut.\u_cpl.gen_cnt[1].u_cnt_ram.u_macro .wen_in;
+`else
+  assign macro_enable[0] = dut.u_dq.gen_queue[0].u_dq_ram.ce;
+  assign macro_enable[1] = dut.u_dq.gen_queue[1].u_dq_ram.ce;
+  assign macro_enable[2] = dut.u_dq.gen_queue[2].u_dq_ram.ce;
+  assign macro_enable[3] = dut.u_dq.gen_queue[3].u_dq_ram.ce;
+  assign macro_enable[4] = dut.u_dq.gen_queue[4].u_dq_ram.ce;
+  assign macro_enable[5] = dut.u_dq.gen_queue[5].u_dq_ram.ce;
+  assign macro_enable[6] = dut.u_dq.gen_queue[6].u_dq_ram.ce;
+  assign macro_enable[7] = dut.u_dq.gen_queue[7].u_dq_ram.ce;
+  assign macro_enable[8] = dut.u_tlb.gen_ram[0].u_tlb_ram.ce;
+  assign macro_enable[9] = dut.u_tlb.gen_ram[1].u_tlb_ram.ce;
+  assign macro_enable[10] = dut.u_cpl.gen_sem[0].u_sem_ram.ce;
+  assign macro_enable[11] = dut.u_cpl.gen_sem[1].u_sem_ram.ce;
+  assign macro_enable[12] = dut.u_cpl.gen_cnt[0].u_cnt_ram.rd_en;
+  assign macro_enable[13] = dut.u_cpl.gen_cnt[1].u_cnt_ram.rd_en;
+  assign macro_enable[14] = dut.u_cpl.gen_cnt[0].u_cnt_ram.wr_en;
+  assign macro_enable[15] = dut.u_cpl.gen_cnt[1].u_cnt_ram.wr_en;
+`endif
+
+  // one result a group: the wrapper and port, and each enable's instance
+  string enable_group_name [ENABLE_GROUP_COUNT] = '{"u_dq_ram.ce", "u_tlb_ram.ce", "u_sem_ram.ce", "u_cnt_ram.rd_en",
+                                                    "u_cnt_ram.wr_en"};
+  int enable_group [ENABLE_COUNT] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4};
+  string enable_instance [ENABLE_COUNT] = '{"u_dq.gen_queue[0]", "u_dq.gen_queue[1]", "u_dq.gen_queue[2]",
+                                            "u_dq.gen_queue[3]", "u_dq.gen_queue[4]", "u_dq.gen_queue[5]",
+                                            "u_dq.gen_queue[6]", "u_dq.gen_queue[7]", "u_tlb.gen_ram[0]",
+                                            "u_tlb.gen_ram[1]", "u_cpl.gen_sem[0]", "u_cpl.gen_sem[1]",
+                                            "u_cpl.gen_cnt[0]", "u_cpl.gen_cnt[1]", "u_cpl.gen_cnt[0]",
+                                            "u_cpl.gen_cnt[1]"};
+  int enable_unknown_cycles [ENABLE_COUNT];
+  int enable_first_unknown [ENABLE_COUNT];
 
   // host packets in the order offered
   typedef struct {
@@ -214,6 +275,10 @@ module xcheck_tb;
       unknown_cycles[index] = 0;
       first_unknown[index] = -1;
     end
+    for (int index = 0; index < ENABLE_COUNT; index++) begin
+      enable_unknown_cycles[index] = 0;
+      enable_first_unknown[index] = -1;
+    end
   end
 
   function automatic logic [63:0] output_value(int index);
@@ -260,6 +325,24 @@ module xcheck_tb;
       if (!traffic_done && packets.size() == 0 && semaphores == descriptors && fault_reports == expected_reports) begin
         traffic_done = 1'b1;
         traffic_done_cycle = cycle;
+      end
+    end
+  end
+
+  // The enables may follow the inputs, which are set at the falling edge, and
+  // the clock gates take them while the clock is low: they are sampled in the
+  // middle of the low phase, for the rising edge that follows, in the cycles
+  // in which the outputs are checked.
+  always @(negedge clk) begin
+    #(HALF_PERIOD / 2);
+    if (cycle >= CHECK_FROM) begin
+      for (int index = 0; index < ENABLE_COUNT; index++) begin
+        if ($isunknown(macro_enable[index])) begin
+          if (enable_first_unknown[index] < 0) begin
+            enable_first_unknown[index] = cycle;
+          end
+          enable_unknown_cycles[index]++;
+        end
       end
     end
   end
@@ -380,7 +463,34 @@ module xcheck_tb;
     return read_reports == 0 && chunks_while_denied > 0;
   endfunction
 
-  // end of the run and the results
+  // the result of one group of enables: the unknown ones with their cycle
+  // count and first cycle
+  function automatic string enable_result(int group, int last);
+    string unknown;
+    int count;
+    int first;
+    unknown = "";
+    count = 0;
+    first = -1;
+    for (int index = 0; index < ENABLE_COUNT; index++) begin
+      if (enable_group[index] == group) begin
+        count++;
+        if (enable_unknown_cycles[index] > 0) begin
+          unknown = {unknown, $sformatf(", %s in %0d cycles from cycle %0d", enable_instance[index],
+                                        enable_unknown_cycles[index], enable_first_unknown[index])};
+          if (first < 0 || enable_first_unknown[index] < first) begin
+            first = enable_first_unknown[index];
+          end
+        end
+      end
+    end
+    if (first < 0) begin
+      return $sformatf("pass, %0d enables known from cycle %0d to %0d", count, CHECK_FROM, last);
+    end
+    return $sformatf("FAIL, unknown from cycle %0d (reset released after cycle %0d)%s", first, release_cycle, unknown);
+  endfunction
+
+  // end of the run and the results, after the last cycle's samples
   initial begin
     int last;
     wait (cycle == release_cycle + CHECK_AFTER_RELEASE);
@@ -390,6 +500,7 @@ module xcheck_tb;
     end
     last = cycle;
     @(negedge clk);
+    #(HALF_PERIOD * 3 / 4);
     for (int index = 0; index < OUTPUT_COUNT; index++) begin
       if (unknown_cycles[index] == 0) begin
         $display("xcheck %s: pass, known from cycle %0d to %0d", output_name[index], CHECK_FROM, last);
@@ -397,6 +508,9 @@ module xcheck_tb;
         $display("xcheck %s: FAIL, unknown in %0d cycles, first in cycle %0d (reset released after cycle %0d)",
                  output_name[index], unknown_cycles[index], first_unknown[index], release_cycle);
       end
+    end
+    for (int group = 0; group < ENABLE_GROUP_COUNT; group++) begin
+      $display("xcheck enable %s: %s", enable_group_name[group], enable_result(group, last));
     end
     $display("xcheck traffic: %s, %0d of %0d packets, %0d descriptors retired, %0d chunks, %0d MMU requests, %0d fault reports, %s",
              traffic_done ? "pass" : "FAIL", packets_sent, packets_sent + packets.size(), semaphores, chunks,
