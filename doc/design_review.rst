@@ -719,3 +719,136 @@ followed the fixes.
        floorplan that gives it 12% less area.
      - Reading of the documents.
      - Fixed.
+
+Low-power derivative
+--------------------
+
+The plan of the low-power derivative (KLADNO-CES specification, The
+low-power derivative; KLADNO-CES floorplan, Low-power derivative) was
+reviewed before its first placement by a reviewer who had no part in it
+and read the requirements, those sections, the derivative's patch and
+settings and the compact derivative's scripts that it reuses. The reviewer
+worked the cases through the RTL, the synthesized netlist (static timing at
+SS with ideal wires and the plan's leads; the gate cells' delay and slew
+into a macro clock pin at SS, TT and FF) and simulation on copies of the
+sources (each wrapper's gate held open, each unit's macro enable held high,
+a four-state probe of the 16 enables): enable setup at each gate at SS,
+hold at FF into the gated macros, the one-cycle TLB lookup and refill, read
+data used after their cycle, an unknown enable after reset, scan shift and
+capture, the count macros' two enables, sign-off's clock, power-annotation
+and equivalence checks, a mutant that changes only power, and IR drop.
+These hold as planned: the tightest enable at SS is the count read gates'
+(284 ps with ideal wires, about 50 to 60 ps less than the same path to the
+macro pin); every enable is the macro's own chip or port enable, so
+clear, invalidation, refill read and write open the TLB gate in their own
+cycles alone; queue, TLB and count data are used only in the cycle after
+their read, the count bypass covering a read and write of one word at one
+edge; scan shift opens every gate and capture leaves the enable to
+decide; sign-off's power counts gated edges from the netlist's
+simulation, and equivalence sees the same gate cells on both sides; the
+saving adds up to about 66.6 mW. Whether the tree builder buffers a
+gate's one-sink net, how it reads a latency on a gate's clock pin, routed
+power and IR drop were left to the layout. The findings are below; the
+first placement followed the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 18 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P-1
+     - The gates were the kit's ``ICGx1`` with a planned delay of 35 ps into
+       "a few femtofarads": a macro clock pin is 25 fF, and an ``ICGx1``
+       drives it in 184 ps with 357 ps of slew at SS (116 and 220 ps at TT,
+       79 and 150 ps at FF), beyond the macros' 227 ps transition limit and
+       sign-off's clock slew, on all 16 macro pins; the flow may not resize
+       clock gates; with the planned lead the macro pins would lead their
+       registers by about 15 ps at SS instead of 50, and each of the 2,696
+       macro inputs would need about 16 ps more hold at FF.
+     - high
+     - The wrappers use ``ces_macro_clock_gate``, the kit's ``ICGx8DC``
+       (about 48 ps and 50 ps of slew at SS into the pin); the lead is set
+       from the arrival measured after the tree (P-2).
+     - Clock report after the tree (``make lp-clock-report``); sign-off's
+       clock and timing checks.
+     - See P-2 and the result of the layout below.
+   * - P-2
+     - The lead was to be asked of each gate's clock pin, longer by the
+       gate's delay: the tree builder builds a register clock pin's latency
+       as skew and counts the time through the design's own gates, so the
+       request was either not built, leaving the macro pins timed as ideal
+       in the flow's repair, or counted the gate twice (a lead of about
+       85 ps, costing setup into the macros, whose tightest class had
+       79.8 ps in the compact).
+     - medium
+     - The request stays on the macro clock pins behind the gates, as in
+       release 1.0 (``flow/macro_clocks.tcl``); no own pre-tree hook.
+     - Clock report after the tree of the first trial: the arrival at each
+       macro pin against its driving registers at SS, TT and FF.
+     - Fixed: the tree builds the lead through each gate and the buffer
+       that it puts behind it: 42.0 to 57.6 ps at SS, lp-t1's tree.
+   * - P-3
+     - A macro enable held high in the unit, ahead of the wrapper
+       (``ces_dq``'s ``.ce (1'b1)``, the count macro's ``rd_en``, the TLB's
+       ``ram_ce``), raises the macro's enable and its gate's together, so
+       the wrappers' assertions stay silent and all 12 bench runs pass; it
+       costs up to 2.29 mW a pin, and sign-off's mutant check sets such
+       changes aside as changing only a RAM's pins.
+     - medium
+     - Each unit asserts that the enable at its wrapper is an access of
+       that macro, from the signals that request it; a planted fault holds
+       a queue's enable high at its wrapper and must fail the bench; the
+       specification says that an enable held high in the logic ahead of
+       those signals shows only in power.
+     - Sign-off's faults check (``queue_enable_held_high``,
+       ``queue_gate_held_open``).
+     - See the result of the layout below.
+   * - P-4
+     - The semaphore port, while idle, reloads its registers from the last
+       record read in every cycle, through later record writes, so the plan's
+       statement that no other access comes between a read and the use of
+       its data was false there.
+     - low
+     - The dependency is written into the specification (The low-power
+       derivative, Read data): it rests on the macros holding their read
+       data through writes, as in the compact derivative; gating does not
+       change it, and the bench's idle semaphore port check covers it.
+     - The bench (``+test=backpressure``, idle semaphore port).
+     - Fixed in the specification.
+   * - P-5
+     - The four-state check could not see an unknown macro enable: it
+       watched seven control outputs, and the runner read only its own
+       result lines and the simulator's exit status, so an assertion
+       failure showed only as an exit status.
+     - low
+     - The check requires the 16 macro enables known from its third cycle
+       (the wrapper ports in the RTL, the macro pins in the netlist) and
+       names each failed assertion; ``make xcheck-enable-bad`` must fail on
+       an enable left unknown by a removed reset and on a gate held open.
+     - ``make xcheck-enable-bad`` (in CI); the own checks of all six
+       designs.
+     - Fixed: 28 results a design, all passing on the six designs; both
+       bad cases fail on their own items.
+   * - P-6
+     - ``scripts/clock_gates.py`` counted a queue macro's gate as a gate on
+       that instance's state, so losing a cursor gate would not fail it.
+     - low
+     - A gate that clocks no register is not counted as one.
+     - ``make lp-gates-bad`` (in CI).
+     - Fixed: instance 0's cursor gate renamed out of its unit fails the
+       count.
+   * - P-7
+     - The gates were to be moved 1 um outside their macro's edge, inside
+       the rows' 2.5 um halo, where there are no rows (the semaphore
+       channel holds about 1.1 um of rows, the queue channels about 7 um).
+     - low
+     - Each gate goes to the first site outside the halo, and ``make
+       lp-gate-report`` gives each gate's distance from its pin.
+     - ``make lp-gate-report`` on each trial.
+     - Fixed: after placement the farthest gate stands 11.4 um from its pin
+       (``u_sem_ram[1]``, in the semaphore channel), lp-t1.

@@ -1187,32 +1187,115 @@ instance), where the macros would otherwise draw 4.6 mW.
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
 
-- Places: after global placement each of the 16 gates is moved 1 um
-  outside its macro's edge at the height of the clock pin that it drives
-  (the pins are on the macro's west edge in the LEF, east where the macro
-  is mirrored), and the detailed placer legalises it there. The net from
-  the gate to the macro is a few microns long.
+The plan as first written was reviewed before the first placement
+(KLADNO-CES design review, Low-power derivative); the items below are the
+plan after its findings.
+
+- Cell: the kit's ``ICGx8DC`` (``ces_macro_clock_gate``). A macro clock pin
+  is 25 fF; an ``ICGx1`` drives it in 184 ps with 357 ps of slew at SS,
+  beyond the macros' 227 ps limit, and the flow may not resize clock gates
+  (``ICG*`` is in its list of cells not to use), so the cell is chosen in
+  the RTL.
+- Places: after global placement each of the 16 gates is moved to the
+  first site outside its macro's rows halo (``MACRO_ROWS_HALO_X``,
+  2.5 um), at the height of the clock pin that it drives (the pins are on
+  the macro's west edge in the LEF, east where the macro is mirrored), and
+  the detailed placer legalises it there. ``make lp-gate-report`` reports,
+  on a saved stage, each macro clock pin with its gate, the clock buffers
+  between them and the gate's distance from the pin, and fails on a macro
+  clock pin without a gate of its own (``make lp-gates-bad`` shows it
+  failing).
 - Clock tree: the tree builder treats each gate's clock pin as a sink of
-  the register tree and the gated net as a tree of its own with one sink.
-  Release 1.0 asks the tree for the macros' lead of ``MACRO_CLOCK_LEAD``
-  (50 ps at SS) on their clock pins; behind a gate, the lead is asked of
-  the gate's clock pin, longer by ``LP_GATE_DELAY`` (35 ps, the kit's
-  ICGx1 at SS from a 40 ps clock slew into a few femtofarads), so that the
-  macro pin's arrival stays where release 1.0 put it. The arrival at each
-  macro pin against the registers' mean is reported after the tree and
-  judged there.
+  the register tree and puts one ``BUFx12`` behind each gate, as it does
+  behind the 112 register gates. Release 1.0 asks the tree for the macros'
+  lead of ``MACRO_CLOCK_LEAD`` (50 ps at SS) on their clock pins
+  (``flow/macro_clocks.tcl``); the derivative keeps that request on the
+  macro pins behind the gates, and the tree builds it through the gate and
+  its buffer, since it counts the time through the design's own gates. A
+  request on the gate's clock pin instead would have left the macro pins
+  timed as ideal in the flow.
 - Enable timing: each enable must reach its gate a latch setup before the
-  gate's clock, which arrives about 85 ps ahead of the registers at SS: the
-  enable paths (queue write or cursor load selection; lookup grant or TLB
-  state; semaphore record or retirement; completion stage valid bits) are
-  read at placement by class of path.
+  gate's clock, which arrives ahead of the macro pin by the gate and its
+  buffer: the enable paths (queue write or cursor load selection; lookup
+  grant or TLB state; semaphore record or retirement; completion stage
+  valid bits) are read at placement by class of path. On the synthesized
+  netlist at SS with ideal wires the tightest are the count macros' read
+  gates, through the completion round robin to ``s0_inst[2]``.
 - Hold into the macros: the macros need 50 ps of hold at every input; with
-  the macro pins' arrival unchanged, the hold buffers are expected near the
+  the macro pins' lead kept, the hold buffers are expected near the
   compact's count (850), counted at each trial.
 - Power grid and IR drop: the compact's grid; the current falls with the
   power, so the drop is expected below the compact's 2.21 / 2.32%.
 - Spare set: the compact's islands, unchanged; the gates take no spare
   cells.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+Of the compact's 13,103 flip-flops (4.4 mW with their leakage) 10,200 are
+behind its 112 register gates; the tree's buffers draw 3.0 mW, of which
+1.2 mW clock the 2,883 ungated flip-flops and 0.9 mW are trunk buffers.
+The ungated flip-flops were grouped by RTL register and enable from the
+compact's final netlist (each flip-flop's clock traced back through the
+tree to a gate or the root; each enable found from the logic in front of
+its D pin), with the enable's duty from the same run's activity, and the
+saving of a new gate estimated as the group's clock-pin power and leaf
+buffer share times the share of cycles without the enable, less the gate's
+own power, the load of its clock pin and a buffer behind it. The largest
+groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (unit)
+     - Flip-flops
+     - Enable duty
+     - Estimated saving, mW
+   * - ``fault_entry`` (``u_cpl``)
+     - 440
+     - 0
+     - 0.61
+   * - ``rsp_queue_q`` (``u_tlb``)
+     - 264
+     - 0
+     - 0.36
+   * - ``sem_entry`` (``u_cpl``)
+     - 230
+     - 0
+     - 0.32
+   * - ``refill_*_q`` (``u_tlb``)
+     - 62
+     - 0
+     - 0.09
+   * - queue pointers (``u_dq``, three registers)
+     - 168
+     - 0.01 to 0.17%
+     - 0.21
+   * - TLB miss entries, oldest tags, chunker valid bits, arbiter
+     - 136
+     - 0 to 6%
+     - 0.15
+   * - semaphore, MMU request and fault port registers
+     - 294
+     - 100%
+     - none
+   * - Fifteen largest groups
+     - 1,618
+     -
+     - 1.58
+
+No register gating is added. The fifteen largest groups would save about
+1.6 mW, 1.7% of the compact's power, against a goal that the macro gates
+are expected to meet with about 4 mW to spare; and each group has a reason
+against it: the three queues are idle only because the drawn workload has
+no faults, MMU responses or back-pressure, ``fault_entry`` holds the
+registers that revision C's metal change keeps, ``sem_entry``'s enable
+runs through ``sem_ready`` (590 ps of input delay) and the chunker's valid
+bits through ``eng_chunk_ready`` (470 ps), the refill, pointer and oldest
+tag enables are 9 to 15 gate levels deep, and the port registers reload in
+every idle cycle, which the interface would have to allow before they
+could be narrowed. The estimate rests on one workload window and has no
+timing analysis of the new gates.
 
 Each trial is judged at placement and global route (timing by class of
 path, the gates' places, congestion), and each routed trial by sign-off's

@@ -1005,9 +1005,12 @@ the typical corner, with the requirements' fixed macro estimates added
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
 
-Each macro's wrapper puts one clock gate (``ces_clock_gate``, the kit's
-``ICGx1``, as for the per-engine and per-instance gates) in front of each
-clock pin of its macro: 16 gates. A gate's enable is the macro's own chip
+Each macro's wrapper puts one clock gate (``ces_macro_clock_gate``, the
+kit's ``ICGx8DC``) in front of each clock pin of its macro: 16 gates. A
+macro clock pin is a 25 fF load, which the kit's ``ICGx1`` of the
+per-engine and per-instance gates drives with about 357 ps of slew at SS,
+beyond the macros' 227 ps limit; the ``ICGx8DC`` drives it with about
+50 ps. A gate's enable is the macro's own chip
 enable (or port enable) of the same cycle, which the macro also keeps on
 its ``ce_in`` (``ren_in``, ``wen_in``) pin: the gate passes the next rising
 edge exactly when the macro reads or writes at that edge.
@@ -1038,13 +1041,16 @@ edge exactly when the macro reads or writes at that edge.
      - ``s1_valid && s1_inst[2] == k``
      - the cycle after, the new count word is written
 
-- Read data: each macro's read data hold until its next read (the models
-  of ``rtl/models`` and the macros' own behaviour at a stopped clock). The
-  RTL takes a read's data in the cycle after it (the TLB's tag compare, the
-  count update with its bypass register, the semaphore record, the cursor
-  loader), and where it takes them later, no other access of that macro
-  comes between; a stopped clock keeps them as a running clock with the
-  enable low does.
+- Read data: each macro's read data hold until its next read, through
+  writes too (the models of ``rtl/models``; the same is assumed of the
+  macros at a stopped clock). The RTL takes a queue, TLB or count read's
+  data in the cycle after it (the cursor loader, the TLB's tag compare, the
+  count update with its bypass register). The semaphore port is the one
+  place that takes them later: while it is idle it reloads its registers
+  from the last record read in every cycle, through later record writes,
+  so what an idle port shows rests on the semaphore macros holding their
+  read data through writes, as in the compact derivative. A stopped clock
+  keeps the read data as a running clock with the enable low does.
 - Scan: each gate's test enable is ``scan_en``. In scan shift every gate
   passes every edge, as the ungated clock did; the macros are not on the
   chains and their contents are not tested by scan. In capture
@@ -1053,21 +1059,30 @@ edge exactly when the macro reads or writes at that edge.
 - Reset: reset is synchronous. Each enable is a function of registers that
   reset clears (the write and read requests, the TLB's state, the
   completion stages' valid bits, the retirement handshake), so from the
-  first clock edge in reset every enable is known and low, except the TLB's,
-  whose clear of the macros starts as reset ends. Before that first edge
-  the gates may pass an unknown edge to a macro whose contents no function
-  reads before writing them.
+  first clock edge in reset every enable is known: low, except the TLB's,
+  which is high throughout reset, since the TLB's clear state writes the
+  macros in every cycle of it. Before that first edge the gates may pass an
+  unknown edge to a macro whose contents no function reads before writing
+  them. The project's four-state reset check requires the 16 enables known
+  from its third cycle on.
 - Timing: each gate stands beside its macro's clock pin. Release 1.0 clocks
   each macro ahead of its registers (Timing plan); behind a gate, the gate's
   clock pin takes that lead plus its own delay, so the macro pin keeps it.
   The enable is timed at the gate: at SS it has the period less the gate's
   lead and its latch setup. Hold at every macro input is timed against the
   gated clock as before, at 50 ps.
-- Checks: each wrapper asserts that, out of reset and outside scan shift,
-  every edge of a gated macro clock comes with the macro's enable
-  (``macro_clock_on_access``, ``read_clock_on_read``,
-  ``write_clock_on_write``). A gate held open changes only power, which no
-  port shows: the bench sees it through these assertions.
+- Checks: a gate held open, or a macro enable held high, changes only
+  power, which no port shows. Each wrapper asserts that, out of reset and
+  outside scan shift, every edge of a gated macro clock comes with the
+  macro's enable (``macro_clock_on_access``, ``read_clock_on_read``,
+  ``write_clock_on_write``), and each unit asserts that the enable at its
+  wrapper is an access of that macro, from the signals that request it
+  (``queue_enable_on_access``, ``tlb_enable_on_access``,
+  ``sem_enable_on_access``, ``count_read_on_completion``,
+  ``count_write_on_update``). The bench runs them; sign-off's planted
+  faults hold one queue's gate open and one queue's enable high. An enable
+  held high in the logic ahead of those requesting signals is not seen by
+  them; its only sign is power.
 
 Register gating
 ~~~~~~~~~~~~~~~

@@ -113,3 +113,12 @@ fails = "bench"
 name = "queue_gate_held_open"
 build = "make lp-source && patch -p1 -d build/lp/src < lp/faults/queue_gate_held_open.patch"
 fails = "bench"
+
+# a queue macro's enable held high at its wrapper: the macro and its gate
+# both see it, so only power differs; the bench must fail on the queue
+# unit's assertion that the wrapper's enable is a write or a read of that
+# queue
+[[fault]]
+name = "queue_enable_held_high"
+build = "make lp-source && patch -p1 -d build/lp/src < lp/faults/queue_enable_held_high.patch"
+fails = "bench"
