@@ -207,8 +207,12 @@ runs/kladno_ces_lp.png: $(LP_FLOW_BUILD)/6_final.def flow/final_picture.tcl
 	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(LP_THREADS) flow/final_picture.tcl > $(LP_LOGS)/final_picture.log
 	ls -l $@
 
+# the 16 macro clock gates framed in red
+LP_GATE_MARK := ^u_(dq|tlb|cpl)\.gen_\w+\[[0-9]\]\.u_\w+_ram\.u_(clock|read|write)_gate\.
+
 runs/kladno_ces_lp_units.png: $(LP_FLOW_BUILD)/6_final.def scripts/unit_picture.py
-	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH)
+	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH) \
+	  --mark '$(LP_GATE_MARK)' --mark-label 'macro clock gates'
 	ls -l $@
 
 # a trial's placed cells by unit for its run record: make lp-trial-picture TRIAL=t1
@@ -218,7 +222,8 @@ LP_TRIAL_STAGE ?= 3_place
 
 lp-trial-picture:
 	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $(LP_FLOW_BUILD)/$(LP_TRIAL_STAGE).def \
-	  --config flow/config.mk --png runs/lp-$(TRIAL).png --width $(FLOW_UNITS_WIDTH)
+	  --config flow/config.mk --png runs/lp-$(TRIAL).png --width $(FLOW_UNITS_WIDTH) \
+	  --mark '$(LP_GATE_MARK)' --mark-label 'macro clock gates'
 	ls -l runs/lp-$(TRIAL).png
 
 # the macro clock gates on a saved stage: each macro clock pin behind a gate

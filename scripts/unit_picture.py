@@ -25,6 +25,7 @@ CLOCK_TREE = ("clock tree", r"clkbuf_|clkload|mmu_pin_clock", "#000000")
 SPARE = ("spare cells", r"spare_", "#f0e442")
 OTHER = ("unassigned", None, "#b0b0b0")
 MACRO_COLOUR = "#404040"
+MARK_COLOUR = "#ff0000"
 OUTLINE_COLOUR = "#808080"
 
 
@@ -106,7 +107,7 @@ def colour(text):
     return int(text.lstrip("#"), 16)
 
 
-def draw(placed, library, units, cells, path, width):
+def draw(placed, library, units, cells, path, width, marked=(), mark_label=""):
     target = db.Layout()
     target.dbu = 0.001
     top = target.create_cell("units")
@@ -135,6 +136,7 @@ def draw(placed, library, units, cells, path, width):
     macro_layer = target.layer(100, 0)
     outline_layer = target.layer(101, 0)
     text_layer = target.layer(102, 0)
+    mark_layer = target.layer(103, 0)
 
     for cell in cells:
         component = placed.components[cell]
@@ -152,6 +154,13 @@ def draw(placed, library, units, cells, path, width):
             top.shapes(macro_layer).insert(outline)
             top.shapes(macro_layers[units.get(name, OTHER[0])]).insert(outline)
 
+    # marked cells: a frame 2 um around each
+    for cell in marked:
+        component = placed.components[cell]
+        width_um, height_um = library.size[component.master]
+        top.shapes(mark_layer).insert(box(component.x - 2.0, component.y - 2.0, component.x + width_um + 2.0,
+                                          component.y + height_um + 2.0))
+
     die_lx, die_ly, die_ux, die_uy = placed.die
     top.shapes(outline_layer).insert(db.Path([db.Point(um(die_lx), um(die_ly)), db.Point(um(die_ux), um(die_ly)),
                                               db.Point(um(die_ux), um(die_uy)), db.Point(um(die_lx), um(die_uy)),
@@ -160,11 +169,14 @@ def draw(placed, library, units, cells, path, width):
     # legend to the right of the die
     key = 6.0
     left = die_ux + 8.0
-    for index, (label, fill) in enumerate(legend + [("macros, hatched by unit", None)]):
+    marks = [(mark_label, "mark")] if marked else []
+    for index, (label, fill) in enumerate(legend + [("macros, hatched by unit", None)] + marks):
         lower = die_uy - (index + 1) * (key + 5.0)
         shape = box(left, lower, left + key, lower + key)
         if fill is None:
             top.shapes(macro_layer).insert(shape)
+        elif fill == "mark":
+            top.shapes(mark_layer).insert(shape)
         else:
             top.shapes(layers[label]).insert(shape)
         text = db.Text(label, db.Trans(db.Point(um(left + key + 3.0), um(lower + key / 2.0))), um(4.0), 0)
@@ -191,6 +203,7 @@ def draw(placed, library, units, cells, path, width):
     show("100/0@1", MACRO_COLOUR, 1, 2)
     show("101/0@1", OUTLINE_COLOUR, 1, 2)
     show("102/0@1", "#000000", 1, 0)
+    show("103/0@1", MARK_COLOUR, 1, 3)
     view.max_hier()
 
     extent = db.DBox(die_lx - 2.0, die_ly - 2.0, left + 90.0, die_uy + 2.0)
@@ -204,6 +217,8 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--mark", help="regular expression of instance names to frame")
+    parser.add_argument("--mark-label", default="marked cells", help="legend entry of the framed cells")
     arguments = parser.parse_args()
 
     config = layout.read_config(arguments.config)
@@ -215,7 +230,13 @@ def main():
     counts = Counter(units[cell] for cell in cells)
     for label, pattern, fill in UNITS + (CLOCK_TREE, SPARE, OTHER):
         print("  %-18s %6d" % (label, counts[label]))
-    draw(placed, library, units, cells, arguments.png, arguments.width)
+    marked = []
+    if arguments.mark:
+        marked = sorted(cell for cell in cells if re.search(arguments.mark, layout.plain_name(cell)))
+        if not marked:
+            sys.exit("no cell matches --mark %s" % arguments.mark)
+        print("  %-18s %6d framed" % (arguments.mark_label, len(marked)))
+    draw(placed, library, units, cells, arguments.png, arguments.width, marked, arguments.mark_label)
     print("picture: %s" % arguments.png)
     return 0
 
