@@ -1301,3 +1301,50 @@ Each trial is judged at placement and global route (timing by class of
 path, the gates' places, congestion), and each routed trial by sign-off's
 power check run alone (``--only`` with its own ``--out``), class by class
 and by unit from ``power/instances.tsv``.
+
+Result
+~~~~~~
+
+Run ``signoff-lp-4899bf4`` (commit ``4899bf4``) signed off the layout with
+SIGNOFF PASS; it is the first layout after the review, run ``lp-t1``, whose
+sign-off differed only by the record check that a first run cannot pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die and core
+     - the compact derivative's: 254.232 x 171.180 um, core 250.128 x
+       166.860 um; pins and outline held by sign-off's ``frozen`` table
+   * - Utilisation: after placement, after routing
+     - 63.38%, 64.23% (the compact's 63.31%, 63.91%)
+   * - Macro clock gates
+     - 16 ``ICGx8DC``, each 2.7 to 11.4 um from its macro's clock pin
+       after placement, with one ``BUFx12`` behind each after the tree;
+       the macro pins lead their driving registers by 42.0 to 57.6 ps at SS
+       after the tree
+   * - Global route
+     - 125 tracks over capacity (the compact's 193); detailed route 0
+       violations
+   * - Cells
+     - 60,927 placed and 730 spare; 1,320 clock buffers (the compact's
+       799; the added ones are leaves behind the register gates), 870 hold
+       buffers; SLVT 4.2%
+   * - Timing
+     - setup +58.6 ps at SS; hold +23.6 / +13.3 / +3.7 ps at SS / TT /
+       FF; shift +6,408 ps; port registers 15.9 ps from the mean arrival
+   * - Drop and power
+     - 1.79% on VDD, 1.76% on VSS (the compact's 2.21 and 2.32%); 66.8 mW on the drawn
+       workload, 29.0% below the compact's 94.0 mW (estimates)
+
+The saving by class, by unit and by macro, with each macro's enable duty
+and clock-pin transitions, is in the run's record; the clock class rose by
+0.14 mW with the added leaves, and every other class but the macros' moved
+by less than 0.03 mW.
+
+.. image:: ../runs/kladno_ces_lp_units.png
+
+The picture (``make runs/kladno_ces_lp_units.png``) colours the placed
+cells of the signed-off layout by unit as above and frames the 16 macro
+clock gates in red.

@@ -380,6 +380,29 @@ sign-off's within 0.8 ps, in both modes at every corner, with no endpoint
 unconstrained; the 20 spare flip-flops' clock pins, tied low, are the only
 unclocked register pins.
 
+The low-power derivative
+------------------------
+
+The low-power derivative is a drop-in for the compact derivative's slot:
+the same die, core, pin shapes, pin order and constraint files, and the
+same function and cycle behaviour at the ports. What differs inside is a
+clock gate in front of each macro clock pin (KLADNO-CES specification, The
+low-power derivative), so that a parent sees the same interface and about
+27 mW less power on the drawn workload. The gates' test enable is
+``scan_en``: in scan shift every macro is clocked, as in the compact
+derivative. A parent that runs its own power analysis of the block should
+take the macros' power from its own memory views, since the saving here
+rests on the abstract views' energy at every clock edge.
+
+``make views`` writes the derivative's views into ``build/views/lp`` by
+the same scripts, and ``make views-check`` checks them against the
+derivative's last sign-off run. On its views, checked against run
+``lp-t1``'s sign-off (the same final DEF as run ``signoff-lp-4899bf4``),
+each of the four worst slacks agreed with sign-off's within 0.3 ps, in
+both modes at every corner, with no endpoint unconstrained; the 20 spare
+flip-flops' clock pins, tied low, are again the only unclocked register
+pins.
+
 Estimates
 ---------
 

@@ -265,3 +265,14 @@ lp-gates-bad: lp-place
 	! $(FLOW_PYTHON) scripts/clock_gates.py --def $(LP_GATES_BAD)/no_cursor_gate.def > $(LP_GATES_BAD)/clock_gates.log
 	grep -x 'no clock gate on instance 0: ^u_dq\\.gen_queue\\\[(\\d+)\\\]\\.' $(LP_GATES_BAD)/clock_gates.log
 	@echo "lp-gates-bad: both checks fail on their bad case alone"
+
+# setup slack at SS of the TLB lookup on the derivative's final layout, by
+# the flow's extraction in one session (an estimate, as for the others)
+.PHONY: lp-tlb-path
+
+lp-tlb-path:
+	REPORT_LIBS="$(call flow_corner_libs,SS)" REPORT_ODB=$(LP_RESULTS)/6_final.odb \
+	  REPORT_SDC=$(abspath $(LP_SDC_FUNC)) REPORT_SPEF=$(abspath $(LP_DIR)/tlb_path.spef) \
+	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(ASAP7_DIR) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
+	  $(LP_PNR_SCRIPT) scripts/tlb_path.tcl > $(LP_DIR)/tlb_path.txt
+	grep '^tlb ' $(LP_DIR)/tlb_path.txt

@@ -57,3 +57,5 @@ release-0993934-eco,91c8424,release sign-off,22.8,0.0,8.4,not measured,0,9416.2
 release-0993934-grade,91c8424,release sign-off,9.0,0.0,1.3,not measured,0,9284.9
 release-0993934-revc,91c8424,release sign-off,9.5,0.0,1.1,not measured,0,9284.9
 release-0993934-compact,05921ed,release sign-off,51.5,0.0,7.0,not measured,0,9297.4
+lp-t1,cade01d,sign-off (no record),58.6,0.0,3.7,125,0,9430.0
+signoff-lp-4899bf4,4899bf4,sign-off,58.6,0.0,3.7,125,0,9430.0

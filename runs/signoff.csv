@@ -106,3 +106,24 @@ kladno_ces_eco,setup_slack_ns,0.022776
 kladno_ces_eco,synth_cells,52585
 kladno_ces_eco,timed_endpoints,60420
 kladno_ces_eco,wire_length_um,637937
+kladno_ces_lp,bench_cpl_to_sem_cycles,5
+kladno_ces_lp,bench_cycles,240997
+kladno_ces_lp,bench_cycles_per_chunk,2
+kladno_ces_lp,bench_head_to_chunk_cycles,8
+kladno_ces_lp,bench_rounds,40
+kladno_ces_lp,bench_share_error_pct,0.687
+kladno_ces_lp,bench_window_cycles,216936
+kladno_ces_lp,bench_window_end_ns,270237
+kladno_ces_lp,bench_window_start_ns,15119.8
+kladno_ces_lp,cell_area_um2,9429.95
+kladno_ces_lp,core_area_um2,41736.4
+kladno_ces_lp,die_area_um2,43519.4
+kladno_ces_lp,excepted_endpoints,0
+kladno_ces_lp,exceptions,2
+kladno_ces_lp,hold_slack_ns,0.003699
+kladno_ces_lp,period_ns,1.176
+kladno_ces_lp,power_mw,66.7891
+kladno_ces_lp,setup_slack_ns,0.058605
+kladno_ces_lp,synth_cells,52268
+kladno_ces_lp,timed_endpoints,60452
+kladno_ces_lp,wire_length_um,704822

@@ -19,17 +19,23 @@ cells and the gates that the change frees: no cell added, removed, moved or
 resized. The compact derivative is revision C's function at 850 MHz, laid
 out anew in an outline 12.67% smaller than release 1.0's, with release
 1.0's pin edges and pin order, for a chip floorplan that gives the block
-less area.
+less area. The low-power derivative is the compact derivative with a clock
+gate in front of each of the 16 macro clock pins, in the compact's die and
+pin shapes: each macro is clocked only in the cycles that read or write
+it, which takes the drawn workload's power from 94.0 to 66.8 mW (29% less).
 
-![Routed layout of the compact derivative](runs/kladno_ces_compact.png)
+![Routed layout of the low-power derivative](runs/kladno_ces_lp.png)
 
-![Placed cells of the compact derivative by unit](runs/kladno_ces_compact_units.png)
+![Placed cells of the low-power derivative by unit, macro clock gates framed](runs/kladno_ces_lp_units.png)
 
-The pictures are the routed block of the compact derivative from run
-`signoff-compact-7469017` and its placed cells coloured by unit, the spare
-cells in yellow: the two TLB macros as a step on the west, the eight
+The pictures are the routed block of the low-power derivative from run
+`signoff-lp-4899bf4` and its placed cells coloured by unit, the spare cells
+in yellow and the 16 macro clock gates framed in red beside the clock pins
+of their macros: the two TLB macros as a step on the west, the eight
 descriptor-queue macros in facing pairs, the semaphore and count macros on
-the east, and the chunkers along the engine ports on the south.
+the east, and the chunkers along the engine ports on the south, as in the
+compact derivative (`runs/kladno_ces_compact.png` and
+`runs/kladno_ces_compact_units.png`, run `signoff-compact-7469017`).
 `runs/kladno_ces_1ghz.png` and `runs/kladno_ces_1ghz_units.png` show the
 routed block of the 1 GHz grade from run
 `signoff-grade-7422def`: the TLB macros on the west edge, the eight
@@ -54,34 +60,37 @@ with the patch `revc/rtl.patch`, taken in metal on the grade's final
 layout by `revc/` and signed off against the grade's limits in run
 `signoff-revc-7ebeb11` (commit `7ebeb11`). The compact derivative is
 revision C's RTL at 850 MHz, laid out by `compact/` and signed off against
-its own limits in run `signoff-compact-7469017` (commit `7469017`). Every
-figure below comes from those five runs unless another run is named.
+its own limits in run `signoff-compact-7469017` (commit `7469017`). The
+low-power derivative is the compact derivative's RTL with `lp/rtl.patch`,
+laid out by `lp/` and signed off against its own limits in run
+`signoff-lp-4899bf4` (commit `4899bf4`). Every figure below comes from
+those six runs unless another run is named.
 
-| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 | SIGNOFF PASS (30 checks); at `--release` in release 1.3 |
-| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps | +51.5 ps (1.176 ns) |
-| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps | +17.4 / +14.9 / +7.0 ps |
-| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps | +6,407 ps |
-| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met | met (release 1.0's) |
-| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 9.5 ps |
-| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells | 52,738 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,662 synthesized, 60,377 placed and 730 spare cells (20 flip-flops) |
-| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 5.1% (`make compact-figures`) |
-| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% | 1.5:1, 60% at start (review row K-8): die 254.232 x 171.180 um (43,519.4 um2, goal at most 43,850), core 250.128 x 166.860 um; 12.67% below release 1.0's die; 59.95% at start, 63.31% placed, 63.91% after routing |
-| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | | 0 placed or sized; 13 of 252 spares and 8 freed gates wired in, 61 nets routed again (sign-off: 67 nets rerouted) |  |
-| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the shorter edges |
-| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed |
-| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 850 |
-| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) | M2 to M7; M8 and M9 power only |
-| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 2.32% (estimate) |
-| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 94.0 mW (estimate) |
-| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
-| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% | 0.687% |
-| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 | 8 |
-| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 | 5 |
-| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) | 55.3 ps at `lookup_write_ok_q` with the read check (estimate) | +195.0 ps at `lookup_ppn_q`, +255.2 ps at `lookup_write_ok_q` (flow's extraction, estimate) |
-| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 | 28 / 20 |
+| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) | Low-power derivative (macro clocks gated) |
+|---|---|---|---|---|---|---| --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 | SIGNOFF PASS (30 checks); at `--release` in release 1.3 | SIGNOFF PASS (31 checks) |
+| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps | +51.5 ps (1.176 ns) | +58.6 ps (1.176 ns) |
+| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps | +17.4 / +14.9 / +7.0 ps | +23.6 / +13.3 / +3.7 ps |
+| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps | +6,407 ps | +6,408 ps |
+| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met | met (release 1.0's) | met (release 1.0's) |
+| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 9.5 ps | 15.9 ps |
+| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells | 52,738 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,662 synthesized, 60,377 placed and 730 spare cells (20 flip-flops) | 52,268 synthesized, 60,927 placed and 730 spare cells (20 flip-flops); 16 macro clock gates |
+| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 5.1% (`make compact-figures`) | 4.2% (`make lp-figures`) |
+| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% | 1.5:1, 60% at start (review row K-8): die 254.232 x 171.180 um (43,519.4 um2, goal at most 43,850), core 250.128 x 166.860 um; 12.67% below release 1.0's die; 59.95% at start, 63.31% placed, 63.91% after routing | the compact's die and core (43,519.4 um2); 63.38% placed, 64.23% after routing |
+| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | | 0 placed or sized; 13 of 252 spares and 8 freed gates wired in, 61 nets routed again (sign-off: 67 nets rerouted) |  |  |
+| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the shorter edges | the compact's pin shapes and outline (sign-off `frozen`, `pins`, `outline`) |
+| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed |
+| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 850 | 870 |
+| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) | M2 to M7; M8 and M9 power only | M2 to M7; M8 and M9 power only |
+| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 2.32% (estimate) | 1.79% (estimate) |
+| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 94.0 mW (estimate) | 66.8 mW (estimate; goal at most 70.5 mW), 29.0% below the compact's |
+| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
+| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% | 0.687% | 0.687% |
+| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 |
+| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
+| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) | 55.3 ps at `lookup_write_ok_q` with the read check (estimate) | +195.0 ps at `lookup_ppn_q`, +255.2 ps at `lookup_write_ok_q` (flow's extraction, estimate) | +266.3 ps at `lookup_ppn_q`, +423.4 ps at `lookup_write_ok_q` (`make lp-tlb-path`, flow's extraction, estimate; the compact's layout reads +243.5 and +375.4 ps by the same script) |
+| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 | 28 / 20 | 30 / 20 |
 
 The sustained workload (`+test=workload +seed=1`) draws transfer lengths,
 page-crossing offsets, every chunk size, weights from 1 to 15 and completion
@@ -93,6 +102,33 @@ release 1.0's because regrouping the scan chains by clock leaf removed most
 of the hold buffers on scan links. Run records are in `runs/`, with the
 table of runs in `runs/runs.csv` and the recorded sign-off figures of the
 three configurations in `runs/signoff.csv`.
+
+## Power of the low-power derivative
+
+From run `signoff-lp-4899bf4` against the compact derivative's run
+`signoff-compact-7469017`, both on the drawn workload's window at the
+typical corner, with the requirements' fixed macro estimates (43.0 mW) in
+both (`python3 lp/power_report.py`, record `runs/signoff-lp-4899bf4.rst`):
+
+| Class, mW | Compact derivative | Low-power derivative | Difference |
+|---|---|---|---|
+| Total (`power_mw`) | 94.04 | 66.79 | -27.25 (-29.0%; goal at most 70.5) |
+| Internal | 43.19 | 15.95 | -27.24 |
+| Switching | 6.00 | 5.99 | -0.01 |
+| Leakage | 1.85 | 1.85 | 0.00 |
+| Clock tree | 2.98 | 3.11 | +0.14 |
+| Sequential | 4.68 | 4.66 | -0.02 |
+| Combinational | 4.94 | 4.95 | +0.02 |
+| Macros (with the fixed estimates) | 81.45 | 54.06 | -27.39 |
+
+The saving is the macros' clock pins: the eight queue macros fall from
+19.33 to 1.07 mW of their own views, the two count and two semaphore
+macros from 14.25 to 5.13 mW, and the two TLB macros, read in every cycle
+of the window, stay at 4.87 mW. It rests on the macros' abstract views,
+which charge 1.345 pJ at every clock edge whatever the enables: a compiled
+memory's power with its clock running and its enable low would differ, and
+so would the saving. No register gating was added beyond the compact's
+(KLADNO-CES floorplan, Low-power derivative, Register gating).
 
 ## Status
 
@@ -170,26 +206,52 @@ Closed:
   `signoff-compact-7469017` with pin order kept against the frozen design;
   both planted faults of the read check are caught, and the scan flush and
   four-state check pass on it.
+- The low-power derivative is specified (KLADNO-CES specification, The
+  low-power derivative: each macro clock gate, its enable, test enable and
+  value at reset), its plan reviewed before its first placement (rows P-1
+  to P-7 of the design review: gates strong enough for a 25 fF macro clock
+  pin, the macros' lead kept on their pins, assertions in the units as well
+  as the wrappers, the four-state check on the 16 enables), and laid out by
+  `lp/` with the compact derivative's stages: 66.8 mW on the drawn
+  workload, 29.0% below the compact's 94.0 mW, with the compact's die, core
+  and pin shapes held by sign-off's `frozen` table. SIGNOFF PASS in run
+  `signoff-lp-4899bf4`; the bench figures are the compact's; both planted
+  faults of the read check and two power-only faults (a queue's gate held
+  open, a queue's enable held high) are caught; the scan flush and the
+  four-state check pass on it.
+- The four-state check requires the 16 macro enables known from its third
+  cycle and names every failed assertion, on all six designs (28 results
+  each); `make xcheck-enable-bad` and `make lp-gates-bad` show its and the
+  gate checks' bad cases failing.
 - Revision C's routing stage fails on a held net with a wire taken away
   and on a planted short (`make revc-route-bad`, run `revc-route-bad`), and
   the four-state check's MMU model holds a read-denied page, which revision
   C and the compact derivative report with code 4.
 - `make signoff` runs the five designs' sign-off runs in two lanes side by
   side and records each run's time and peak memory.
-- The hand-off views of the ECO, of the grade, of revision C and of the compact derivative (`make views`): GDS,
+- The hand-off views of the ECO, of the grade, of revision C, of the compact derivative and of the low-power derivative (`make views`): GDS,
   abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a plain SDC of
   each mode and corner that loads in a plain timing session
   (`make views-check`).
 
 Open, and not signed off beyond what sign-off reads:
 
-- `make signoff` as committed (the five designs in its default two lanes)
-  was not run whole from a clean clone: the release ran the four released
-  designs in one lane, and the compact derivative's layout and sign-off
-  beside it in the same clone after an update that changed only the
-  derivative's files (run `release-0993934`). Two sign-off runs side by side
-  peaked at 35.0 GB of the machine's 47 GB, each run's own processes at
-  about 19 GB.
+- The low-power derivative's saving rests on the macros' abstract views,
+  which charge every clock edge whatever the enables; a compiled memory's
+  idle-clock power would differ, and so would the saving. The same views'
+  read data hold through writes and at a stopped clock, which the
+  semaphore port's idle registers rely on (review row P-4); a memory
+  compiled for the block must be checked for both.
+- A macro enable held high in the logic ahead of the signals that the
+  units' assertions name changes only power, and only the power figure
+  shows it (KLADNO-CES specification, The low-power derivative, Checks).
+- No register gating was added to the low-power derivative: the fifteen
+  largest ungated groups with an enable would save about 1.6 mW by an
+  estimate from one workload window, with no timing analysis of their
+  enables (KLADNO-CES floorplan, Low-power derivative, Register gating).
+- The low-power derivative's hold slack at FF is +3.7 ps, about 3 ps below
+  the compact's; its TLB lookup slack in the table is the flow's
+  extraction, not sign-off's.
 
 - The compact derivative's detailed routing was started with the global
   router reporting 193 tracks over capacity (0.2% of the die above 100%,
@@ -251,22 +313,24 @@ the specification's limits in `signoff/kladno_ces.limits.toml`, and in
 (revision C) with the grade's limits in
 `signoff/kladno_ces_1ghz.limits.toml`, and in
 `signoff/kladno_ces_compact.toml` with the compact derivative's limits in
-`signoff/kladno_ces_compact.limits.toml`),
+`signoff/kladno_ces_compact.limits.toml`, and in `signoff/kladno_ces_lp.toml`
+with the low-power derivative's limits in `signoff/kladno_ces_lp.limits.toml`),
 OpenROAD-flow-scripts with the ASAP7 platform at `$FLOW_HOME`, `openroad`,
 OpenSTA (`sta`), Verilator, and the four tools that `tools/README.rst`
 lists with their versions and steps.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL. The grade's function checks, flow through placement, floorplan check, early check and proof, revision C's function checks, and the compact derivative's flow through placement with its floorplan check, that check's bad case and the early check, run beside release 1.0's |
+| `make ci` | The test command: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the floorplan, kept-register, scan-flush and four-state checks, each with its bad case; the early constraint check; the proof of the placed netlist against the RTL. The grade's function checks, flow through placement, floorplan check, early check and proof, revision C's function checks, the compact derivative's flow through placement with its floorplan check, that check's bad case and the early check, and the low-power derivative's four-state bad cases of the macro enables, flow through placement, floorplan check, gate checks' bad cases and early check, run beside release 1.0's |
 | `make synth` | Netlist, cell count and timing by class in `build/synth` |
 | `make place`, `make eco` | The frozen design's layout flow to placement, and to the routed and repaired block |
 | `make eco-layout` | Revision B as an ECO on the frozen design's routed database, in `build/eco` (`make eco-report` for its figures) |
 | `make grade-synth`, `make grade-place`, `make grade-layout` | The 1 GHz grade's synthesis, layout flow to placement, and to the routed block with its ECO stages, in `build/grade_1ghz` |
 | `make revc-layout` | Revision C in metal on the grade's routed database, in `build/revc` (`make revc-report`, `make revc-timing`, `make revc-classes`, `make revc-correlation` for its figures and timing) |
 | `make compact-layout` | The compact derivative's synthesis and layout flow to the routed block with its ECO stages, in `build/compact` (`make compact-place-check`, `make compact-band`, `make compact-classes`, `make compact-figures` for its checks and figures) |
-| `make signoff` | The five designs' layouts, then their whole sign-off runs in two lanes side by side (`scripts/signoff_lanes.sh`: the compact derivative, the frozen design and the ECO in one, the grade and revision C in the other, 7 threads each), then the own checks on each; `SIGNOFF_ARGS=--release` for the release bars |
-| `make views`, `make views-check` | The hand-off views of the ECO in `build/views`, of the grade in `build/views/grade_1ghz`, of revision C in `build/views/revc` and of the compact derivative in `build/views/compact`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
+| `make lp-layout` | The low-power derivative's synthesis and layout flow to the routed block, in `build/lp` (`make lp-place-check`, `make lp-gate-report`, `make lp-clock-report`, `make lp-tlb-path`, `make lp-figures` for its checks and figures) |
+| `make signoff` | The six designs' layouts, then their whole sign-off runs in two lanes side by side (`scripts/signoff_lanes.sh`: the compact and low-power derivatives and the frozen design in one at 7 threads, the ECO, the grade and revision C in the other at 5), then the own checks on each; `SIGNOFF_ARGS=--release` for the release bars |
+| `make views`, `make views-check` | The hand-off views of the ECO in `build/views`, of the grade in `build/views/grade_1ghz`, of revision C in `build/views/revc`, of the compact derivative in `build/views/compact` and of the low-power derivative in `build/views/lp`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
 | `make grade-classes`, `make grade-hold-buffers`, `make grade-figures` | The grade's setup endpoints by class of path on a saved stage, its hold buffers by where their chains end, and its final-netlist figures with the spare cells apart |
 | `make figures`, `make clock-report`, `make slack-correlation` | Final-netlist figures, clock and slack of each corner, and the flow's slack against sign-off's |
 | `make model` | The protocol models, outside CI |
@@ -277,8 +341,8 @@ lists with their versions and steps.
   clocking, floorplan and its revisions
 - `doc/interface.rst`: ports, packet formats, handshakes and ordering
 - `doc/design_review.rst`: review findings, closure rows and the reviews of
-  revision B, of the 1 GHz grade, of revision C and of the compact
-  derivative's plan, with the test or run for each
+  revision B, of the 1 GHz grade, of revision C and of the compact and
+  low-power derivatives' plans, with the test or run for each
 - `doc/floorplan.rst`: floorplan, pins, power grid, scan, clock tree and
   routing, derived
 - `doc/integration.rst`: constraints, hand-off views, port budgets and what
