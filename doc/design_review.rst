@@ -776,7 +776,9 @@ first placement followed the fixes.
        from the arrival measured after the tree (P-2).
      - Clock report after the tree (``make lp-clock-report``); sign-off's
        clock and timing checks.
-     - See P-2 and the result of the layout below.
+     - Fixed: sign-off's clock slew 27.0 ps at TT (at most 60), timing and
+       electrical checks pass, 870 hold buffers (the compact's 850), run
+       signoff-lp-4899bf4.
    * - P-2
      - The lead was to be asked of each gate's clock pin, longer by the
        gate's delay: the tree builder builds a register clock pin's latency
@@ -807,7 +809,10 @@ first placement followed the fixes.
        those signals shows only in power.
      - Sign-off's faults check (``queue_enable_held_high``,
        ``queue_gate_held_open``).
-     - See the result of the layout below.
+     - Fixed: both caught in ``+test=latency``, by
+       ``queue_enable_on_access`` and ``macro_clock_on_access``; faults 4 of
+       4, run signoff-lp-4899bf4. An enable held high ahead of the named
+       signals stays open (README).
    * - P-4
      - The semaphore port, while idle, reloads its registers from the last
        record read in every cycle, through later record writes, so the plan's
