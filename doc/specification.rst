@@ -1066,11 +1066,12 @@ edge exactly when the macro reads or writes at that edge.
   them. The project's four-state reset check requires the 16 enables known
   from its third cycle on.
 - Timing: each gate stands beside its macro's clock pin. Release 1.0 clocks
-  each macro ahead of its registers (Timing plan); behind a gate, the gate's
-  clock pin takes that lead plus its own delay, so the macro pin keeps it.
-  The enable is timed at the gate: at SS it has the period less the gate's
-  lead and its latch setup. Hold at every macro input is timed against the
-  gated clock as before, at 50 ps.
+  each macro ahead of its registers (Timing plan); behind a gate the macro
+  pin keeps that lead, and the gate's clock pin arrives earlier by the gate
+  and the clock buffer behind it. The enable is timed at the gate: at SS
+  it has the period less the gate's lead on the registers and its latch
+  setup. Hold at every macro input is timed against the gated clock as
+  before, at 50 ps.
 - Checks: a gate held open, or a macro enable held high, changes only
   power, which no port shows. Each wrapper asserts that, out of reset and
   outside scan shift, every edge of a gated macro clock comes with the
