@@ -59,3 +59,4 @@ release-0993934-revc,91c8424,release sign-off,9.5,0.0,1.1,not measured,0,9284.9
 release-0993934-compact,05921ed,release sign-off,51.5,0.0,7.0,not measured,0,9297.4
 lp-t1,cade01d,sign-off (no record),58.6,0.0,3.7,125,0,9430.0
 signoff-lp-4899bf4,4899bf4,sign-off,58.6,0.0,3.7,125,0,9430.0
+release-432339e-lp,432339e,release sign-off,58.6,0.0,3.7,not measured,0,9430.0

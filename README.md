@@ -68,7 +68,7 @@ those six runs unless another run is named.
 
 | Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) | Low-power derivative (macro clocks gated) |
 |---|---|---|---|---|---|---| --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 | SIGNOFF PASS (30 checks); at `--release` in release 1.3 | SIGNOFF PASS (31 checks) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 | SIGNOFF PASS (30 checks); at `--release` in release 1.3 | SIGNOFF PASS (31 checks), also at `--release` in release 1.4 |
 | Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps | +51.5 ps (1.176 ns) | +58.6 ps (1.176 ns) |
 | Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps | +17.4 / +14.9 / +7.0 ps | +23.6 / +13.3 / +3.7 ps |
 | Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps | +6,407 ps | +6,408 ps |
@@ -132,26 +132,24 @@ so would the saving. No register gating was added beyond the compact's
 
 ## Status
 
-Release 1.3 is commit `0993934`: the compact derivative beside the four
-released designs. On a clean clone of `91c8424`, `make signoff
-SIGNOFF_ARGS=--release`, with `SIGNOFF_LANES` set to the four released
-designs in one lane, rebuilt
-release 1.0's frozen design and ECO, the 1 GHz grade and revision C to GDS,
-gave SIGNOFF PASS at the release bars on all four with the record check
-comparing each with `runs/signoff.csv`, and ran the project's own checks;
-their four final DEFs equal release 1.2's byte for byte. Beside that lane,
-the same clone, updated to `05921ed` (which changes only the compact
-derivative's files, documents and records), built the compact derivative
-and gave it SIGNOFF PASS at the release bars (31 checks, record 23 of 23).
-Nothing that builds the five designs differs between those commits and
-`0993934` (run `release-0993934`, which gives the five final DEFs'
-SHA-256, the times and the peak memory). Later commits add only that run's
-record and this status. Release 1.2 is commit `974a7d9` (run
-`release-974a7d9`), release 1.1 commit `9ebdcea` and release 1.0 commit
-`ad4dc20`; their designs build from main as released, and the files that
-make them are unchanged but for `make signoff`'s order of runs and a
-fault hook in revision C's routing stage that acts only when its test sets
-it.
+Release 1.4 is commit `432339e`: the low-power derivative beside the five
+released designs. On a clean clone of it, the committed `make signoff
+SIGNOFF_ARGS=--release`, unbroken at its default lanes, rebuilt all six
+designs to GDS, gave SIGNOFF PASS at the release bars on each with the
+record check comparing it with `runs/signoff.csv`, and passed the project's
+own checks on each (scan flush 64 of 64, four-state 28 of 28), in 1 h 59
+min; the five released designs' final DEFs equal release 1.3's byte for
+byte (run `release-432339e`, which gives the six DEFs' SHA-256, the times
+and the peak memory: at most 20.2 GB a run, 34.9 GB for the machine). A
+first attempt stopped on a full disk and is recorded there. Release 1.3's
+own committed `make signoff` was rebuilt unbroken from a clean clone of
+`4d1c448` in run `release-check-4d1c448`. Later commits add only the
+release record, the runs table and this status. Release 1.3 is commit
+`0993934` (run `release-0993934`), release 1.2 `974a7d9`, release 1.1
+`9ebdcea` and release 1.0 `ad4dc20`; their designs build from main as
+released, and the files that make them are unchanged but for `make
+signoff`'s lanes, the four-state check's enable results and a fault hook
+in revision C's routing stage that acts only when its test sets it.
 
 Closed:
 
