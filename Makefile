@@ -44,6 +44,7 @@ include grade_1ghz/grade.mk
 include revc/revc.mk
 include compact/compact.mk
 include lp/lp.mk
+include deep/deep.mk
 
 # make signoff: the six designs' layouts one after the other (each takes
 # minutes), then their whole sign-off runs in two lanes side by side, then
@@ -59,8 +60,8 @@ include lp/lp.mk
 SIGNOFF_LANE_JOBS ?= 7
 SIGNOFF_LANES ?= 7:$(COMPACT_CONFIG),$(LP_CONFIG),$(SIGNOFF_CONFIG) 5:$(ECO_CONFIG),$(GRADE_CONFIG),$(REVC_CONFIG)
 SIGNOFF_LANES_OUT := build/signoff/lanes
-SIGNOFF_LAYOUTS := eco-layout grade-layout revc-layout compact-layout lp-layout
-SIGNOFF_OWN_CHECKS := own-checks grade-own-checks revc-own-checks compact-own-checks lp-own-checks
+SIGNOFF_LAYOUTS := eco-layout grade-layout revc-layout compact-layout lp-layout deep-layout
+SIGNOFF_OWN_CHECKS := own-checks grade-own-checks revc-own-checks compact-own-checks lp-own-checks deep-own-checks
 
 .PHONY: signoff
 
@@ -102,6 +103,7 @@ help:
 	@echo "revc-layout   revision C in metal on the 1 GHz grade's routed database (revc-timing, revc-classes: its timing)"
 	@echo "compact-layout the compact derivative: revision C at 850 MHz in the compact outline (compact-place-check, compact-classes)"
 	@echo "lp-layout     the low-power derivative: the compact derivative with its macro clocks gated (lp-place-check, lp-classes)"
+	@echo "deep-layout   the deep-queue derivative: the low-power derivative with 256-entry queues in its own outline (deep-place-check, deep-band)"
 	@echo "views         the ECO's hand-off views in build/views (views-check: their check; views-frozen)"
 	@echo "figures       cell count, utilisation and SLVT share of the final netlist"
 	@echo "model         the protocol models, outside CI"
@@ -170,6 +172,11 @@ CI_COMPACT_STEPS := compact-place-check compact-place-check-bad compact-ci-early
 # flow through placement with the same floorplan check, the gate checks' bad
 # cases and sign-off's early check, beside them
 CI_LP_STEPS := xcheck-enable-bad lp-place-check lp-gates-bad lp-ci-early
+# the deep-queue derivative's function checks with its bench, and its flow
+# through placement with its floorplan check, that check's bad case and
+# sign-off's early check, in a group of each
+CI_DEEP_FUNCTION_STEPS := deep-ci-function
+CI_DEEP_STEPS := deep-place-check deep-place-check-bad deep-ci-early
 CI_LOGS := build/ci
 
 .PHONY: ci-steps
@@ -181,11 +188,15 @@ ci: tools-check
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_REVC_STEPS)" > $(CI_LOGS)/revc.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_COMPACT_STEPS)" > $(CI_LOGS)/compact.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_LP_STEPS)" > $(CI_LOGS)/lp.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_DEEP_FUNCTION_STEPS)" > $(CI_LOGS)/deep_function.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_DEEP_STEPS)" > $(CI_LOGS)/deep.log 2>&1 & \
 	wait
-	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log $(CI_LOGS)/revc.log $(CI_LOGS)/compact.log $(CI_LOGS)/lp.log
+	cat $(CI_LOGS)/release.log $(CI_LOGS)/grade.log $(CI_LOGS)/revc.log $(CI_LOGS)/compact.log $(CI_LOGS)/lp.log \
+	  $(CI_LOGS)/deep_function.log $(CI_LOGS)/deep.log
 	@passed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step passed: '); \
 	failed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci step failed: '); \
-	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) $(CI_REVC_STEPS) $(CI_COMPACT_STEPS) $(CI_LP_STEPS) | wc -w); \
+	expected=$$(echo $(filter-out tools-check,$(CI_STEPS)) $(CI_GRADE_STEPS) $(CI_REVC_STEPS) $(CI_COMPACT_STEPS) $(CI_LP_STEPS) \
+	  $(CI_DEEP_FUNCTION_STEPS) $(CI_DEEP_STEPS) | wc -w); \
 	echo "ci: $$((passed + 1)) passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $$expected
 

@@ -1348,3 +1348,202 @@ by less than 0.03 mW.
 The picture (``make runs/kladno_ces_lp_units.png``) colours the placed
 cells of the signed-off layout by unit as above and frames the 16 macro
 clock gates in red.
+
+Deep-queue derivative
+---------------------
+
+The deep-queue derivative (KLADNO-CES specification, The deep-queue
+derivative) is the low-power derivative's function with eight
+``fakeram7_256x256`` queue macros, 84 um tall instead of 46.8, in an
+outline of its own. Its settings, ``deep/flow/config.mk``, include the
+low-power derivative's, which include the compact derivative's, and name
+what differs: the queue macro, the outline, and the macro and pin plan
+(``deep/flow/geometry.tcl``, ``macros.tcl``, ``pins.tcl``). The compact
+derivative's outline rule, power grid, spare set, scan, repair and ECO
+stages and the low-power derivative's macro clock gate placement serve
+unchanged. The plan below is reviewed before the first placement
+(KLADNO-CES design review, Deep-queue derivative); the figures are those
+of the floorplan step on the committed settings.
+
+Outline
+~~~~~~~
+
+The compact derivative's floorplan step (``compact/flow/floorplan.tcl``)
+at the requirements' 52% and 1.5:1, on the derivative's netlist
+synthesized at 850 MHz (52,850 cells, of which 14 are macros, 13,131
+flip-flops, from ``make deep-synth``; the low-power derivative's: 52,282
+and 13,083, the 48 more flip-flops being the six pointer bits of each
+queue):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells
+     - 7,753.3 um2
+   * - Spare cells (the compact derivative's set)
+     - 76.8 um2
+   * - Macros (14)
+     - 27,119.2 um2
+   * - Core at 52%
+     - 317.520 x 211.680 um, 52.00%
+   * - Die, with release 1.0's margins of 2.052 and 2.160 um
+     - 321.624 x 216.000 um = 69,470.8 um2
+   * - Against the limit of 71,000 um2
+     - 2.2% below; release 1.0's die is 49,831.5 um2, the compact
+       derivative's 43,519.4 um2
+
+The derived outline is written into ``deep/flow/config.mk`` as
+``CORE_AREA`` and ``DIE_AREA`` and kept.
+
+Macros
+~~~~~~
+
+A core 211.68 um tall holds the two TLB macros (84 um each) on the west
+edge with 43.4 um between them, so they stand again as in release 1.0, one
+at each end of the edge, MY, their pins facing east (y 2.160 to 86.160 and
+129.600 to 213.600 um). The MMU pins stand on M6 in the gap between them,
+the MMU request and response registers and the TLB's compare and fill
+logic east of both macros, where both ways' pins face; the column of logic
+between the TLB macros' halo and the queue block is ``DEEP_WEST_LOGIC``
+(30 um). Stacking the two TLB macros touching, with the 39 um left at one
+end, would put the MMU pins at a corner, one macro's pins 84 um further
+from them, and leave the same logic column.
+
+The queue macros keep the compact derivative's arrangement: two rows of two
+facing pairs with 12 um channels, one row above the other so that each
+pair's channel runs straight through both rows, pins facing the channel
+(queues 0, 2, 4, 6 MY, 1, 3, 5, 7 R0), the upper row under the north strip
+that holds the ingress pin registers and the write data register
+(``floorplan_places`` sizes it from those flip-flops, at least four rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - Queue block (8 macros)
+     - x 53.784 to 215.824 um (162.0 um), y 35.952 to 208.752 um
+       (172.8 um)
+   * - Upper row (queues 0 to 3)
+     - y 124.752 to 208.752 um
+   * - Lower row (queues 4 to 7)
+     - y 35.952 to 119.952 um, two halos below the upper row
+   * - Channels of the facing pairs
+     - x 87.03 to 99.04 and 170.52 to 182.57 um, 12.0 um each, 172.8 um
+       long
+   * - Between the pairs
+     - 4.98 um (two halos and the site grid): no cells
+   * - North strip
+     - y 208.752 um (plus the halo) to the core's edge at 213.84 um
+   * - Band under the lower row
+     - y 2.16 to 33.45 um (31.3 um of rows) from the TLB macro's halo to
+       the east edge
+   * - West logic column
+     - x 21.27 to 51.28 um between the TLB macros' and the queue block's
+       halos, the full core height
+   * - East region
+     - x 218.32 to 277.60 um (59.3 um) beside the queue block, the full
+       core height
+   * - Semaphore pair
+     - flush east at the top (x 280.098 and 302.852 um, y 166.896 to
+       208.896 um), facing its channel of 6 um
+   * - Count pair
+     - flush east below the semaphore pair (x 290.844 and 311.212 um, y
+       128.256 to 161.856 um), facing its 12 um channel
+
+.. code-block:: text
+
+             north: flt_*    ing_*                              sem_*
+      +----------------------------------------------------------------+
+      |TLB0 |  ingress strip, write data register |                    |
+      |     | TLB | DQ0> <DQ1  DQ2> <DQ3 | completion |SEM0 SEM1       |
+      |     |logic|                      | arbiters   |  CNT0 CNT1     |
+    W | MMU |     | DQ4> <DQ5  DQ6> <DQ7 |            |                | E
+      |TLB1 |     |                      | chunkers 5 to 7             |
+      |     |  chunkers 0 to 4, under the queue rows                   |
+      +----------------------------------------------------------------+
+                  south: eng 0 ... eng 7, each over its own slice
+
+The band under the queue rows and the east region's south part hold the
+chunkers along the engine pins; completion stands in the east region by
+the semaphore and count macros, the arbiters between. The placer sets the
+exact split; each trial's density of the band, the channels and the east
+region is read at placement and global route.
+
+Read buses
+~~~~~~~~~~
+
+A queue macro's read data leave its lower 37 um on the channel side: the
+lower row's at y 36 to 73 um, just above the band, the upper row's at y
+125 to 162 um, in the middle of the block. The cursor loader reads one
+queue a cycle and multiplexes its 256 bits into the loader's register and
+then the instance's cursor and the semaphore record (KLADNO-CES
+specification, Descriptor queues and cursors), so each channel carries the
+read data of its two macros in both rows, 1,024 bits, into the 8-to-1
+multiplexer, which the placer spreads over the channels and the band. The
+upper row's data travel at most about 90 um down its channel to the band
+and 160 um across it: the macro-to-register path class, with 175.8 ps of
+slack at synthesis (no wires) against 274.0 ps in the low-power
+derivative, since the larger macro's clock-to-output is slower. It is
+read at placement and after the tree as the class "queue read into the
+head registers" of the path class report.
+
+Pins
+~~~~
+
+``deep/flow/pins.tcl`` is the compact derivative's script with this plan's
+regions: release 1.0's edges, layers and order, each group spread over its
+part of the longer edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Pins
+     - Place
+   * - North
+     - 65, 270, 181
+     - Faults from the TLB macros' halo to the queue block (32.5 um),
+       ingress over the block (162.0 um), semaphores from the block's halo
+       to the east corner (101.2 um)
+   * - South
+     - 8 x 147
+     - Eight slices of 37.3 um from the TLB macro's halo to the east corner,
+       298.3 um in all (compact: 26.1 um)
+   * - West
+     - 131
+     - On M6, four tracks apart (y 91.2 to 124.5 um), centred on the gap
+       between the TLB macros
+   * - East
+     - 131
+     - Below the count macros (y 2.2 to 125.8 um)
+
+Sign-off holds release 1.0's pin edges and order with its ``[frozen]``
+table (``keep = ["pin_order"]``, started from the frozen design's final
+layout).
+
+Power grid
+~~~~~~~~~~
+
+The compact derivative's grid (``compact/flow/pdn.tcl``): the core's M1 and
+M2 rails, M5 to M9 straps, M8 and M9 at 21.6 um, and M5 straps at 1.35 um
+over each macro joined to the core's M6, the macro grid's halo 1 um inside
+the rows' halo. The fixed macro estimates are 91 mW, 72 mW of them in the
+eight queue macros over 28,000 um2 of the block; the compact derivative
+carried 43 mW in all and read 2.32% at its worst. The queue block's current
+comes down through M9 to M5 into the macros' M4 supply stripes; with the
+die 1.6 times the compact's and the same mesh pitch, the block has about
+1.6 times the compact's M8 and M9 straps over 1.7 times its macro power.
+The drop is read on each trial's sign-off drop map; where it exceeds 3%,
+the next trial adds straps over the queue block rather than over the whole
+core.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact derivative's set and islands (``compact/flow/spare_set.tcl``,
+``spare_cells.tcl``): the islands are placed by the centres of the register
+groups that they serve, which the new plan moves with their units.

@@ -712,6 +712,13 @@ Revisions
        in a cycle that reads or writes it; at least 25% less power on the
        drawn workload (see The low-power derivative). Cycle behaviour
        unchanged.
+   * - C, deep queue
+     - The low-power derivative's function with each instance's descriptor
+       queue 256 transfers deep in a ``fakeram7_256x256`` macro, at 850 MHz
+       in an outline of its own derived at 52% starting utilisation, at
+       most 71,000 um2 of die, with release 1.0's pin edges and pin order
+       (see The deep-queue derivative). The port list is unchanged;
+       ``ing_ready[i]`` falls at 256 descriptors instead of 64.
 
 The 1 GHz grade
 ---------------
@@ -1095,3 +1102,142 @@ power by unit of the compact's sign-off (KLADNO-CES floorplan, Low-power
 derivative): a group is gated where its saving is measurable against the
 cost of a gate and its enable's timing.
 
+The deep-queue derivative
+-------------------------
+
+The deep-queue derivative, ``kladno_ces_deep``, is the low-power
+derivative's function (revision C with the 16 macro clock gates) for a GPU
+whose host posts more work to an instance before it waits: each instance's
+descriptor queue holds 256 transfers instead of 64. Everything else is the
+low-power derivative's: clock, margins, port budgets, modes, scan, clock
+gates, thresholds, the released 850 MHz constraint files, the fixed macro
+power estimates of the requirements (Power) and the power measurement.
+
+Depth
+~~~~~
+
+``ing_ready[i]`` is high only when one more descriptor for instance ``i``,
+added to the descriptors already accepted and not yet written, still fits
+in the 256-entry queue (Ingress). It falls when 256 descriptors of instance
+``i`` are accepted and not retired and rises, as before, in the cycle after
+a retirement makes room. The in-flight window (32 transfers of an instance
+open or in flight, the tag being bits 4 to 0 of the slot), the outstanding
+chunks, the latency bounds, ordering, faults and the macro clock gates are
+unchanged: 256 is a multiple of 32, so a tag is still unique among the open
+transfers of an instance.
+
+Every count, compare and constant that held the depth is widened
+(``deep/rtl.patch`` over the low-power derivative's sources):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Signal (unit)
+     - Depth 64
+     - Depth 256
+     - Range held
+   * - ``DQ_DEPTH`` (``ces_pkg``)
+     - 64
+     - 256
+     - the depth
+   * - ``SLOT_W`` (``ces_pkg``)
+     - 6
+     - 8
+     - slot index (declared, not read)
+   * - ``write_ptr_q``, ``read_ptr_q``, ``retire_ptr_q`` (``ces_dq``, each
+       queue)
+     - 7 bits
+     - 9 bits
+     - 8 bits of slot and a wrap bit
+   * - ``open_count`` and its compare with ``TAG_WINDOW`` (``ces_dq``)
+     - 7 bits, ``7'(32)``
+     - 9 bits, ``9'(32)``
+     - 0 to 32
+   * - ``dq_used[i]`` (``ces_dq`` to ``ces_ingress``, ``kladno_ces``)
+     - 7 bits
+     - 9 bits
+     - 0 to 256
+   * - ``committed`` and the full compare (``ces_ingress``)
+     - 8 bits, ``< 8'(64)``
+     - 10 bits, ``< 10'(256)``
+     - 0 to 258: used, plus a descriptor being written, plus one accepted
+       under ``ing_ready``
+   * - macro address ``addr`` (``ces_sram_dq``)
+     - ``ptr[5:0]``
+     - ``ptr[7:0]``
+     - slot
+   * - the transfer's tag ``load_tag_q`` (``ces_dq``)
+     - ``read_ptr[4:0]``
+     - unchanged
+     - 0 to 31
+
+The full compare is made at 10 bits: an 8-bit count compared with
+``8'(256)`` would compare with 0. The queue unit asserts, out of reset,
+that no queue ever holds more than ``DQ_DEPTH`` descriptors
+(``queue_within_depth``). The completion unit's count of issued chunks
+(``issued_q``) and the fault and semaphore queues do not depend on the
+depth and keep their widths.
+
+The queue macro and its model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each queue is one ``fakeram7_256x256`` macro (1RW, 256 words of 256 bits,
+64 Kib, 33.25 x 84.0 um, from the kit's LEF and NLDM Liberty), behind the
+same wrapper ``ces_sram_dq`` with its clock gate; the address grows to 8
+bits. Its pins are 24 nm squares on M4 along its west edge: read data over
+its lower 37 um, write data from 39.7 to 76.5 um, then address, write
+enable, ``ce_in`` and ``clk`` at the top. The kit's model of this macro is
+not used; ``rtl/models/fakeram7_256x256.sv`` is the project's behavioural
+model with the pins of the LEF, beside the others, and holds its read data
+while the macro is not read, as the other queue model does. The TLB,
+semaphore and count macros are the low-power derivative's: 14 macros, 16
+gated clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Instances
+     - Holds
+     - Address
+   * - ``fakeram7_256x256`` (1RW)
+     - 8
+     - ``u_dq_ram[0..7]``
+     - instance i's 256 descriptors
+     - slot
+
+The power estimate of the requirements for IR analysis is 9 mW a queue
+macro (about 1 mW plus 2 mW for each 16 Kib, as their 3 and 5 mW at 16 and
+32 Kib): the fixed estimates total 91 mW, against 43 mW in the low-power
+derivative, 72 mW of it in the eight queue macros.
+
+Limits
+~~~~~~
+
+The compact derivative's limits at 850 MHz (margins, port budgets, cell
+ceiling, IR drop within 3% per rail, signals on M1 to M7, the bench goals)
+with the die at most 71,000 um2: a 1.5:1 outline derived at the
+requirements' 52% starting utilisation from the derivative's synthesized
+netlist, about 69,400 um2 (KLADNO-CES floorplan, Deep-queue derivative).
+Pins: release 1.0's edges and order on every edge, spread over the new
+edges, held against the frozen design's final layout.
+
+Bench and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench is revision C's with the reference model's queue depth at 256
+(``deep/tb.patch``). The full-queue test fills each queue to 256, checks
+``ing_ready`` low with 256 unretired and the 257th and 258th descriptors
+held, and takes each queue's pointers through a wrap. ``+test=deep_backlog``
+fills every instance's queue to at least 200 and drains them at the drawn
+weights on all eight engines: every transfer retires once and in order with
+its semaphore, and the share error stays within 5% while all are
+backlogged. The drawn workload and the other tests are unchanged, and the
+bench figures are expected to stay the low-power derivative's (2.000
+cycles a chunk, 0.687% share error, 8 and 5 cycles). Six planted faults
+must each fail the bench: revision C's two read-check faults, the
+low-power derivative's two power-only faults, the ingress count's full
+compare left at 64, and a queue macro addressed by the pointers' low 6
+bits.

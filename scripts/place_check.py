@@ -3,8 +3,13 @@
 --plan compact checks the compact derivative's macro plan (KLADNO-CES
 floorplan, Compact derivative): the two TLB macros as a step, u_tlb_ram[0]
 flush with the north-west corner as MY and u_tlb_ram[1] on the south edge
-as R0, east of the first's halo. Several --config files are read in order,
-a later one overriding an earlier one's settings."""
+as R0, east of the first's halo. --plan deep checks the deep-queue
+derivative's (KLADNO-CES floorplan, Deep-queue derivative): the two TLB
+macros flush west as MY at the two ends of the west edge, and the
+fakeram7_256x256 queue macros in two rows of facing pairs, the upper row
+over the lower one, above the band along the south edge. Several --config
+files are read in order, a later one overriding an earlier one's
+settings."""
 
 import argparse
 import re
@@ -81,10 +86,18 @@ def check_outline(report, placed, library, settings):
                      result["core_width"], result["core_height"], measured, aspect))
 
 
-def find_macros(placed, library):
+def macro_arrays(plan):
+    if plan == "deep":
+        return tuple((stem, "fakeram7_256x256" if stem == "u_dq_ram" else master, count)
+                     for stem, master, count in MACRO_ARRAYS)
+    return MACRO_ARRAYS
+
+
+def find_macros(placed, library, plan):
     found = {}
     problems = []
-    for stem, master, count in MACRO_ARRAYS:
+    arrays = macro_arrays(plan)
+    for stem, master, count in arrays:
         members = {}
         for name, component in placed.components.items():
             if component.master == master and stem in name:
@@ -94,7 +107,7 @@ def find_macros(placed, library):
         found[stem] = members
     others = [name for name, component in placed.components.items()
               if library.is_block(component.master)
-              and not any(stem in name for stem, master, count in MACRO_ARRAYS)]
+              and not any(stem in name for stem, master, count in arrays)]
     if others:
         problems.append("macros outside the plan: %s" % ", ".join(others))
     return found, problems
@@ -104,7 +117,7 @@ def check_macros(report, placed, library, settings, plan):
     core_lx, core_ly, core_ux, core_uy = placed.core()
     core_width = core_ux - core_lx
     core_height = core_uy - core_ly
-    found, problems = find_macros(placed, library)
+    found, problems = find_macros(placed, library, plan)
     report.check("macros found", not problems, "; ".join(problems) or "14 macros by master and name")
 
     rotated = ["%s %s" % (layout.plain_name(component.name), component.orient)
@@ -135,15 +148,30 @@ def check_macros(report, placed, library, settings, plan):
         for index, component in found["u_tlb_ram"].items():
             if abs(component.x - core_lx) > PLACE_TOLERANCE or component.orient != "FN":
                 faults.append("TLB %d not flush west as MY" % index)
+    if plan == "deep":
+        # TLB 0 at the north end of the west edge, TLB 1 at the south end
+        tlb = found["u_tlb_ram"]
+        if 0 in tlb and core_uy - macro_box(tlb[0], library)[3] > 0.27 + PLACE_TOLERANCE:
+            faults.append("TLB 0 not at the north end of the west edge")
+        if 1 in tlb and abs(macro_box(tlb[1], library)[1] - core_ly) > PLACE_TOLERANCE:
+            faults.append("TLB 1 not at the south end of the west edge")
 
-    # queue macros: facing pairs in the upper middle, the left one mirrored
+    # queue macros: facing pairs in the upper middle, the left one mirrored;
+    # in the deep plan, two rows above the south band, the upper over the lower
     for index, component in found["u_dq_ram"].items():
         lx, ly, ux, uy = macro_box(component, library)
         wanted = "FN" if index % 2 == 0 else "N"
         if component.orient != wanted:
             faults.append("DQ %d is %s, its pair needs %s" % (index, component.orient, wanted))
-        if ly < core_ly + core_height / 3.0 or lx < core_lx + 0.1 * core_width or ux > core_lx + 0.9 * core_width:
-            faults.append("DQ %d outside the upper middle" % index)
+        lowest = core_ly + (0.1 * core_height if plan == "deep" else core_height / 3.0)
+        if ly < lowest or lx < core_lx + 0.1 * core_width or ux > core_lx + 0.9 * core_width:
+            faults.append("DQ %d outside the %s" % (index, "rows above the south band" if plan == "deep" else "upper middle"))
+    if plan == "deep":
+        dq = found["u_dq_ram"]
+        for upper in range(4):
+            if upper in dq and upper + 4 in dq:
+                if abs(dq[upper].x - dq[upper + 4].x) > PLACE_TOLERANCE or dq[upper].y <= dq[upper + 4].y:
+                    faults.append("DQ %d not over DQ %d" % (upper, upper + 4))
     for left in range(0, 8, 2):
         if left in found["u_dq_ram"] and left + 1 in found["u_dq_ram"]:
             first = found["u_dq_ram"][left]
@@ -164,8 +192,10 @@ def check_macros(report, placed, library, settings, plan):
                 faults.append("%s %d outside the upper east" % (stem, index))
         if 1 in members and abs(macro_box(members[1], library)[2] - core_ux) > PLACE_TOLERANCE:
             faults.append("%s 1 not flush east" % stem)
-    report.check("macro regions", not faults, "; ".join(faults) or "%s, DQ upper middle, SEM and CNT upper east" % (
-        "TLB step on the west" if plan == "compact" else "TLB west"))
+    report.check("macro regions", not faults, "; ".join(faults) or "%s, SEM and CNT upper east" % {
+        "compact": "TLB step on the west, DQ upper middle",
+        "deep": "TLB at both ends of the west edge, DQ in two rows over the south band",
+        "release": "TLB west, DQ upper middle"}[plan])
 
 
 def check_keepouts(report, placed, library, settings):
@@ -296,7 +326,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", action="append", help="make settings, in order; default flow/config.mk")
-    parser.add_argument("--plan", choices=("release", "compact"), default="release")
+    parser.add_argument("--plan", choices=("release", "compact", "deep"), default="release")
     arguments = parser.parse_args()
 
     settings = {}
