@@ -174,7 +174,8 @@ CI_COMPACT_STEPS := compact-place-check compact-place-check-bad compact-ci-early
 CI_LP_STEPS := xcheck-enable-bad lp-place-check lp-gates-bad lp-ci-early
 # the deep-queue derivative's function checks with its bench, and its flow
 # through placement with its floorplan check, that check's bad case and
-# sign-off's early check, in a group of each
+# sign-off's early check, in a group of each; both read the derivative's
+# generated sources, which are made once before the groups start
 CI_DEEP_FUNCTION_STEPS := deep-ci-function
 CI_DEEP_STEPS := deep-place-check deep-place-check-bad deep-ci-early
 CI_LOGS := build/ci
@@ -183,6 +184,7 @@ CI_LOGS := build/ci
 
 ci: tools-check
 	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory deep-source > $(CI_LOGS)/deep_source.log 2>&1
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(filter-out tools-check,$(CI_STEPS))" > $(CI_LOGS)/release.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_GRADE_STEPS)" > $(CI_LOGS)/grade.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-steps CI_RUN_STEPS="$(CI_REVC_STEPS)" > $(CI_LOGS)/revc.log 2>&1 & \

@@ -5,15 +5,17 @@
 DEEP := kladno_ces_deep
 DEEP_DIR := build/deep
 DEEP_CONFIG := signoff/kladno_ces_deep.toml
-DEEP_SDC_FUNC := constraints/kladno_ces_func.sdc
-DEEP_SDC_SHIFT := constraints/kladno_ces_shift.sdc
+DEEP_SDC_FUNC := build/deep/constraints/kladno_ces_func.sdc
+DEEP_SDC_SHIFT := build/deep/constraints/kladno_ces_shift.sdc
 DEEP_FLOW_CONFIG := deep/flow/config.mk
-DEEP_PATCHES := $(LP_PATCHES) deep/rtl.patch
+DEEP_PATCHES := $(LP_PATCHES) deep/tb.patch deep/rtl.patch
 DEEP_PLUSARGS := revc/plusargs.txt deep/plusargs.txt
 
 # the queue macro differs; synthesis, timing, equivalence and views take
-# the derivative's list on their command line
+# the derivative's list on their command line, and the reports below the
+# corner's Liberty with the derivative's queue macro
 DEEP_MACRO_NAMES := fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+deep_corner_libs = $(subst /fakeram7_64x256.lib,/fakeram7_256x256.lib,$(call flow_corner_libs,$(1)))
 
 # The sources are the low-power derivative's, in a copy of their own, with
 # the queue depth and the bench's patched in, so that the derivative's
@@ -25,7 +27,17 @@ DEEP_RTL_FILES = $(call deep_design,design["files"])
 
 .PHONY: deep-source deep-synth
 
-deep-source: $(DEEP_DESIGN)
+deep-source: $(DEEP_DESIGN) $(DEEP_SDC_FUNC) $(DEEP_SDC_SHIFT)
+
+# The released 850 MHz constraints, generated with the queue macro's name
+# in their list of macros with a single view (10% of derate each way), and
+# nothing else changed; the rule fails unless exactly that one line differs.
+build/deep/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed 's#\*/fakeram7_64x256 #*/fakeram7_256x256 #' $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^[<>]')" -eq 2
+	grep -q '^set macro_masters \[get_lib_cells {\*/fakeram7_256x256 ' $@.new
+	mv $@.new $@
 
 $(DEEP_DESIGN): deep/design.json eco/source.py $(DEEP_PATCHES) $(DEEP_PLUSARGS) $(shell find tb rtl grade_1ghz/rtl -type f)
 	$(DEEP_PYTHON) eco/source.py --design deep/design.json --out $(DEEP_DIR) --copy grade_1ghz rtl tb \
@@ -168,13 +180,13 @@ deep-own-checks: deep-layout
 # placed design
 deep-ci-early: deep-source deep-place
 	signoff run $(DEEP_CONFIG) --early $(DEEP_FLOW_BUILD)/3_place.def -j $(THREADS) \
-	  --out build/signoff/ci_lp_early | tee $(DEEP_DIR)/ci_early.log
+	  --out build/signoff/ci_deep_early | tee $(DEEP_DIR)/ci_early.log
 	grep -q '^SIGNOFF PARTIAL' $(DEEP_DIR)/ci_early.log
 
 # setup endpoints by class of path at SS on a saved stage:
 # make deep-classes CLASSES_STAGE=3_place CLASSES_PARASITICS=placement
 deep-classes:
-	REPORT_CORNER=SS REPORT_LIBS="$(call flow_corner_libs,SS)" REPORT_ODB=$(DEEP_RESULTS)/$(CLASSES_STAGE).odb \
+	REPORT_CORNER=SS REPORT_LIBS="$(call deep_corner_libs,SS)" REPORT_ODB=$(DEEP_RESULTS)/$(CLASSES_STAGE).odb \
 	  REPORT_SDC=$(abspath $(DEEP_SDC_FUNC)) REPORT_PARASITICS=$(CLASSES_PARASITICS) REPORT_TREE_BUILT=$(CLASSES_TREE_BUILT) \
 	  REPORT_SLACK_LIMIT=$(CLASSES_LIMIT) REPORT_FILE=$(DEEP_REPORTS)/classes_$(CLASSES_STAGE).txt \
 	  PLATFORM_DIR=$(ASAP7_DIR) FLOW_DIR=$(abspath flow) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
@@ -183,7 +195,7 @@ deep-classes:
 
 # final-netlist figures of the derivative, spare cells apart
 deep-figures:
-	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(DEEP_FLOW_BUILD)/6_final.def --config flow/config.mk
+	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(DEEP_FLOW_BUILD)/6_final.def --config $(DEEP_FLOW_CONFIG)
 
 # hand-off views of the derivative in build/views/deep, written and
 # checked by the same rules as the others; make views and make views-check
@@ -191,7 +203,7 @@ deep-figures:
 DEEP_VIEWS_DIR := build/views/deep
 DEEP_VIEWS = VIEWS_LAYOUT=deep-layout VIEWS_RESULTS=$(DEEP_RESULTS) VIEWS_DIR=$(DEEP_VIEWS_DIR) \
   FLOW_SDC=$(DEEP_SDC_FUNC) VIEWS_SIGNOFF_REPORT=build/signoff/$(DEEP)/report.json GRADE_VIEWS_NESTED=1 \
-  MACRO_NAMES="$(DEEP_MACRO_NAMES)"
+  MACRO_NAMES="$(DEEP_MACRO_NAMES)" SDC_SHIFT=$(DEEP_SDC_SHIFT)
 
 .PHONY: deep-views deep-views-check
 
@@ -207,17 +219,17 @@ views-check: deep-views-check
 endif
 
 # the derivative's routed block and its placed cells by unit, for the README
-runs/kladno_ces_deep.png: $(DEEP_FLOW_BUILD)/6_final.def flow/final_picture.tcl
+runs/kladno_ces_deep.png: $(DEEP_FLOW_BUILD)/6_final.def deep/flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(DEEP_WORK)/6_final.def \
 	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
-	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(DEEP_THREADS) flow/final_picture.tcl > $(DEEP_LOGS)/final_picture.log
+	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(DEEP_THREADS) deep/flow/final_picture.tcl > $(DEEP_LOGS)/final_picture.log
 	ls -l $@
 
 # the 16 macro clock gates framed in red
 DEEP_GATE_MARK := ^u_(dq|tlb|cpl)\.gen_\w+\[[0-9]\]\.u_\w+_ram\.u_(clock|read|write)_gate\.
 
 runs/kladno_ces_deep_units.png: $(DEEP_FLOW_BUILD)/6_final.def scripts/unit_picture.py
-	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH) \
+	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --config $(DEEP_FLOW_CONFIG) --png $@ --width $(FLOW_UNITS_WIDTH) \
 	  --mark '$(DEEP_GATE_MARK)' --mark-label 'macro clock gates'
 	ls -l $@
 
@@ -228,7 +240,7 @@ DEEP_TRIAL_STAGE ?= 3_place
 
 deep-trial-picture:
 	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $(DEEP_FLOW_BUILD)/$(DEEP_TRIAL_STAGE).def \
-	  --config flow/config.mk --png runs/deep-$(TRIAL).png --width $(FLOW_UNITS_WIDTH) \
+	  --config $(DEEP_FLOW_CONFIG) --png runs/deep-$(TRIAL).png --width $(FLOW_UNITS_WIDTH) \
 	  --mark '$(DEEP_GATE_MARK)' --mark-label 'macro clock gates'
 	ls -l runs/deep-$(TRIAL).png
 
@@ -239,13 +251,13 @@ deep-trial-picture:
 
 deep-gate-report:
 	PYTHONPATH=scripts $(FLOW_PYTHON) lp/gate_report.py --def $(DEEP_FLOW_BUILD)/$(DEEP_TRIAL_STAGE).def \
-	  --config flow/config.mk | tee $(DEEP_REPORTS)/gate_report_$(DEEP_TRIAL_STAGE).txt
+	  --config $(DEEP_FLOW_CONFIG) | tee $(DEEP_REPORTS)/gate_report_$(DEEP_TRIAL_STAGE).txt
 
 # clock arrivals at the registers, gates and macros at SS, TT and FF on a
 # saved stage (make deep-clock-report REPORT_STAGE=4_cts REPORT_PARASITICS=placement)
 deep-clock-report:
 	$(MAKE) --no-print-directory clock-report FLOW_RESULTS=$(DEEP_RESULTS) FLOW_REPORTS=$(DEEP_REPORTS) \
-	  FLOW_SDC=$(DEEP_SDC_FUNC)
+	  FLOW_SDC=$(DEEP_SDC_FUNC) MACRO_NAMES="$(DEEP_MACRO_NAMES)"
 
 # the two gate checks' bad cases on the placed design: a queue macro's gate
 # output taken off its clock pin must fail the gate report, and instance 0's
@@ -261,7 +273,7 @@ deep-gates-bad: deep-place
 	  $(DEEP_FLOW_BUILD)/3_place.def > $(DEEP_GATES_BAD)/ungated.def
 	! cmp -s $(DEEP_FLOW_BUILD)/3_place.def $(DEEP_GATES_BAD)/ungated.def
 	! PYTHONPATH=scripts $(FLOW_PYTHON) lp/gate_report.py --def $(DEEP_GATES_BAD)/ungated.def \
-	  --config flow/config.mk > $(DEEP_GATES_BAD)/gate_report.log
+	  --config $(DEEP_FLOW_CONFIG) > $(DEEP_GATES_BAD)/gate_report.log
 	grep -x 'FAIL  u_dq.gen_queue\\\[0\\\].u_dq_ram.u_macro/clk is not driven by a clock gate' $(DEEP_GATES_BAD)/gate_report.log
 	test $$(grep -c '^FAIL' $(DEEP_GATES_BAD)/gate_report.log) -eq 1
 	sed -E 's/u_dq\.gen_queue\\\[0\\\]\.u_cursor_gate\.u_icg/u_moved_cursor_gate/g' \
@@ -277,7 +289,7 @@ deep-gates-bad: deep-place
 .PHONY: deep-tlb-path
 
 deep-tlb-path:
-	REPORT_LIBS="$(call flow_corner_libs,SS)" REPORT_ODB=$(DEEP_RESULTS)/6_final.odb \
+	REPORT_LIBS="$(call deep_corner_libs,SS)" REPORT_ODB=$(DEEP_RESULTS)/6_final.odb \
 	  REPORT_SDC=$(abspath $(DEEP_SDC_FUNC)) REPORT_SPEF=$(abspath $(DEEP_DIR)/tlb_path.spef) \
 	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(ASAP7_DIR) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
 	  $(DEEP_PNR_SCRIPT) scripts/tlb_path.tcl > $(DEEP_DIR)/tlb_path.txt
@@ -301,3 +313,30 @@ deep-ci-function: deep-source
 	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/ci_deep_function | tee $(DEEP_DIR)/ci_function.log
 	! grep -q '^SIGNOFF FAIL' $(DEEP_DIR)/ci_function.log
+
+# The clock tree of the compact, low-power and deep-queue derivatives' final
+# layouts by level and by what each buffer drives (macro gates, register
+# gates, registers), one report a design in its reports folder; and its bad
+# case, a final DEF without the clock net, which must stop the report.
+TREE_DESIGNS := compact:$(COMPACT_FLOW_BUILD):$(COMPACT_FLOW_CONFIG):$(COMPACT_REPORTS) \
+  lp:$(LP_FLOW_BUILD):$(LP_FLOW_CONFIG):$(LP_REPORTS) deep:$(DEEP_FLOW_BUILD):$(DEEP_FLOW_CONFIG):$(DEEP_REPORTS)
+TREE_BAD := $(DEEP_DIR)/tree_report_bad
+
+.PHONY: tree-report tree-report-bad
+
+tree-report:
+	@for entry in $(TREE_DESIGNS); do \
+	  IFS=: read name build config reports <<< "$$entry"; \
+	  echo "== $$name: $$build/6_final.def"; \
+	  $(FLOW_PYTHON) scripts/clock_tree_report.py --def $$build/6_final.def --config $$config \
+	    > $$reports/clock_tree.txt || exit 1; \
+	  cat $$reports/clock_tree.txt; \
+	done
+
+tree-report-bad:
+	mkdir -p $(TREE_BAD)
+	sed '/^    - clk ( PIN clk )/,/;$$/d' $(DEEP_FLOW_BUILD)/6_final.def > $(TREE_BAD)/no_clock_net.def
+	! cmp -s $(DEEP_FLOW_BUILD)/6_final.def $(TREE_BAD)/no_clock_net.def
+	! $(FLOW_PYTHON) scripts/clock_tree_report.py --def $(TREE_BAD)/no_clock_net.def --config $(DEEP_FLOW_CONFIG) \
+	  > $(TREE_BAD)/report.log 2>&1
+	grep -q 'port clk has no net in the DEF' $(TREE_BAD)/report.log

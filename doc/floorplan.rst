@@ -1395,7 +1395,11 @@ queue):
        derivative's 43,519.4 um2
 
 The derived outline is written into ``deep/flow/config.mk`` as
-``CORE_AREA`` and ``DIE_AREA`` and kept.
+``CORE_AREA`` and ``DIE_AREA`` and kept. The netlist was synthesized again
+on the derivative's constraints, which give the queue macros their 10% of
+derate (KLADNO-CES design review, row Q-1): 53,083 cells, 7,772.8 um2, for
+which the same rule gives 317.628 x 211.950 um (51.94% on the kept core);
+the floorplan step prints both and keeps the committed outline.
 
 Macros
 ~~~~~~
@@ -1483,12 +1487,12 @@ then the instance's cursor and the semaphore record (KLADNO-CES
 specification, Descriptor queues and cursors), so each channel carries the
 read data of its two macros in both rows, 1,024 bits, into the 8-to-1
 multiplexer, which the placer spreads over the channels and the band. The
-upper row's data travel at most about 90 um down its channel to the band
-and 160 um across it: the macro-to-register path class, with 175.8 ps of
-slack at synthesis (no wires) against 274.0 ps in the low-power
-derivative, since the larger macro's clock-to-output is slower. It is
-read at placement and after the tree as the class "queue read into the
-head registers" of the path class report.
+two queue macros' Liberty views have the same clock-to-output (0.218 ns,
+0.240 ns with the 10% derate); what is longer is the wire: the upper row's
+data travel about 90 um down a channel to the band, and a path to the
+first multiplexer level in another channel runs about 320 um. The class
+"queue read into the head registers" is read at placement and after each
+stage of each trial (``make deep-classes``).
 
 Pins
 ~~~~
@@ -1536,10 +1540,77 @@ eight queue macros over 28,000 um2 of the block; the compact derivative
 carried 43 mW in all and read 2.32% at its worst. The queue block's current
 comes down through M9 to M5 into the macros' M4 supply stripes; with the
 die 1.6 times the compact's and the same mesh pitch, the block has about
-1.6 times the compact's M8 and M9 straps over 1.7 times its macro power.
+1.6 times the compact's M8 and M9 straps over 2.1 times its macro power.
 The drop is read on each trial's sign-off drop map; where it exceeds 3%,
 the next trial adds straps over the queue block rather than over the whole
 core.
+
+Clock tree
+~~~~~~~~~~
+
+``scripts/clock_tree_report.py`` reads a final DEF from the ``clk`` port
+through the clock buffers and gates to the register and macro clock pins,
+and gives each gate's class (macro gate, register gate), the buffers on
+each level by what lies under them, the fanout of each class and the
+registers that each leaf drives (``make tree-report`` for the compact,
+low-power and deep-queue derivatives; ``make tree-report-bad`` shows it
+stopping on a DEF without the clock net). On the released final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact
+     - Low-power
+     - Deep-queue (first layout)
+   * - Clock buffers (all ``BUFx12``)
+     - 799
+     - 1,320
+     - 835
+   * - above the gates
+     - 237
+     - 231
+     - 193
+   * - below the 112 register gates
+     - 562
+     - 1,073
+     - 626
+   * - below the 16 macro gates
+     - (no gates; 16 buffers in front of the macro pins)
+     - 16
+     - 16
+   * - buffers a register gate, mean / largest
+     - 5.0 / 8
+     - 9.6 / 21
+     - 5.6 / 12
+   * - buffer levels below a register gate
+     - 2
+     - 4
+     - 3
+   * - registers a leaf below a register gate, mean / largest
+     - 21.4 / 64
+     - 12.9 / 28
+     - 19.5 / 33
+
+The low-power derivative's 521 more buffers stand behind the register
+gates: 511 more there, the 16 between the macro gates and their macros in
+place of the compact's 16 in front of the macro pins, and 6 fewer above the
+gates. Both designs were built with the same settings (``CTS_ARGS`` with
+``-max_skew 25 -latency_as_skew``, the same 50 ps macro lead); the tree
+builder counts one clock net of 13,099 sinks through the gates and builds
+each gate's output as a tree of its own, and with these settings it is
+unstable between two shapes: trials of the tree step alone on the
+low-power derivative's placement gave 1,287 to 1,355 buffers at macro
+leads of 10 to 60 ps but 766 at 35 ps and 807 at 0, and the compact's
+placement 702 to 1,281. So the cause is the skew bound's interplay with
+the placement, not the macro gates. With ``-max_skew 35`` the same trials
+gave 724 to 734 on the low-power placement and 735 on the compact's (951
+on the 1 GHz grade's, against 734 at 25, which is why the released
+designs keep their settings). On the deep-queue derivative's placement the
+tree step gave 1,351 buffers and 941 hold buffers at 25 ps and 835 and 791
+at 35 ps, with 22.3 against 15.8 ps of setup slack and 27.4 against
+24.3 ps of register skew at SS after the post-tree repair (placement
+parasitics); the derivative's settings take ``-max_skew 35``.
 
 Spare cells
 ~~~~~~~~~~~

@@ -176,6 +176,18 @@ both high. A configuration packet (``ing_priv`` high) moves when
 ``ing_ready``. A packet offered while its ready is low does not move, and the
 host may change or withdraw it.
 
+Each instance's queue holds 64 descriptors (256 in the deep-queue
+derivative). A descriptor keeps its place from the cycle it moves until its
+transfer retires (its semaphore is written, or its instance is flushed).
+``ing_ready[i]`` is high only if one more descriptor of instance ``i`` fits
+in the queue beside those that have moved and not retired, and it is low
+whenever the queue is full, so that the queue never holds more than its
+depth. Since it is registered and counts a descriptor that could move in
+its own cycle, it can also be low for single cycles while one place is
+left. It is high again at the latest two cycles after a retirement makes
+room. With nothing retiring and a descriptor offered in every cycle,
+exactly depth descriptors of an instance move and the next one waits.
+
 ``eng_cpl_valid`` and ``mmu_rsp_valid`` have no ready. The block reserves
 room for every completion and response before it issues the chunk or request
 that it answers, so it takes one in every cycle.

@@ -1110,8 +1110,11 @@ derivative's function (revision C with the 16 macro clock gates) for a GPU
 whose host posts more work to an instance before it waits: each instance's
 descriptor queue holds 256 transfers instead of 64. Everything else is the
 low-power derivative's: clock, margins, port budgets, modes, scan, clock
-gates, thresholds, the released 850 MHz constraint files, the fixed macro
+gates, thresholds, the fixed macro
 power estimates of the requirements (Power) and the power measurement.
+The constraints are the released 850 MHz files with one change, generated
+from them: the queue macro's name in their list of macros with a single
+view, which get 10% of derate each way.
 
 Depth
 ~~~~~

@@ -27,3 +27,15 @@ export MACRO_PLACEMENT_TCL = $(DEEP_FLOW_DIR)/macros.tcl
 DEEP_GEOMETRY = $(DEEP_FLOW_DIR)/geometry.tcl $(DEEP_FLOW_DIR)/config.mk $(COMPACT_GEOMETRY)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(DEEP_FLOW_DIR)/pins.tcl $(DEEP_GEOMETRY)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(DEEP_FLOW_DIR)/macros.tcl $(DEEP_GEOMETRY)
+
+# Clock tree: a skew bound of 35 ps in place of 25. With 25 the tree builder
+# took the register gates' branches down to leaves of 13 registers (the
+# low-power derivative: 1,320 clock buffers, 1,073 of them behind the 112
+# register gates, against the compact's 799 and 562 with the same settings;
+# scripts/clock_tree_report.py). On this placement the builder made 1,351
+# clock buffers and 941 hold buffers at 25, and 835 and 791 at 35, with
+# 22.3 against 15.8 ps of setup slack and 27.4 against 24.3 ps of register
+# skew at SS after the post-tree repair (KLADNO-CES floorplan, Deep-queue
+# derivative, Clock tree).
+export CTS_ARGS = -buf_list $(CLOCK_TREE_BUFFER) -root_buf $(CLOCK_TREE_BUFFER) -max_skew 35 -latency_as_skew
+$(STAGE_RESULTS)/4_1_cts.odb: $(DEEP_FLOW_DIR)/config.mk
