@@ -46,19 +46,25 @@ include compact/compact.mk
 include lp/lp.mk
 include deep/deep.mk
 
-# make signoff: the six designs' layouts one after the other (each takes
-# minutes), then their whole sign-off runs in two lanes side by side, then
-# the project's own checks on each design. A lane is a comma-separated list
-# of configurations run in order, at the lane's thread count (N: before the
+# make signoff: the seven designs' layouts one after the other (each takes
+# minutes), then the six released designs' whole sign-off runs in two lanes
+# side by side, then the deep-queue derivative's alone, then the project's
+# own checks on each design. A lane is a comma-separated list of
+# configurations run in order, at the lane's thread count (N: before the
 # list) or SIGNOFF_LANE_JOBS; scripts/signoff_lanes.sh records each run's
 # verdict, time, its own peak memory and the machine's in
-# build/signoff/lanes/summary.tsv. The three runs with the largest peaks
-# (the compact and low-power derivatives' and the frozen design's, about
+# build/signoff/lanes/summary.tsv (build/signoff/lanes/after/summary.tsv for
+# the run after the lanes). The three runs with the largest peaks of the
+# six (the compact and low-power derivatives' and the frozen design's, about
 # 23 to 24 GB each at 7 threads) share the first lane, so that no two of
 # them overlap; the second lane's three (19 to 20 GB at 7 threads) run at
-# 5 threads beside them. SIGNOFF_ARGS=--release applies the release bars.
+# 5 threads beside them. The deep-queue derivative's run peaked at 25.1 GB
+# of its own at 12 threads (run deep-t1), so it overlaps none of them: it
+# runs after both lanes, at 14 threads. SIGNOFF_ARGS=--release applies the
+# release bars.
 SIGNOFF_LANE_JOBS ?= 7
 SIGNOFF_LANES ?= 7:$(COMPACT_CONFIG),$(LP_CONFIG),$(SIGNOFF_CONFIG) 5:$(ECO_CONFIG),$(GRADE_CONFIG),$(REVC_CONFIG)
+SIGNOFF_LANES_AFTER ?= 14:$(DEEP_CONFIG)
 SIGNOFF_LANES_OUT := build/signoff/lanes
 SIGNOFF_LAYOUTS := eco-layout grade-layout revc-layout compact-layout lp-layout deep-layout
 SIGNOFF_OWN_CHECKS := own-checks grade-own-checks revc-own-checks compact-own-checks lp-own-checks deep-own-checks
@@ -69,6 +75,7 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	status=0; \
 	scripts/signoff_lanes.sh $(SIGNOFF_LANES_OUT) $(SIGNOFF_LANE_JOBS) "$(SIGNOFF_ARGS)" $(SIGNOFF_LANES) || status=1; \
+	scripts/signoff_lanes.sh $(SIGNOFF_LANES_OUT)/after $(SIGNOFF_LANE_JOBS) "$(SIGNOFF_ARGS)" $(SIGNOFF_LANES_AFTER) || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -47,8 +47,7 @@
       "+test=latency",
       "+test=workload +seed=1",
       "+test=aligned",
-      "+test=pages",
-      "+test=translation",
+      "+test=pages,translation",
       "+test=faults",
       "+test=completion",
       "+test=backpressure",

@@ -1239,7 +1239,11 @@ weights on all eight engines: every transfer retires once and in order with
 its semaphore, and the share error stays within 5% while all are
 backlogged. The drawn workload and the other tests are unchanged, and the
 bench figures are expected to stay the low-power derivative's (2.000
-cycles a chunk, 0.687% share error, 8 and 5 cycles). Six planted faults
+cycles a chunk, 0.687% share error, 8 and 5 cycles). Sign-off takes at
+most twelve bench runs, and the derivative has thirteen tests: the bench
+may name several tests in one run (``+test=pages,translation``), each
+started from a reset of its own with the bench's state and random
+sources restored, so that each test checks what it checks alone. Six planted faults
 must each fail the bench: revision C's two read-check faults, the
 low-power derivative's two power-only faults, the ingress count's full
 compare left at 64, and a queue macro addressed by the pointers' low 6
