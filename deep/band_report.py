@@ -32,12 +32,8 @@ def overlap(first, second):
         max(0.0, min(first[3], second[3]) - max(first[1], second[1]))
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True)
-    arguments = parser.parse_args()
-
-    placed = layout.read_def(arguments.def_path)
+def regions_of(placed):
+    """The plan's regions on a placed DEF: (name, (lx, ly, ux, uy)) in um, and the library."""
     library = layout.read_lefs(layout.kit_lefs({"MACRO_MASTERS": "fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeregfile_128x64"}))
     core_lx, core_ly, core_ux, core_uy = placed.core()
     tlb = boxes(placed, library, "fakeram_256x128", "u_tlb_ram")
@@ -64,6 +60,17 @@ def main():
 
     regions = [("band", band), ("west", west), ("east", east)] + \
         [("channel %d" % index, box) for index, box in enumerate(channels)]
+    return regions, library
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    arguments = parser.parse_args()
+
+    placed = layout.read_def(arguments.def_path)
+    regions, library = regions_of(placed)
+    band = regions[0][1]
     row_area = {name: 0.0 for name, box in regions}
     for row in placed.rows:
         for name, box in regions:

@@ -301,7 +301,7 @@ deep-tlb-path:
 .PHONY: deep-band
 
 deep-band:
-	PYTHONPATH=scripts $(FLOW_PYTHON) deep/band_report.py --def $(DEEP_FLOW_BUILD)/$(DEEP_TRIAL_STAGE).def \
+	PYTHONPATH=scripts:deep $(FLOW_PYTHON) deep/band_report.py --def $(DEEP_FLOW_BUILD)/$(DEEP_TRIAL_STAGE).def \
 	  | tee $(DEEP_REPORTS)/band_$(DEEP_TRIAL_STAGE).txt
 
 # continuous integration of the derivative's function: the bench with the
@@ -340,3 +340,31 @@ tree-report-bad:
 	! $(FLOW_PYTHON) scripts/clock_tree_report.py --def $(TREE_BAD)/no_clock_net.def --config $(DEEP_FLOW_CONFIG) \
 	  > $(TREE_BAD)/report.log 2>&1
 	grep -q 'port clk has no net in the DEF' $(TREE_BAD)/report.log
+
+# the static drop map of the derivative's sign-off run, VDD beside VSS, for
+# its record: make runs/kladno_ces_deep_drop.png (DEEP_DROP_RUN: the run's
+# folder)
+DEEP_DROP_RUN ?= build/signoff/$(DEEP)
+
+runs/kladno_ces_deep_drop.png: deep/drop_map.py
+	$(FLOW_PYTHON) deep/drop_map.py --run $(DEEP_DROP_RUN) --png $@
+
+# setup slack at SS of each queue macro's read into the head registers on
+# the derivative's final layout, by the flow's extraction in one session
+.PHONY: deep-queue-read
+
+deep-queue-read:
+	REPORT_LIBS="$(call deep_corner_libs,SS)" REPORT_ODB=$(DEEP_RESULTS)/6_final.odb \
+	  REPORT_SDC=$(abspath $(DEEP_SDC_FUNC)) REPORT_SPEF=$(abspath $(DEEP_DIR)/queue_read.spef) \
+	  FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(ASAP7_DIR) PNR_OPTIONS_TCL=$(abspath tools/pnr_options.tcl) \
+	  $(DEEP_PNR_SCRIPT) deep/queue_read.tcl > $(DEEP_DIR)/queue_read.txt
+	grep '^queue ' $(DEEP_DIR)/queue_read.txt
+
+# global route's congested gcells by region of the plan (the band and its
+# south pins, the channels, the seam and halos of the queue block, the
+# north strip): make deep-congestion
+.PHONY: deep-congestion
+
+deep-congestion:
+	PYTHONPATH=scripts:deep $(FLOW_PYTHON) deep/congestion_report.py --def $(DEEP_FLOW_BUILD)/5_1_grt.def \
+	  --report $(DEEP_REPORTS)/congestion.rpt | tee $(DEEP_REPORTS)/congestion_regions.txt

@@ -1618,3 +1618,104 @@ Spare cells
 The compact derivative's set and islands (``compact/flow/spare_set.tcl``,
 ``spare_cells.tcl``): the islands are placed by the centres of the register
 groups that they serve, which the new plan moves with their units.
+
+Result
+~~~~~~
+
+The first layout after the review (run ``deep-t1``) kept the plan and was
+taken unchanged to the recorded run ``signoff-deep-2a43043``, which signed
+it off (run records ``runs/deep-t1.rst`` and
+``runs/signoff-deep-2a43043.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Deep-queue derivative
+     - Low-power derivative
+   * - Die
+     - 321.624 x 216.000 um, 69,470.8 um2 (at most 71,000)
+     - 254.232 x 171.180 um, 43,519.4 um2
+   * - Utilisation placed / routed
+     - 54.42% / 54.71%
+     - 63.38% / 64.23%
+   * - The band under the queue rows, placed / routed
+     - 48.2% / 49.3% (9,297 um2 of rows)
+     - (the compact's band, 12,662 um2)
+   * - Global route, over capacity
+     - 175 tracks; 56 gcells in the band, none by the engine pins, 79 in
+       the queue block's seam and halos, 22 at the channels
+     - 125 tracks
+   * - Detailed route
+     - 0 violations
+     - 0 violations
+   * - Setup at SS, sign-off
+     - +63.6 ps, the chunkers' address registers
+     - +58.6 ps
+   * - Queue reads at SS (flow's extraction)
+     - upper row +161.3 to +175.5 ps, lower row +243.8 to +316.6 ps
+     -
+   * - Hold at SS / TT / FF, sign-off
+     - +21.0 / +15.2 / +5.4 ps
+     - +23.6 / +13.3 / +3.7 ps
+   * - Clock buffers / hold buffers
+     - 835 / 826
+     - 1,320 / 870
+   * - Static drop, VDD / VSS
+     - 1.35% / 1.12%
+     - 1.79% / 1.76%
+   * - Cells (final, spare cells apart)
+     - 61,796
+     - 60,927
+
+Cells by unit on the final layouts (``scripts/unit_picture.py``, which
+names a cell by its register or macro and otherwise by the cells it drives
+or that drive it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Deep-queue
+     - Low-power
+     - Difference
+   * - Ingress
+     - 1,815
+     - 1,726
+     - +89
+   * - Descriptor queues
+     - 11,524
+     - 10,655
+     - +869
+   * - Arbiters
+     - 8,956
+     - 9,076
+     - -120
+   * - Chunkers
+     - 22,704
+     - 22,467
+     - +237
+   * - TLB
+     - 5,093
+     - 4,881
+     - +212
+   * - Completion
+     - 10,801
+     - 10,734
+     - +67
+   * - Clock tree
+     - 835
+     - 1,320
+     - -485
+   * - Spare cells
+     - 730
+     - 730
+     - 0
+   * - Unassigned
+     - 68
+     - 68
+     - 0
+
+The queues' 869 more cells are the 48 pointer bits, their wider counts
+and compares, and the buffering of the longer read and write buses over
+the taller rows; the tree's 485 fewer are the skew bound (Clock tree).

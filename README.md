@@ -23,19 +23,31 @@ less area. The low-power derivative is the compact derivative with a clock
 gate in front of each of the 16 macro clock pins, in the compact's die and
 pin shapes: each macro is clocked only in the cycles that read or write
 it, which takes the drawn workload's power from 94.0 to 66.8 mW (29% less).
+The deep-queue derivative is the low-power derivative's function with
+each instance's descriptor queue 256 transfers deep instead of 64, in
+eight `fakeram7_256x256` macros, for a GPU whose host posts more work to
+an instance before it waits; it is laid out anew in an outline of its own
+(69,470.8 um2, derived at 52%) with release 1.0's pin edges and order.
 
-![Routed layout of the low-power derivative](runs/kladno_ces_lp.png)
+![Routed layout of the deep-queue derivative](runs/kladno_ces_deep.png)
 
-![Placed cells of the low-power derivative by unit, macro clock gates framed](runs/kladno_ces_lp_units.png)
+![Placed cells of the deep-queue derivative by unit, macro clock gates framed](runs/kladno_ces_deep_units.png)
 
-The pictures are the routed block of the low-power derivative from run
-`signoff-lp-4899bf4` and its placed cells coloured by unit, the spare cells
-in yellow and the 16 macro clock gates framed in red beside the clock pins
-of their macros: the two TLB macros as a step on the west, the eight
-descriptor-queue macros in facing pairs, the semaphore and count macros on
-the east, and the chunkers along the engine ports on the south, as in the
-compact derivative (`runs/kladno_ces_compact.png` and
-`runs/kladno_ces_compact_units.png`, run `signoff-compact-7469017`).
+The pictures are the routed block of the deep-queue derivative from run
+`signoff-deep-2a43043` and its placed cells coloured by unit, the spare
+cells in yellow and the 16 macro clock gates framed in red beside the
+clock pins of their macros: the two TLB macros at the two ends of the west
+edge with the MMU pins between them, the eight `fakeram7_256x256` queue
+macros in two rows of facing pairs, the semaphore and count macros on the
+east, and the chunkers along the engine ports in the band under the queue
+rows; `runs/kladno_ces_deep_drop.png` is its static drop map (VDD left,
+VSS right). `runs/kladno_ces_lp.png` and `runs/kladno_ces_lp_units.png`
+show the low-power derivative from run `signoff-lp-4899bf4`: the two TLB
+macros as a step on the west, the eight descriptor-queue macros in facing
+pairs, the semaphore and count macros on the east, and the chunkers along
+the engine ports on the south, as in the compact derivative
+(`runs/kladno_ces_compact.png` and `runs/kladno_ces_compact_units.png`,
+run `signoff-compact-7469017`).
 `runs/kladno_ces_1ghz.png` and `runs/kladno_ces_1ghz_units.png` show the
 routed block of the 1 GHz grade from run
 `signoff-grade-7422def`: the TLB macros on the west edge, the eight
@@ -63,34 +75,38 @@ revision C's RTL at 850 MHz, laid out by `compact/` and signed off against
 its own limits in run `signoff-compact-7469017` (commit `7469017`). The
 low-power derivative is the compact derivative's RTL with `lp/rtl.patch`,
 laid out by `lp/` and signed off against its own limits in run
-`signoff-lp-4899bf4` (commit `4899bf4`). Every figure below comes from
-those six runs unless another run is named.
+`signoff-lp-4899bf4` (commit `4899bf4`). The deep-queue derivative is the
+low-power derivative's RTL with `deep/rtl.patch`, laid out by `deep/` and
+signed off against its own limits in run `signoff-deep-2a43043` (commit
+`2a43043`). Every figure below comes from those seven runs unless another
+run is named.
 
-| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) | Low-power derivative (macro clocks gated) |
-|---|---|---|---|---|---|---| --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 | SIGNOFF PASS (30 checks); at `--release` in release 1.3 | SIGNOFF PASS (31 checks), also at `--release` in release 1.4 |
-| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps | +51.5 ps (1.176 ns) | +58.6 ps (1.176 ns) |
-| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps | +17.4 / +14.9 / +7.0 ps | +23.6 / +13.3 / +3.7 ps |
-| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps | +6,407 ps | +6,408 ps |
-| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met | met (release 1.0's) | met (release 1.0's) |
-| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 9.5 ps | 15.9 ps |
-| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells | 52,738 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,662 synthesized, 60,377 placed and 730 spare cells (20 flip-flops) | 52,268 synthesized, 60,927 placed and 730 spare cells (20 flip-flops); 16 macro clock gates |
-| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 5.1% (`make compact-figures`) | 4.2% (`make lp-figures`) |
-| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% | 1.5:1, 60% at start (review row K-8): die 254.232 x 171.180 um (43,519.4 um2, goal at most 43,850), core 250.128 x 166.860 um; 12.67% below release 1.0's die; 59.95% at start, 63.31% placed, 63.91% after routing | the compact's die and core (43,519.4 um2); 63.38% placed, 64.23% after routing |
-| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | | 0 placed or sized; 13 of 252 spares and 8 freed gates wired in, 61 nets routed again (sign-off: 67 nets rerouted) |  |  |
-| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the shorter edges | the compact's pin shapes and outline (sign-off `frozen`, `pins`, `outline`) |
-| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed |
-| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 850 | 870 |
-| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) | M2 to M7; M8 and M9 power only | M2 to M7; M8 and M9 power only |
-| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 2.32% (estimate) | 1.79% (estimate) |
-| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 94.0 mW (estimate) | 66.8 mW (estimate; goal at most 70.5 mW), 29.0% below the compact's |
-| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
-| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% | 0.687% | 0.687% |
-| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 |
-| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
-| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) | 55.3 ps at `lookup_write_ok_q` with the read check (estimate) | +195.0 ps at `lookup_ppn_q`, +255.2 ps at `lookup_write_ok_q` (flow's extraction, estimate) | +266.3 ps at `lookup_ppn_q`, +423.4 ps at `lookup_write_ok_q` (`make lp-tlb-path`, flow's extraction, estimate; the compact's layout reads +243.5 and +375.4 ps by the same script) |
-| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 | 28 / 20 | 30 / 20 |
+| Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) | Low-power derivative (macro clocks gated) | Deep-queue derivative (256-entry queues) |
+|---|---|---|---|---|---|---| --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 | SIGNOFF PASS (30 checks); at `--release` in release 1.3 | SIGNOFF PASS (31 checks), also at `--release` in release 1.4 | SIGNOFF PASS (31 checks), also at `--release` in release 1.5 |
+| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps | +51.5 ps (1.176 ns) | +58.6 ps (1.176 ns) | +63.6 ps (1.176 ns) |
+| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps | +17.4 / +14.9 / +7.0 ps | +23.6 / +13.3 / +3.7 ps | +21.0 / +15.2 / +5.4 ps |
+| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps | +6,407 ps | +6,408 ps | +6,397 ps |
+| Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met | met (release 1.0's) | met (release 1.0's) | met (release 1.0's) |
+| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 9.5 ps | 15.9 ps | 11.2 ps |
+| Queue depth | 64 transfers an instance; 256 in the deep-queue derivative | 64 | 64 | 64 | 64 | 64 | 64 | 256 (`fakeram7_256x256`) |
+| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells | 52,738 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,662 synthesized, 60,377 placed and 730 spare cells (20 flip-flops) | 52,268 synthesized, 60,927 placed and 730 spare cells (20 flip-flops); 16 macro clock gates | 53,069 synthesized, 61,796 placed and 730 spare cells (20 flip-flops); 16 macro clock gates |
+| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 5.1% (`make compact-figures`) | 4.2% (`make lp-figures`) | 6.6% (`make deep-figures`) |
+| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% | 1.5:1, 60% at start (review row K-8): die 254.232 x 171.180 um (43,519.4 um2, goal at most 43,850), core 250.128 x 166.860 um; 12.67% below release 1.0's die; 59.95% at start, 63.31% placed, 63.91% after routing | the compact's die and core (43,519.4 um2); 63.38% placed, 64.23% after routing | 1.5:1, 52% at start: die 321.624 x 216.000 um (69,470.8 um2, goal at most 71,000), core 317.520 x 211.680 um; 39.4% above release 1.0's die and 59.6% above the compact's, for queue macros of 1.8 times the area; 54.42% placed, 54.71% after routing |
+| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | | 0 placed or sized; 13 of 252 spares and 8 freed gates wired in, 61 nets routed again (sign-off: 67 nets rerouted) |  |  |  |
+| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the shorter edges | the compact's pin shapes and outline (sign-off `frozen`, `pins`, `outline`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the derivative's edges |
+| Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | 64 chains of 205 to 206, regrouped by clock leaf, all flushed |
+| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 850 | 870 | 826 |
+| Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) | M2 to M7; M8 and M9 power only | M2 to M7; M8 and M9 power only | M2 to M7; M8 and M9 power only |
+| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 2.32% (estimate) | 1.79% (estimate) | 1.35% (estimate, 91 mW of fixed macro estimates) |
+| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 94.0 mW (estimate) | 66.8 mW (estimate; goal at most 70.5 mW), 29.0% below the compact's | 115.1 mW (estimate; 91.0 mW of it the fixed macro estimates, against the low-power derivative's 43.0) |
+| Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
+| Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% | 0.687% | 0.687% | 0.687%; 0.117% with every queue backlogged from 256 (`+test=deep_backlog`) |
+| Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
+| Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) | 55.3 ps at `lookup_write_ok_q` with the read check (estimate) | +195.0 ps at `lookup_ppn_q`, +255.2 ps at `lookup_write_ok_q` (flow's extraction, estimate) | +266.3 ps at `lookup_ppn_q`, +423.4 ps at `lookup_write_ok_q` (`make lp-tlb-path`, flow's extraction, estimate; the compact's layout reads +243.5 and +375.4 ps by the same script) | +274.5 ps at `lookup_ppn_q`, +341.2 ps at `lookup_write_ok_q` (`make deep-tlb-path`, flow's extraction, estimate) |
+| Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 | 28 / 20 | 30 / 20 | 30 / 20 |
 
 The sustained workload (`+test=workload +seed=1`) draws transfer lengths,
 page-crossing offsets, every chunk size, weights from 1 to 15 and completion
