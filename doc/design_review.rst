@@ -911,7 +911,8 @@ below; the first placement followed the fixes.
      - Sign-off's early check (``make deep-ci-early``, in CI) and the whole
        sign-off's ``sdc`` check.
      - Fixed: synthesis again on the generated constraints (53,083 cells);
-       result of the sign-off in the run record.
+       sign-off's ``sdc`` 20 of 20 and the early check pass, run
+       signoff-deep-2a43043.
    * - Q-2
      - The derivative's report targets read release 1.0's macro list: the
        Python reports and pictures stopped on ``fakeram7_256x256``, and the
@@ -922,7 +923,8 @@ below; the first placement followed the fixes.
        the corner's Liberty with the derivative's queue macro
        (``deep_corner_libs``); a picture script of the derivative's own.
      - Each report run on the first trial.
-     - Fixed; see the run records.
+     - Fixed: the figures, gate, class, TLB path, queue read, clock and
+       picture targets ran on deep-t1's layout.
    * - Q-3
      - CI's two deep groups both made the derivative's sources at once:
        two such generations side by side failed in 10 of 11 trials and
@@ -930,7 +932,8 @@ below; the first placement followed the fixes.
      - medium
      - CI makes the derivative's sources once before its groups start.
      - ``bash .ci/run`` on a clean clone.
-     - Fixed; see the CI dry run in the release record.
+     - Fixed: CI makes them once; see the CI dry run in the release
+       record.
    * - Q-4
      - The derivative's early check wrote to the low-power derivative's
        sign-off folder, which CI uses at the same time.
@@ -948,7 +951,10 @@ below; the first placement followed the fixes.
        ``make signoff`` by its measured peak.
      - The derivative's first whole sign-off (peak of its own and of the
        machine); the release run.
-     - See the release record.
+     - Fixed: 25.1 GB of its own at 12 threads (deep-t1, without the
+       function checks), 27.3 GB at 14 (signoff-deep-2a43043); it runs
+       after both lanes at 14 threads; the release record gives each run's
+       peak.
    * - Q-6
      - Two figures of the floorplan document's plan were wrong: the
        synthesized "queue read" slacks were the count macro's path (the

@@ -84,6 +84,32 @@ kladno_ces_compact,setup_slack_ns,0.051459
 kladno_ces_compact,synth_cells,52662
 kladno_ces_compact,timed_endpoints,60420
 kladno_ces_compact,wire_length_um,681824
+kladno_ces_deep,bench_backlog_cycles_per_chunk,2
+kladno_ces_deep,bench_backlog_least_queued,256
+kladno_ces_deep,bench_backlog_least_unstarted,32
+kladno_ces_deep,bench_backlog_rounds,12
+kladno_ces_deep,bench_backlog_share_error_pct,0.117
+kladno_ces_deep,bench_cpl_to_sem_cycles,5
+kladno_ces_deep,bench_cycles,240997
+kladno_ces_deep,bench_cycles_per_chunk,2
+kladno_ces_deep,bench_head_to_chunk_cycles,8
+kladno_ces_deep,bench_rounds,40
+kladno_ces_deep,bench_share_error_pct,0.687
+kladno_ces_deep,bench_window_cycles,216936
+kladno_ces_deep,bench_window_end_ns,270237
+kladno_ces_deep,bench_window_start_ns,15119.8
+kladno_ces_deep,cell_area_um2,9415.85
+kladno_ces_deep,core_area_um2,67212.6
+kladno_ces_deep,die_area_um2,69470.8
+kladno_ces_deep,excepted_endpoints,0
+kladno_ces_deep,exceptions,2
+kladno_ces_deep,hold_slack_ns,0.005354
+kladno_ces_deep,period_ns,1.176
+kladno_ces_deep,power_mw,115.145
+kladno_ces_deep,setup_slack_ns,0.063583
+kladno_ces_deep,synth_cells,53069
+kladno_ces_deep,timed_endpoints,60676
+kladno_ces_deep,wire_length_um,785374
 kladno_ces_eco,bench_cpl_to_sem_cycles,5
 kladno_ces_eco,bench_cycles,240997
 kladno_ces_eco,bench_cycles_per_chunk,2
