@@ -430,7 +430,11 @@ the block's own static drop with the drawn workload is 1.35% on VDD and
 
 ``make views`` writes the derivative's views into ``build/views/deep``
 by the same scripts, one corner a session, and ``make views-check``
-checks them against the derivative's last sign-off run.
+checks them against the derivative's last sign-off run. On its views,
+written and checked on the clean clone of run ``signoff-deep-2a43043``
+against that run, each of the four worst slacks agreed with sign-off's
+within 0.9 ps, in both modes at every corner, with no endpoint
+unconstrained and no register clock pin without a clock.
 
 Estimates
 ---------
