@@ -62,3 +62,4 @@ signoff-lp-4899bf4,4899bf4,sign-off,58.6,0.0,3.7,125,0,9430.0
 release-432339e-lp,432339e,release sign-off,58.6,0.0,3.7,not measured,0,9430.0
 deep-t1,c555ceb,sign-off (logic; layout; decks; timing),63.6,0.0,5.4,175,0,9415.9
 signoff-deep-2a43043,2a43043,sign-off,63.6,0.0,5.4,175,0,9415.9
+release-7532386-deep,7532386,release sign-off,63.6,0.0,5.4,not measured,0,9415.9

@@ -175,12 +175,19 @@ larger die add about 1.2 mW of switching and combinational power.
 
 ## Status
 
-Release 1.5 adds the deep-queue derivative beside the six released
-designs: SIGNOFF PASS in run `signoff-deep-2a43043` (a clean clone of
-`2a43043`, recorded), with its own checks (scan flush 64 of 64,
-four-state 28 of 28), its views and review rows Q-1 to Q-7. Its release
-run, the committed `make signoff SIGNOFF_ARGS=--release` on a clean clone
-of the release commit, is recorded as `runs/release-` and that commit.
+Release 1.5 is commit `7532386`: the deep-queue derivative beside the six
+released designs. On a clean clone of it, the committed `make signoff
+SIGNOFF_ARGS=--release`, unbroken at its default lanes, rebuilt all seven
+designs to GDS, gave SIGNOFF PASS at the release bars on each with the
+record check comparing it with `runs/signoff.csv`, and passed the
+project's own checks on each (scan flush 64 of 64, four-state 28 of 28),
+in 2 h 48 min; the six released designs' final DEFs equal release 1.4's
+byte for byte (run `release-7532386`, which gives the seven DEFs' SHA-256,
+the times and the peak memory: at most 27.4 GB a run, the deep-queue
+derivative's, which runs alone; 34.5 GB for the machine). A CI dry run on
+a clean clone of `fd6df15` passed 29 steps in 19 min 15 s. Later commits
+add only the views' figures in the integration notes, the release record,
+the runs table and this status.
 
 Release 1.4 is commit `432339e`: the low-power derivative beside the five
 released designs. On a clean clone of it, the committed `make signoff
