@@ -177,8 +177,9 @@ both high. A configuration packet (``ing_priv`` high) moves when
 host may change or withdraw it.
 
 Each instance's queue holds 64 descriptors (256 in the deep-queue
-derivative). A descriptor keeps its place from the cycle it moves until its
-transfer retires (its semaphore is written, or its instance is flushed).
+derivative). A descriptor keeps its place from the cycle it moves until the
+cycle after its transfer retires, when its semaphore record is read. A flush
+frees no place.
 ``ing_ready[i]`` is high only if one more descriptor of instance ``i`` fits
 in the queue beside those that have moved and not retired, and it is low
 whenever the queue is full, so that the queue never holds more than its
@@ -282,7 +283,8 @@ nothing.
      -
 
 After reset every instance has mask 0, weight 0, chunk code 4 and base 0, so
-nothing issues until the instance is configured. Scheduling fields take
+nothing issues until the instance is configured. A zero-length transfer
+retires without configuration. Scheduling fields take
 effect for the next pick and the next piece. A piece already handed out keeps
 the chunk size that it was cut with.
 
@@ -324,8 +326,9 @@ Completion
 The engine returns one completion for every chunk that it took, in any order
 and after any delay. ``eng_cpl_data`` bits ``[7:0]`` echo the chunk's bits
 ``[119:112]``, and bits ``[15:8]`` are ignored. A completion is counted
-against the transfer that the tag names, whichever engine returns it. At most
-eight chunks are outstanding on one engine.
+against the transfer that the tag names. Each engine returns the completion
+of a chunk that it took, on its own port. At most eight chunks are
+outstanding on one engine.
 
 MMU request and response
 ------------------------
@@ -382,7 +385,8 @@ MMU request and response
      - Ignored.
 
 At most eight requests are outstanding, one for each ``miss_id``. Responses
-may return in any order. A response whose ``miss_id`` has no outstanding
+may return in any order. A request is outstanding from the cycle after it
+moves until its response. A response whose ``miss_id`` has no outstanding
 request is ignored.
 
 Semaphore write and fault report
@@ -390,12 +394,12 @@ Semaphore write and fault report
 
 When a transfer retires, the block offers ``sem_inst``, ``sem_addr`` from the
 descriptor, and ``sem_data`` with the descriptor's payload in bits
-``[63:0]`` and, in bits ``[127:64]``, the number of clock cycles since reset
-ended, sampled when the record enters the port register. While ``sem_valid``
-is low, ``sem_inst``, ``sem_addr`` and ``sem_data`` keep the last write
-offered. Semaphore writes of
-one instance leave in queue order. Writes of different instances may leave in
-any order.
+``[63:0]`` and, in bits ``[127:64]``, the cycle count, 0 in the second cycle
+after the one in which ``rst_n`` is first sampled high, of the cycle at whose
+end the record enters the port register. While ``sem_valid`` is low,
+``sem_inst``, ``sem_addr`` and ``sem_data`` carry no meaning. Semaphore
+writes of one instance leave in queue order. Writes of different instances
+may leave in any order.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +461,8 @@ In every revision, from the cycle ``flt_halted`` is set:
 - chunks of the instance that have not reached a port register are dropped,
   without holding chunks of other instances;
 - descriptors for the instance are still accepted until its queue is full;
-- no transfer of the instance retires, and no semaphore of it is written.
+- no transfer of the instance retires, and semaphore writes of transfers
+  that retired before still leave.
 
 A configuration packet with ``clear_fault`` set resumes the instance once
 every chunk of it that was offered at a port has completed and its fault
@@ -529,6 +534,9 @@ Ordering where requests meet
        cycle.
      - The fault wins: the instance halts and reports, the new base is
        stored, and it is used from the clear on.
+   * - A configuration packet with both ``clear_fault`` and ``write_base``
+       for a halted instance.
+     - The clear acts, and the new base is stored and used from the resume.
    * - In revision C, a chunk whose source page is translated in the TLB
        with ``read_ok`` clear, and whose destination page is translated with
        ``write_ok`` clear or has no translation.
@@ -614,23 +622,25 @@ Ordering where requests meet
        transfer is copied again from its start, and its source page is
        translated afresh through the new base: the chunk issues if the page
        is now readable, and the instance faults with code 4 if it is not.
-   * - In revision C, requests of an instance in flight when a read denial
-       halts it, or when its clear or a base change meets a read denial.
-     - An outstanding MMU request of the instance is marked dropped in the
-       first cycle in which the instance is stopped. A request that has not
-       entered the MMU port register by the end of that cycle is never
-       sent, a request already offered stays offered until the MMU takes
-       it, and the response to a sent request is discarded when it comes,
-       also after the instance has resumed: it refills nothing and reports
-       nothing. A response taken for a refill before the stop is still
-       written, and the invalidation that follows the clear or the flush
-       removes it. A lookup in flight is answered two cycles after its
-       grant as usual, in a cycle in which the instance is stopped: a hit is
-       ignored, and a denial of either side makes no report. A miss has
-       taken the chunker's miss entry by then, if the entry was free, and
-       the entry is marked dropped in the cycle of the answer: its request
-       is sent only if it enters the MMU port register at the end of that
-       cycle, and its response is then discarded.
+   * - Requests and lookups of an instance in flight when it stops, at a
+       fault or at a base change, and while it stays stopped through its
+       clear or flush.
+     - A base change stops a running instance from the third cycle after
+       the cycle in which its packet moved. An outstanding MMU request of
+       the instance is marked dropped in the first cycle in which the
+       instance is stopped. A request that has not entered the MMU port
+       register by the end of that cycle is never sent, a request already
+       offered stays offered until the MMU takes it, and the response to a
+       sent request is discarded when it comes, also after the instance has
+       resumed: it refills nothing and reports nothing. A response taken for
+       a refill before the stop is still written, and the invalidation that
+       follows the clear or the flush removes it. A lookup in flight is
+       answered two cycles after its grant as usual, in a cycle in which the
+       instance is stopped: a hit is ignored, and a denial makes no report.
+       A miss has taken the chunker's miss entry by then, if the entry was
+       free, and the entry is marked dropped in the cycle of the answer: its
+       request is sent only if it enters the MMU port register at the end of
+       that cycle, and its response is then discarded.
    * - A completion or an MMU response at the pins during reset.
      - Ignored.
 
@@ -638,14 +648,18 @@ Reset
 -----
 
 ``rst_n`` is sampled at the east edge and reaches the logic two cycles later.
-While the logic is in reset, ``ing_ready`` and ``ing_cfg_ready`` are 0, every
-valid output is 0, and completions and responses at the pins are ignored.
-``ing_ready`` and ``ing_cfg_ready`` rise at the earliest at the second rising
-edge after the first edge at which ``rst_n`` is sampled high, so a packet
-offered in the first cycle after reset does not move until its ready rises. After reset the
-TLB clears both macros, which takes 256 cycles. Descriptors and configuration
-packets are accepted during the clear, and the first lookup waits for its end.
-Nothing issued before a reset is answered after it.
+For ``rst_n`` low from cycle t to cycle u-1, the logic is in reset from t+2
+to u+1. In those cycles ``ing_ready`` and ``ing_cfg_ready`` are 0 and
+completions and responses at the pins are ignored. Every valid output is 0
+from t+3 to u+2. In the frozen design of release 1.0 (revision A),
+``ing_ready`` and ``ing_cfg_ready`` keep their values of cycle t+1 in cycle
+t+2, the first cycle of reset, so a packet offered then can move and is
+dropped. ``ing_ready`` and ``ing_cfg_ready`` rise at the second rising edge
+after the first edge at which ``rst_n`` is sampled high, so a packet offered
+in the first cycle after reset does not move until its ready rises. After
+reset the TLB clears both macros, which takes 256 cycles. Descriptors and
+configuration packets are accepted during the clear, and the first lookup
+waits for its end. Nothing issued before a reset is answered after it.
 
 The 1 GHz grade
 ---------------
@@ -664,7 +678,8 @@ misses is not slowed below the rate at which the TLB takes its responses.
 The revisions at the ports:
 
 - Revision A: 850 MHz, fault codes 1 and 2.
-- Revision B: revision A's ports and handshakes, with fault code 3.
+- Revision B: revision A's ports and handshakes, with fault code 3, and
+  both readies low from the first cycle of reset (see Reset).
 - The 1 GHz grade: revision B at 1 GHz, with the ``mmu_req_ready``
   handshake above.
 - Revision C: the 1 GHz grade's ports, clock, pin order, protocols and

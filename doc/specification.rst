@@ -38,7 +38,10 @@ There is one clock, ``clk``, with no other clock and no asynchronous input.
      - Scan shift
 
 ``rst_n`` is synchronous and active low. It is registered twice at the east
-edge, and the second register drives the internal reset of every unit.
+edge, and the second register drives the internal reset of every unit. From
+revision B on, the first register also clears the two ingress readies, so
+that they are low from the first cycle of internal reset and no packet moves
+into a pin register that the reset clears.
 Control state (valid bits, pointers, counters, state machines, deficits and
 configuration) is reset. Datapath registers and the SRAM contents are not.
 The copy engines and the far end of the MMU port share ``rst_n``, so nothing
@@ -106,8 +109,8 @@ packet updates the instance's registers in the following cycle.
 added to the descriptors already accepted and not yet written, still fits in
 the 64-entry queue. A queue's occupancy is counted from the write of a
 descriptor to its retirement, so a descriptor keeps its slot while its
-transfer is open or in flight. ``ing_cfg_ready`` is high whenever the block
-is out of reset: a configuration packet never waits for queue space.
+transfer is open or in flight. ``ing_cfg_ready`` is high in every cycle out
+of reset but the first: a configuration packet never waits for queue space.
 
 Descriptor queues and cursors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,10 +278,12 @@ description (KLADNO-CES interface, Ordering where requests meet).
 On a miss the chunker's own miss entry (one a chunker, so ``miss_id`` is the
 engine number) records the instance, page and side, and a request is sent on
 the MMU port, one at a time and by round robin. The chunker waits until the
-entry is free and then repeats the lookup. A response without a fault refills
-the TLB in two cycles: the set is read from both macros, then the macro that
-holds the chosen way is written with the new way and its partner way
-unchanged. The chosen way is the first invalid one, else a way given by a
+entry is free and then repeats the lookup. The entry is freed in the second
+cycle of its refill, so the repeated lookup sees the new way, unless another
+refill of the set has replaced it meanwhile. A response without a fault
+refills the TLB in two cycles: the set is read from both macros, then the
+macro that holds the chosen way is written with the new way and its partner
+way unchanged. The chosen way is the first invalid one, else a way given by a
 free-running two-bit counter. If the page is already present in the set, the
 refill writes nothing. Lookups wait during these two cycles. Responses are
 held in an eight-entry queue, so every response is taken.
@@ -338,7 +343,7 @@ Each instance is in one of four states.
    * - State
      - Meaning
    * - run
-     - Normal operation.
+     - Normal operation. Also the state after reset.
    * - halt
      - A fault was raised. The instance waits for a clear packet.
    * - drain
@@ -510,6 +515,10 @@ indexed by instance (``[8]``) or engine (``[8]``). The types are those of
    * - ``rst``
      - top, all
      - Internal reset, active high, synchronous.
+   * - ``rst_next``
+     - top, ingress
+     - The first reset register, inverted: internal reset in the next
+       cycle. Clears the ingress readies (revision B on).
    * - ``dq_wr_valid``, ``dq_wr_inst``, ``dq_wr_data``
      - ingress, dq
      - Write a descriptor at the instance's write pointer.
@@ -685,8 +694,10 @@ Revisions
      - The frozen design, signed off at RTL freeze.
    * - B
      - A chunk whose destination translation has its ``write_ok`` bit clear
-       faults its instance with code 3 instead of issuing (see Translation).
-       The change is made as an ECO on the signed-off layout of revision A.
+       faults its instance with code 3 instead of issuing (see Translation),
+       and the ingress readies clear with the first reset register (see
+       Clocking, reset and modes). Both changes are made as an ECO on the
+       signed-off layout of revision A.
    * - B, 1 GHz grade
      - Revision B at 1.000 ns, laid out anew in the same die and pins. The
        MMU request's fields load only while no request is offered, so a
@@ -1048,16 +1059,13 @@ edge exactly when the macro reads or writes at that edge.
      - ``s1_valid && s1_inst[2] == k``
      - the cycle after, the new count word is written
 
-- Read data: each macro's read data hold until its next read, through
-  writes too (the models of ``rtl/models``; the same is assumed of the
-  macros at a stopped clock). The RTL takes a queue, TLB or count read's
-  data in the cycle after it (the cursor loader, the TLB's tag compare, the
-  count update with its bypass register). The semaphore port is the one
-  place that takes them later: while it is idle it reloads its registers
-  from the last record read in every cycle, through later record writes,
-  so what an idle port shows rests on the semaphore macros holding their
-  read data through writes, as in the compact derivative. A stopped clock
-  keeps the read data as a running clock with the enable low does.
+- Read data: the RTL takes every macro read's data in the cycle after the
+  read (the cursor loader, the TLB's tag compare and refill write, the count
+  update with its bypass register, the semaphore record), so no function
+  rests on read data holding past the next edge of ``clk``, through writes
+  or at a stopped clock. While ``sem_valid`` is low the semaphore port's
+  registers reload from the semaphore macros' read data and carry no
+  meaning.
 - Scan: each gate's test enable is ``scan_en``. In scan shift every gate
   passes every edge, as the ungated clock did; the macros are not on the
   chains and their contents are not tested by scan. In capture

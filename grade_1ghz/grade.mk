@@ -7,6 +7,7 @@ GRADE_SDC_FUNC := grade_1ghz/constraints/kladno_ces_1ghz_func.sdc
 GRADE_SDC_SHIFT := constraints/kladno_ces_shift.sdc
 GRADE_FLOW_CONFIG := grade_1ghz/flow/config.mk
 GRADE_PYTHON ?= python3
+GRADE_PATCHES := eco/reset_ready.patch eco/tb.patch
 grade_design = $(shell $(GRADE_PYTHON) -c 'import json; design = json.load(open("$(GRADE_SOURCE_DESIGN)")); print(*$(1))')
 GRADE_RTL_FILES := $(call grade_design,design["files"])
 
@@ -14,12 +15,16 @@ GRADE_RTL_FILES := $(call grade_design,design["files"])
   grade-eco grade-layout grade-signoff grade-check-design grade-ci-function grade-ci-early \
   grade-ci-equivalence grade-place-check grade-own-checks
 
-# The bench is revision B's: the frozen bench with eco/tb.patch applied, in
-# a copy of its own.
+# The grade's layout flow takes the released grade's RTL (GRADE_RTL_FILES),
+# and the signed-off grade is that layout with the readies' reset of
+# eco/reset_ready.patch taken in metal (grade_1ghz/mend.mk). Its sources
+# are the frozen units with that patch and revision B's bench (the frozen
+# bench with eco/tb.patch), in copies of their own.
 grade-source: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): $(GRADE_SOURCE_DESIGN) eco/source.py eco/tb.patch $(shell find tb -type f)
-	$(GRADE_PYTHON) eco/source.py --design $(GRADE_SOURCE_DESIGN) --out $(GRADE_DIR) --copy tb --patch eco/tb.patch
+$(GRADE_DESIGN): $(GRADE_SOURCE_DESIGN) eco/source.py $(GRADE_PATCHES) $(shell find rtl tb -type f)
+	$(GRADE_PYTHON) eco/source.py --design $(GRADE_SOURCE_DESIGN) --out $(GRADE_DIR) --copy rtl tb \
+	  $(addprefix --patch ,$(GRADE_PATCHES))
 
 # synthesis with the frozen script at the grade's constraints
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
@@ -102,10 +107,10 @@ grade-eco: grade-final
 	  cp $(GRADE_RESULTS)/6_final.def $(GRADE_FLOW_BUILD)/6_final.def && \
 	  touch $(GRADE_RESULTS)/6_eco.done; }
 
-grade-layout: grade-source grade-eco
+grade-layout: grade-source grade-eco grade-mend-layout
 
-# the whole sign-off of the grade; its [frozen] start is the ECO's final
-# layout
+# the whole sign-off of the grade; its [frozen] start is the grade's layout
+# before the metal change
 grade-signoff: grade-layout eco-layout
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
@@ -171,7 +176,7 @@ grade-hold-buffers:
 # by the same rules as the ECO's; make views and make views-check take them
 # in too
 GRADE_VIEWS_DIR := build/views/grade_1ghz
-GRADE_VIEWS = VIEWS_LAYOUT=grade-layout VIEWS_RESULTS=$(GRADE_RESULTS) VIEWS_DIR=$(GRADE_VIEWS_DIR) \
+GRADE_VIEWS = VIEWS_LAYOUT=grade-layout VIEWS_RESULTS=$(GRADE_MEND_RESULTS) VIEWS_DIR=$(GRADE_VIEWS_DIR) \
   FLOW_SDC=$(GRADE_SDC_FUNC) VIEWS_SIGNOFF_REPORT=build/signoff/$(GRADE)/report.json GRADE_VIEWS_NESTED=1
 
 .PHONY: grade-views grade-views-check
@@ -188,21 +193,21 @@ views-check: grade-views-check
 endif
 
 # the grade's routed block and its placed cells by unit, for the README
-runs/kladno_ces_1ghz.png: $(GRADE_FLOW_BUILD)/6_final.def flow/final_picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(GRADE_WORK)/6_final.def \
+runs/kladno_ces_1ghz.png: $(GRADE_MEND_RESULTS)/6_final.odb flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(GRADE_MEND_RESULTS)/6_final.def \
 	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
 	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(GRADE_THREADS) flow/final_picture.tcl > $(GRADE_LOGS)/final_picture.log
 	ls -l $@
 
-runs/kladno_ces_1ghz_units.png: $(GRADE_FLOW_BUILD)/6_final.def scripts/unit_picture.py
-	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $< --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH)
+runs/kladno_ces_1ghz_units.png: $(GRADE_MEND_RESULTS)/6_final.odb scripts/unit_picture.py
+	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $(GRADE_MEND_RESULTS)/6_final.def --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH)
 	ls -l $@
 
 # final-netlist figures of the grade, spare cells apart
 .PHONY: grade-figures
 
 grade-figures:
-	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(GRADE_FLOW_BUILD)/6_final.def --config flow/config.mk
+	$(FLOW_PYTHON) scripts/floorplan_figures.py --def $(GRADE_MEND_RESULTS)/6_final.def --config flow/config.mk
 
 # The project's own checks on the grade: the scan flush through every chain
 # of the final netlist, and the four-state reset check of its RTL and its
@@ -211,8 +216,8 @@ grade-figures:
 .PHONY: grade-own-checks
 
 grade-own-checks: grade-layout
-	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(GRADE_MEND_RESULTS)/6_final.v \
 	  SCAN_REPORT=$(GRADE_REPORTS)/scan_chains.txt CHECKS_BUILD=$(GRADE_DIR)/checks
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(GRADE_SYNTH_NETLIST) \
-	  RTL_FILES="$(GRADE_RTL_FILES)" CHECKS_BUILD=$(GRADE_DIR)/checks
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(GRADE_MEND_SYNTH_NETLIST) \
+	  RTL_FILES="$(call grade_mend_design,design["files"])" CHECKS_BUILD=$(GRADE_DIR)/checks
 

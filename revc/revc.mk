@@ -5,7 +5,7 @@ REVC_DIR := build/revc
 REVC_DESIGN := $(REVC_DIR)/design.json
 REVC_CONFIG := signoff/kladno_ces_1ghz_eco.toml
 REVC_PYTHON ?= python3
-REVC_PATCHES := eco/tb.patch revc/tb.patch revc/rtl.patch
+REVC_PATCHES := eco/reset_ready.patch eco/tb.patch revc/tb.patch revc/rtl.patch
 revc_design = $(shell $(REVC_PYTHON) -c 'import json; design = json.load(open("$(REVC_DESIGN)")); print(*$(1))')
 
 .PHONY: revc-source revc-synth
@@ -52,12 +52,13 @@ $(REVC_COMPARE_NETLIST): $(REVC_DESIGN) FORCE
 endif
 
 # The start is the grade's signed-off database as make grade-layout builds
-# it; its synthesized netlist is the reference of the comparison.
-REVC_START_ODB := $(GRADE_RESULTS)/6_final.odb
-REVC_START_DEF := $(GRADE_FLOW_BUILD)/6_final.def
-REVC_START_SDC := $(GRADE_RESULTS)/6_final.sdc
+# it (the grade's layout with the readies' reset in metal); its synthesized
+# netlist is the reference of the comparison.
+REVC_START_ODB := $(GRADE_MEND_RESULTS)/6_final.odb
+REVC_START_DEF := $(GRADE_MEND_RESULTS)/6_final.def
+REVC_START_SDC := $(GRADE_MEND_RESULTS)/6_final.sdc
 REVC_START = $(if $(wildcard $(REVC_START_ODB)),$(REVC_START_ODB),grade-layout)
-REVC_REFERENCE = $(if $(wildcard $(GRADE_SYNTH_NETLIST)),,grade-synth)
+REVC_REFERENCE = $(if $(wildcard $(GRADE_MEND_SYNTH_NETLIST)),,grade-mend-synth)
 
 $(REVC_DIR)/start.tsv: $(REVC_START) eco/dump_netlist.tcl
 	mkdir -p $(REVC_DIR)
@@ -65,7 +66,7 @@ $(REVC_DIR)/start.tsv: $(REVC_START) eco/dump_netlist.tcl
 
 $(REVC_DIR)/grade.tsv: $(REVC_REFERENCE) eco/dump_netlist.tcl
 	mkdir -p $(REVC_DIR)
-	DUMP_NETLIST=$(GRADE_SYNTH_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(REVC_DIR)/grade.log
+	DUMP_NETLIST=$(GRADE_MEND_SYNTH_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(REVC_DIR)/grade.log
 
 $(REVC_DIR)/changed.tsv: $(REVC_COMPARE_NETLIST) eco/dump_netlist.tcl
 	DUMP_NETLIST=$(REVC_COMPARE_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(REVC_DIR)/changed.log
@@ -74,8 +75,10 @@ $(REVC_DIR)/changed.tsv: $(REVC_COMPARE_NETLIST) eco/dump_netlist.tcl
 # the ECO's comparison (the grade's synthesized netlist against its layout
 # checks the comparison itself), then mapped onto the spare cells.
 REVC_CONES := $(REVC_DIR)/cones
-REVC_SPARE_LIBS := $(foreach kind,INVBUF_RVT_SS_nldm_220122 SIMPLE_RVT_SS_nldm_211120 AO_RVT_SS_nldm_211120 \
-  OA_RVT_SS_nldm_211120,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind).lib.gz)
+# The gates of the comparison come in every threshold flavour, so all three
+# are read; the mapping onto the spare cells allows only their RVT kinds.
+REVC_SPARE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
+  AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind).lib.gz))
 
 .PHONY: revc-cones revc-spares revc-layout
 
@@ -196,8 +199,8 @@ revc-layout: revc-source revc-synth $(REVC_RESULTS)/6_final.gds
 # arrival and required times of the grade's final layout at SS, by which
 # revc/spares.py maps each patch for time
 $(REVC_DIR)/times.tsv: $(REVC_START) revc/arrivals.tcl
-	cd $(GRADE_FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(abspath $(GRADE_FLOW_CONFIG)) WORK_HOME=$(GRADE_WORK) OPENROAD_EXE=$(PNR_EXE) \
+	cd $(GRADE_MEND_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath $(GRADE_FLOW_CONFIG)) WORK_HOME=$(GRADE_MEND_WORK) OPENROAD_EXE=$(PNR_EXE) \
 	  NUM_CORES=$(REVC_THREADS) SYNTH_NETLIST_FILES=$(abspath $(GRADE_SYNTH_NETLIST)) \
 	  SDC_FILE=$(abspath $(GRADE_SDC_FUNC)) $(FLOW_CORNERS) \
 	  run RUN_SCRIPT=$(abspath revc/arrivals.tcl) RUN_LOG_NAME_STEM=revc_arrivals REVC_TIMES=$(abspath $@) > /dev/null

@@ -23,6 +23,7 @@ import cones  # noqa: E402
 
 SPARE = re.compile(r"^spare_(.+)_(\d+)$")
 TIE = re.compile(r"^spare_(.+)_tie_(\d+)$")
+LOW = re.compile(r"^spare_(.+)_low_(\d+)$")
 EDIT = re.compile(r"^(eco_add_net|eco_add_cell|eco_connect|eco_remove_cell|eco_remove_net)\s+(.*)$")
 WORD = re.compile(r"\{([^}]*)\}|(\S+)")
 
@@ -330,6 +331,7 @@ def main():
     parser.add_argument("--far", type=float, default=50.0, help="um from its driver past which a load is far")
     parser.add_argument("--far-pins", type=int, default=3, help="far loads of one net that get a buffer")
     parser.add_argument("--tied", type=float, default=10.0, help="um added for each input tied to another")
+    parser.add_argument("--prefix", default="revc", help="first word of the new nets' names, one for each change")
     parser.add_argument("--weak", type=float, default=20.0, help="um added to the distance of the weakest cells")
     parser.add_argument("--out", required=True, help="edit list for revc/patch.tcl")
     parser.add_argument("--report", required=True)
@@ -362,7 +364,8 @@ def main():
         if TIE.match(name):
             continue
         spare = SPARE.match(name)
-        if spare:
+        # a spare that an earlier change wired in has a pin off the tie nets
+        if spare and all(LOW.match(net) for net, _ in cell["pins"].values()):
             spares[name] = {"island": spare.group(1), "kind": cell["master"], "x": cell["x"], "y": cell["y"]}
     if not spares:
         raise SystemExit("the layout has no spare cells")
@@ -429,7 +432,7 @@ def main():
     # stand near them are theirs.
     groups = []
     for index, cells in enumerate(groups_of(edits)):
-        module = f"revc_patch_{index}"
+        module = f"{options.prefix}_patch_{index}"
         source, names, outside, outputs, absorbed = patch_module(edits, library, layout, cells, module)
         points = [place for place in (net_place(net) for net in outside) if place]
         points += [(layout["cells"][cell]["x"], layout["cells"][cell]["y"])
@@ -560,7 +563,7 @@ def main():
             for pin, name in cell["pins"].items():
                 if layout_net(name) is None and name not in inner:
                     inner_count += 1
-                    inner[name] = f"revc_net_{inner_count}"
+                    inner[name] = f"{options.prefix}_net_{inner_count}"
         aliases = {}
         for left, right in assigns:
             if right in ("1'b0", "1'b1", "1'h0", "1'h1"):
@@ -594,18 +597,36 @@ def main():
                         points.append(placed[(module, other["name"])][1])
             return mean(points) if points else centre
 
-        # gates nearest the layout's own nets first, then the ones between them
-        order = sorted(mapped, key=lambda cell: -sum(1 for name in cell["pins"].values() if resolve(name) in layout["nets"]))
-        for cell in order:
-            place = target(cell)
-            kind = cell["master"]
-            choices = [name for name in free if name in near and tie_choices(library, kind, free[name]["kind"]) is not None]
-            if not choices:
-                raise SystemExit(f"no free cell computes {kind} for {module} gate {cell['name']}")
-            best = min(choices, key=lambda name: (span(place_of(name), place) + weak(free[name]["kind"])
-                                                  + extra_pins(kind, free[name]["kind"]), name))
-            placed[(module, cell["name"])] = (best, place_of(best), place, kind, free[best]["kind"])
-            del free[best]
+        # Gates nearest the layout's own nets first, then the ones between
+        # them. A nearer gate can take the one cell within reach that a later
+        # gate alone can use: the later gate then goes first, and the group
+        # is placed again.
+        first = []
+        free_before = dict(free)
+        while True:
+            order = sorted(mapped, key=lambda cell: (cell["name"] not in first,
+                                                     -sum(1 for name in cell["pins"].values() if resolve(name) in layout["nets"])))
+            short = None
+            for cell in order:
+                place = target(cell)
+                kind = cell["master"]
+                choices = [name for name in free if name in near and tie_choices(library, kind, free[name]["kind"]) is not None]
+                if not choices:
+                    short = cell
+                    break
+                best = min(choices, key=lambda name: (span(place_of(name), place) + weak(free[name]["kind"])
+                                                      + extra_pins(kind, free[name]["kind"]), name))
+                placed[(module, cell["name"])] = (best, place_of(best), place, kind, free[best]["kind"])
+                del free[best]
+            if short is None:
+                break
+            if short["name"] in first:
+                raise SystemExit(f"no free cell computes {short['master']} for {module} gate {short['name']}")
+            first.append(short["name"])
+            free.clear()
+            free.update(free_before)
+            for cell in mapped:
+                placed.pop((module, cell["name"]), None)
 
         for out_net, (gate, *_rest) in sorted(absorbed.items()):
             if aliases.get(names[out_net]) is not None and resolve(names[out_net]) != out_net:
@@ -689,7 +710,7 @@ def main():
         spare_kind = free[best]["kind"]
         del free[best]
         inner_count += 1
-        buffered = f"revc_net_{inner_count}"
+        buffered = f"{options.prefix}_net_{inner_count}"
         buffer_lines.append(f"revc_add_net {{{buffered}}}")
         buffer_lines.append(f"revc_use_spare {{{best}}}")
         for pin, direction in sorted(library[spare_kind].directions.items()):

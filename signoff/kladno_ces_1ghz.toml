@@ -2,9 +2,9 @@ include = "signoff/kladno_ces_1ghz.limits.toml"
 design = "build/grade_1ghz/design.json"
 
 [files]
-synth = "build/grade_1ghz/synth/kladno_ces.v"
-def = "build/grade_1ghz/flow/6_final.def"
-gds = "build/grade_1ghz/flow/results/asap7/kladno_ces/base/6_final.gds"
+synth = "build/grade_1ghz/mend/synth/kladno_ces.v"
+def = "build/grade_1ghz/mend/flow/results/asap7/kladno_ces/base/6_final.def"
+gds = "build/grade_1ghz/mend/flow/results/asap7/kladno_ces/base/6_final.gds"
 
 # the kit's LEF and Liberty; the behavioural models of rtl/models
 [[macro]]
@@ -84,8 +84,17 @@ names = [
 ]
 reason = "reserved bits of each completion (15:8) and of the MMU response (63:33), which the interface says are ignored"
 
-# The grade is a drop-in for the chip floorplan of revision B: the same die,
-# pin shapes and pin order as the final layout of the write-permission ECO.
+# The grade is a drop-in for the chip floorplan of revision B (the same die,
+# pin shapes and pin order as the write-permission ECO's layout, which its
+# released layout was signed off against), and the readies' reset is taken
+# into that released layout in metal.
 [frozen]
-start = "build/eco/flow/results/asap7/kladno_ces/base/6_final.def"
-keep = ["pins", "pin_order", "outline"]
+start = "build/grade_1ghz/flow/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the readies' reset is taken in metal on the released grade's spare cells"
+
+# no cell added, removed, resized or moved
+[[goal]]
+figure = "metal_only_cell_changes"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0

@@ -88,7 +88,7 @@ reason = "reserved bits of each completion (15:8) and of the MMU response (63:33
 # the same cells in the same places, fill included, with only the spare
 # cells' wiring and the changed function's nets routed again.
 [frozen]
-start = "build/grade_1ghz/flow/6_final.def"
+start = "build/grade_1ghz/mend/flow/results/asap7/kladno_ces/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "revision C is taken in metal on the grade's spare cells"
 

@@ -199,6 +199,10 @@ module kladno_ces_tb;
 
   // outputs while the logic is in reset, and the configuration ready out of it
   always @(posedge clk) begin
+    if (!reset_history[2] && (ing_ready !== '0 || ing_cfg_ready !== 1'b0)) begin
+      fail($sformatf("ready in the first cycle of internal reset: ing_ready %b ing_cfg_ready %b",
+                     ing_ready, ing_cfg_ready));
+    end
     if (reset_outputs_low) begin
       if (eng_chunk_valid !== '0 || mmu_req_valid !== 1'b0 || sem_valid !== 1'b0 || flt_valid !== 1'b0) begin
         fail($sformatf("valid output during reset: eng %b mmu %b sem %b flt %b",

@@ -337,10 +337,13 @@ Open, and not signed off beyond what sign-off reads:
 
 - The low-power derivative's saving rests on the macros' abstract views,
   which charge every clock edge whatever the enables; a compiled memory's
-  idle-clock power would differ, and so would the saving. The same views'
-  read data hold through writes and at a stopped clock, which the
-  semaphore port's idle registers rely on (review row P-4); a memory
-  compiled for the block must be checked for both.
+  idle-clock power would differ, and so would the saving. The RTL takes
+  every macro read's data in the cycle after the read, so no port
+  behaviour that the interface gives rests on read data holding through
+  writes or at a stopped clock. The bench's idle semaphore port case
+  still checks that an idle port shows the last write, which holds with
+  the macro models and would not with a memory whose read data change on
+  a write.
 - A macro enable held high in the logic ahead of the signals that the
   units' assertions name changes only power, and only the power figure
   shows it (KLADNO-CES specification, The low-power derivative, Checks).
