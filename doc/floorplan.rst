@@ -674,6 +674,32 @@ the final layout, all on the MMU response pins. Sign-off then reads setup at
 +9.0 ps and hold at FF at +1.3 ps on these registers, the grade's tightest
 window.
 
+Readies' reset in metal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The readies' reset of revision B (KLADNO-CES specification, Clocking,
+reset and modes) is taken into the grade's released layout in metal alone,
+by the stage and scripts of revision C below (``grade_1ghz/mend.mk``,
+``make grade-mend-layout``): the grade's layout flow builds the released
+layout from the released grade's RTL, the grade's sources with
+``eco/reset_ready.patch`` are synthesised with the same script, and the
+comparison, mapping, patch and route of steps 2 to 6 take the change onto
+the spare cells. That layout is the grade's signed-off one, and revision C
+starts from it. The grade's layout laid out anew with the patch met the
+MMU pin window no longer: setup at SS on ``mmu_rsp_data[31]`` and hold at
+FF on ``mmu_rsp_data[21]`` missed by 7.8 and 2.6 ps in sign-off.
+
+The comparison finds the nine ready registers changed and mends them with
+one AND2 of the old clear term and the inverted first reset register,
+which takes the place of that term at the eight ``ing_ready`` gates and at
+``ing_cfg_ready``'s D pin. It is mapped onto an INVx1 and an AND2x2 of the
+completion island, 92 and 41 um from the places that the gates want; ten
+nets are routed again, 450 um of wire on M2 to M7 (``make
+grade-mend-report``). Sign-off reads the grade's tightest window unchanged,
+setup +9.0 ps at SS and hold +1.7 ps at FF on the MMU response pin
+registers, and its ``[frozen]`` table holds the base layers, pins, pin
+order and outline against the released layout.
+
 Revision C in metal
 -------------------
 
@@ -682,7 +708,8 @@ grade's signed-off layout as a change in metal alone: no cell is added,
 removed, moved or resized, and the filler and decap cells stay where they
 are. Only the wiring of the cells that the change uses and the nets of the
 changed function change. The stage is ``revc/`` (``make revc-layout``); it
-starts from the grade's final database as ``make grade-layout`` builds it.
+starts from the grade's final database as ``make grade-layout`` builds it,
+with the readies' reset in metal (see above).
 
 1. The revision C RTL (``revc/rtl.patch`` on copies of the grade's RTL) is
    synthesised with the grade's script and constraints. That netlist keeps
@@ -709,7 +736,10 @@ starts from the grade's final database as ``make grade-layout`` builds it.
    that gate into the module, which then drives the gate's own output net.
    Each module is mapped against the grade's arrival and required times
    (``revc/arrivals.tcl``), the reach grows until the mapped gates fit, and
-   each gate takes the nearest free cell that computes it. A net of the
+   each gate takes the nearest free cell that computes it; where a nearer
+   gate took the one cell within reach that another gate can use, that gate
+   is placed first and the group again. A spare that an earlier change
+   wired in is not free. A net of the
    layout that gets three or more loads over 50 um from its driver reaches
    them through a spare buffer. The stage writes which cells it used, from
    which island, and which are left.
