@@ -771,17 +771,19 @@ with the readies' reset in metal (see above).
 Result
 ~~~~~~
 
-In run ``signoff-revc-7ebeb11``: no cell added, removed, moved or resized,
-61 nets routed again by the stage (sign-off counts 67 nets whose wiring
-differs, those taken away included), on M2 to M7 (``make revc-report``:
-M2 225, M3 358, M4 497, M5 531, M6 192 and M7 84 um of wire). The change
-uses 13 of the 252 spare cells, all in the TLB island (AO21, AO22, AO32,
-OA222 twice, OR2 twice, AND2, NOR2, three INVx1 and the OR2x4 that buffers
-``fault_is_dst_q`` to the fault queue), and eight of the twelve gates that it
-leaves without loads, at the fault port and the TLB result registers; four
-such gates stay without loads. 239 spares are left: every island keeps all
-its kinds but the TLB island, which has no AND2, AO21, AO22, AO32, NOR2 or
-OR2x4 left, six of its nine INVx1 and two of its four OR2x2.
+In run ``release-501737a``: no cell added, removed, moved or resized, 60
+nets routed again by the stage (sign-off counts «REVC_NETS» nets whose
+wiring differs, those taken away included), on M2 to M7 (``make
+revc-report``: M2 233, M3 259, M4 509, M5 616, M6 230 and M7 195 um of
+wire). The change uses 18 of the 250 free spare cells, all in the TLB
+island (AO21, AO32, NOR2, OA222, OAI22, OR5, three AND3, AND2, six INVx1
+and the OR2x4 that buffers one net to loads far from its driver), and five
+of the twelve gates that it leaves without loads, at the fault port and the
+TLB result registers; seven such gates stay without loads. 232 spares are
+left: every island keeps all its kinds but the TLB island, which has no
+AND2, AND3, AO21, AO32, NOR2, OR2x4 or OR5 left and three of its nine
+INVx1, and the completion island, whose AND2 and one INVx1 the readies'
+reset took.
 
 .. list-table::
    :header-rows: 1
@@ -793,39 +795,41 @@ OR2x4 left, six of its nine INVx1 and two of its four OR2x2.
      - after
    * - MMU input pin registers
      - +9.0
-     - +9.5
-     - +1.3
-     - +1.1
+     - +6.1
+     - +1.7
+     - +1.0
    * - TLB result registers
      - +58.1
-     - +55.3
+     - +17.7
      - +10.0
      - +10.0
    * - TLB macro inputs
      - +60.1
-     - +27.3
+     - +18.3
      - +56.5
      - +56.6
    * - Fault queue
      - +183.2
-     - +173.6
+     - +9.7
      - +18.6
-     - +18.5
+     - +18.6
    * - Fault port registers
      - +142.1
-     - +142.2
-     - +14.6
-     - +14.4
+     - +138.9
+     - +15.0
+     - +14.2
    * - All other endpoints
      - +14.8
-     - +15.3
-     - +7.4
-     - +7.3
+     - +11.9
+     - +7.8
+     - +7.1
 
-(``make revc-classes``; "before" is the grade's layout rebuilt by
-``make grade-layout``.) The TLB macro inputs lose 33 ps: the patch's gates
-in the TLB island read compare nets of the tag compare, which also drive
-the refill's macro enables, through wires of 30 to 50 um.
+(``make revc-classes``; "before" is the grade's signed-off layout, with the
+readies' reset, rebuilt by ``make grade-layout``.) The fault queue loses
+173 ps and the TLB result registers and macro inputs about 40 ps: the
+patch's gates in the TLB island, 55 to 86 um from the places that they
+want, drive the fault queue's inputs and read compare nets of the tag
+compare, which also drive the refill's macro enables.
 
 What the spare set can and cannot take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -846,7 +850,7 @@ and two places that a late change touches most lack one:
   enough.
 - The TLB island (60, 57 um) stands 30 to 40 um east of the tag compare (x
   20 to 45 um). Gates placed there load compare nets that other paths
-  share: the macro enables lost 33 ps.
+  share: the macro enables lose 42 ps.
 
 A next layout should hold an island at the fault queue and port and one
 west of the TLB island, at the tag compare; a few flip-flops in each

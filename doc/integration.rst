@@ -319,8 +319,8 @@ The MMU input pin registers (``u_tlb.rsp_pin_q``, ``u_tlb.rsp_pin_valid_q``
 and ``u_tlb.req_ready_pin_q``) are clocked on a branch of their own: a
 BUFx8 fed from a leaf net of the tree about 121 um away, 37 ps ahead of the
 registers' mean arrival at SS and 14 ps at FF (KLADNO-CES floorplan, MMU
-input pin registers). Their window is +9.0 ps of setup at SS and +1.3 ps of
-hold at FF in the grade's sign-off, and +9.5 and +1.1 ps in revision C's. The
+input pin registers). Their window is +9.0 ps of setup at SS and +1.7 ps of
+hold at FF in the grade's sign-off, and +6.1 and +1.0 ps in revision C's. The
 branch is part of the block's clock tree and its lead is in the views'
 Liberty models, so a parent keeps the window only if it keeps what the
 block was signed off against: the clock at ``clk`` with the SDC's 35 ps
@@ -347,7 +347,7 @@ Revision C is the 1 GHz grade with the read-permission check, changed in
 metal only: the die, pin shapes, pin order, supply pins, scan ports and
 chains, placement and every cell are the grade's, and its SDC files and
 budgets are the grade's. A parent that holds the grade can take revision C's
-GDS, LEF, netlist and views in its place; only the wiring of 61 nets on M2
+GDS, LEF, netlist and views in its place; only the wiring of 60 nets on M2
 to M7 and the function differ. Its fault port adds code 4 (KLADNO-CES
 interface, Semaphore write and fault report). ``make views`` writes its
 views into ``build/views/revc`` by the same scripts, and ``make

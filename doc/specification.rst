@@ -702,7 +702,9 @@ Revisions
      - Revision B at 1.000 ns, laid out anew in the same die and pins. The
        MMU request's fields load only while no request is offered, so a
        request follows the last one after two cycles at the earliest (see
-       The 1 GHz grade).
+       The 1 GHz grade). The readies' clear of revision B is taken into its
+       released layout in metal (KLADNO-CES floorplan, Readies' reset in
+       metal).
    * - C
      - The 1 GHz grade with a read-permission check: a chunk whose source
        translation has its ``read_ok`` bit clear faults its instance instead

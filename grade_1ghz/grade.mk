@@ -192,17 +192,6 @@ views: grade-views
 views-check: grade-views-check
 endif
 
-# the grade's routed block and its placed cells by unit, for the README
-runs/kladno_ces_1ghz.png: $(GRADE_MEND_RESULTS)/6_final.odb flow/final_picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(GRADE_MEND_RESULTS)/6_final.def \
-	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
-	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(GRADE_THREADS) flow/final_picture.tcl > $(GRADE_LOGS)/final_picture.log
-	ls -l $@
-
-runs/kladno_ces_1ghz_units.png: $(GRADE_MEND_RESULTS)/6_final.odb scripts/unit_picture.py
-	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $(GRADE_MEND_RESULTS)/6_final.def --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH)
-	ls -l $@
-
 # final-netlist figures of the grade, spare cells apart
 .PHONY: grade-figures
 

@@ -122,3 +122,14 @@ grade-mend-report: grade-mend-layout
 	@for step in mend_1_patch mend_2_route mend_3_final mend_4_gds; do \
 	  echo "$$step: $$(cat $(GRADE_MEND_LOGS)/$$step.seconds 2>/dev/null || echo '-') s"; \
 	done
+
+# the grade's routed block and its placed cells by unit, for the README
+runs/kladno_ces_1ghz.png: $(GRADE_MEND_RESULTS)/6_final.odb flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(GRADE_MEND_RESULTS)/6_final.def \
+	  FLOW_PICTURE_PNG=$(abspath $@) FLOW_PICTURE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION) \
+	  $(FLOW_PICTURE_EXE) -exit -no_init -threads $(GRADE_THREADS) flow/final_picture.tcl > $(GRADE_LOGS)/final_picture.log
+	ls -l $@
+
+runs/kladno_ces_1ghz_units.png: $(GRADE_MEND_RESULTS)/6_final.odb scripts/unit_picture.py
+	$(FLOW_KLAYOUT_PYTHON) scripts/unit_picture.py --def $(GRADE_MEND_RESULTS)/6_final.def --config flow/config.mk --png $@ --width $(FLOW_UNITS_WIDTH)
+	ls -l $@

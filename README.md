@@ -10,9 +10,13 @@ instance. The block is one flat level, `kladno_ces`, in SystemVerilog for
 ASAP7 at 850 MHz, with about 52,000 cells and 14 SRAM macros. Revision B adds
 a check of the write-permission bit on every destination translation, taken
 as an ECO on the signed-off layout: a chunk bound for a read-only page faults
-its instance instead of issuing. The 1 GHz grade is revision B at 1.000 ns,
+its instance instead of issuing. The same ECO holds both ingress readies low
+from the first cycle of reset, so that no packet moves into a pin register
+that the reset clears; the frozen design keeps release 1.0's RTL, which
+holds them high in that cycle. The 1 GHz grade is revision B at 1.000 ns,
 laid out anew as a drop-in for the same chip floorplan: the same die, pin
-shapes and pin order, with spare-cell islands for later changes. Revision C
+shapes and pin order, with spare-cell islands for later changes, and the
+readies' clear taken into that layout in metal on two spares. Revision C
 adds a check of the read-permission bit on every source translation (code
 4), taken into the grade's signed-off layout in metal alone, on its spare
 cells and the gates that the change frees: no cell added, removed, moved or
@@ -62,23 +66,23 @@ wiring of 61 nets (KLADNO-CES floorplan, Revision C in metal).
 ## Targets and results
 
 The frozen design is commit `b1eb6e7` (RTL freeze), laid out and signed off
-in run `signoff-744edb4`, a clean clone of commit `744edb4`. The ECO is
-revision B on that database, signed off in run `signoff-eco-47c1ffa`, a
-clean clone of commit `47c1ffa`. Both were signed off against the 850 MHz
-limits. The 1 GHz grade is revision B with the grade's RTL changes (commit
-`aef8c97`), laid out by the flow of commit `7422def` and signed off against
-the grade's limits in run `signoff-grade-7422def`. Revision C is the grade
-with the patch `revc/rtl.patch`, taken in metal on the grade's final
-layout by `revc/` and signed off against the grade's limits in run
-`signoff-revc-7ebeb11` (commit `7ebeb11`). The compact derivative is
-revision C's RTL at 850 MHz, laid out by `compact/` and signed off against
-its own limits in run `signoff-compact-7469017` (commit `7469017`). The
-low-power derivative is the compact derivative's RTL with `lp/rtl.patch`,
-laid out by `lp/` and signed off against its own limits in run
-`signoff-lp-4899bf4` (commit `4899bf4`). The deep-queue derivative is the
-low-power derivative's RTL with `deep/rtl.patch`, laid out by `deep/` and
-signed off against its own limits in run `signoff-deep-2a43043` (commit
-`2a43043`). Every figure below comes from those seven runs unless another
+in run `signoff-744edb4`, a clean clone of commit `744edb4`, and kept as
+released: against the bench's check of the readies in the first cycle of
+reset its runs end SIGNOFF OPEN on the four rows of `tb/pending`. Every
+other design takes the readies' clear of `eco/reset_ready.patch`. The ECO
+is revision B and that clear on the frozen database. The 1 GHz grade is
+revision B with the grade's RTL changes (commit `aef8c97`), laid out by the
+flow of commit `7422def`, with the readies' clear then taken in metal on
+that layout (`grade_1ghz/mend.mk`). Revision C is the grade with the patch
+`revc/rtl.patch`, taken in metal on the grade's final layout by `revc/`.
+The compact derivative is revision C's RTL at 850 MHz, laid out by
+`compact/`; the low-power derivative is the compact derivative's RTL with
+`lp/rtl.patch`, laid out by `lp/`; the deep-queue derivative is the
+low-power derivative's RTL with `deep/rtl.patch`, laid out by `deep/`. The
+ECO and the frozen design are signed off against the 850 MHz limits, the
+grade and revision C against the grade's, and each derivative against its
+own. Every figure below comes from run `«RUN»`, a clean clone of commit
+`501737a` (the frozen design's from run `signoff-744edb4`), unless another
 run is named.
 
 | Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) | Low-power derivative (macro clocks gated) | Deep-queue derivative (256-entry queues) |
@@ -210,13 +214,26 @@ in revision C's routing stage that acts only when its test sets it.
 
 Closed:
 
-- The frozen design is signed off from a clean clone, at the release bars
-  too, with the outline as a goal of the limits; the project's own checks
-  (scan flush, four-state reset check, floorplan check, kept-register check,
-  views check) pass on it.
+- The frozen design was signed off from a clean clone, at the release bars
+  too, with the outline as a goal of the limits, in release 1.0; the
+  project's own checks (scan flush, four-state reset check, floorplan
+  check, kept-register check, views check) pass on it. It stays as released
+  and is no longer signed off against the current bench (see Open).
+- Both ingress readies are 0 from the first cycle in which the logic is in
+  reset in every design after the frozen one (`eco/reset_ready.patch`:
+  they also clear while the first reset register holds `rst_n` low, and
+  rise in the same cycle as before). The locked bench checks that cycle;
+  on the frozen RTL `+test=reset` fails at cycle 430 (run
+  `bench-reset-ready`). The ECO takes the change with revision B on the
+  frozen database, the grade in metal on its released layout (two spares,
+  ten nets routed again; run `grade-mend-t1`, after the grade laid out
+  anew missed its MMU pin window by 7.8 and 2.6 ps in run `grade-t14`),
+  revision C in metal on that layout, and the compact, low-power and
+  deep-queue derivatives in their sources, laid out anew. All six are
+  signed off again in run `«RUN»`.
 - Revision B is specified, reviewed before its patch (the Revision B rows of
   the design review), and taken as a scripted ECO on the signed-off
-  database (`eco/`): 197 instances changed, pins, pin order, outline
+  database (`eco/`): 211 instances changed with the readies' clear, pins, pin order, outline
   and macro placement kept, signed off against the same limits with its own
   `[frozen]` table and goal.
 - The 1 GHz grade is specified (KLADNO-CES specification, The 1 GHz grade),
@@ -312,6 +329,18 @@ Closed:
 
 Open, and not signed off beyond what sign-off reads:
 
+- The frozen design keeps release 1.0's RTL, whose readies stay high in
+  the first cycle of reset, so a packet offered then moves and is lost. Its
+  bench, coverage, gate-level and mutant checks fail on that cycle and
+  stand in `tb/pending`, and `make signoff` runs it without the release
+  bars and counts SIGNOFF OPEN (`SIGNOFF_OPEN_CONFIGS`). The ECO is the
+  design to build from it.
+- Revision C's metal change now leaves less margin than on the grade's
+  first layout: setup +6.1 ps at SS on the MMU pin registers and +9.7 ps at
+  the fault queue, hold +1.0 ps at FF (KLADNO-CES floorplan, Revision C in
+  metal, Result), and the TLB island has no AND2, AND3, AO21, AO32, NOR2,
+  OR2x4 or OR5 left for a later change.
+
 - The deep-queue derivative's constraints are the released 850 MHz files
   with one line changed, generated by `make deep-source`: the released
   files name `fakeram7_64x256` in their list of single-view macros and
@@ -327,7 +356,7 @@ Open, and not signed off beyond what sign-off reads:
   cycle, so a host that offers only after seeing ready high may wait for
   a retirement before the 256th descriptor moves (KLADNO-CES interface,
   Ingress); the 64-entry designs behave the same at 63.
-- The deep-queue derivative's queue read slacks (+161.3 ps at worst) and
+- The deep-queue derivative's queue read slacks (+256.2 ps at worst) and
   TLB lookup slack are the flow's extraction at SS, and its power and drop
   rest on the requirements' fixed estimate of 9 mW a `fakeram7_256x256`.
 - The tree builder's two shapes at a 25 ps skew bound were seen on the
@@ -429,12 +458,12 @@ lists with their versions and steps.
 | `make synth` | Netlist, cell count and timing by class in `build/synth` |
 | `make place`, `make eco` | The frozen design's layout flow to placement, and to the routed and repaired block |
 | `make eco-layout` | Revision B as an ECO on the frozen design's routed database, in `build/eco` (`make eco-report` for its figures) |
-| `make grade-synth`, `make grade-place`, `make grade-layout` | The 1 GHz grade's synthesis, layout flow to placement, and to the routed block with its ECO stages, in `build/grade_1ghz` |
+| `make grade-synth`, `make grade-place`, `make grade-layout` | The 1 GHz grade's synthesis, layout flow to placement, and to the routed block with its ECO stages and the readies' clear in metal, in `build/grade_1ghz` (`make grade-mend-layout` and `make grade-mend-report` for the metal change alone and its figures) |
 | `make revc-layout` | Revision C in metal on the grade's routed database, in `build/revc` (`make revc-report`, `make revc-timing`, `make revc-classes`, `make revc-correlation` for its figures and timing) |
 | `make compact-layout` | The compact derivative's synthesis and layout flow to the routed block with its ECO stages, in `build/compact` (`make compact-place-check`, `make compact-band`, `make compact-classes`, `make compact-figures` for its checks and figures) |
 | `make lp-layout` | The low-power derivative's synthesis and layout flow to the routed block, in `build/lp` (`make lp-place-check`, `make lp-gate-report`, `make lp-clock-report`, `make lp-tlb-path`, `make lp-figures` for its checks and figures) |
 | `make deep-layout` | The deep-queue derivative's synthesis and layout flow to the routed block, in `build/deep` (`make deep-place-check`, `make deep-band`, `make deep-congestion`, `make deep-queue-read`, `make deep-tlb-path`, `make deep-gate-report`, `make deep-clock-report`, `make deep-figures` for its checks and figures; `make tree-report` for the clock tree of the compact, low-power and deep-queue derivatives) |
-| `make signoff` | The seven designs' layouts, then the six released designs' whole sign-off runs in two lanes side by side (`scripts/signoff_lanes.sh`: the compact and low-power derivatives and the frozen design in one at 7 threads, the ECO, the grade and revision C in the other at 5), then the deep-queue derivative's alone at 14 threads, then the own checks on each; `SIGNOFF_ARGS=--release` for the release bars |
+| `make signoff` | The seven designs' layouts, then the six released designs' whole sign-off runs in two lanes side by side (`scripts/signoff_lanes.sh`: the compact and low-power derivatives and the frozen design in one at 7 threads, the ECO, the grade and revision C in the other at 5), then the deep-queue derivative's alone at 14 threads, then the own checks on each; `SIGNOFF_ARGS=--release` for the release bars, which the frozen design's run leaves out (it counts when it ends SIGNOFF OPEN on its listed rows) |
 | `make views`, `make views-check` | The hand-off views of the ECO in `build/views`, of the grade in `build/views/grade_1ghz`, of revision C in `build/views/revc`, of the compact derivative in `build/views/compact`, of the low-power derivative in `build/views/lp` and of the deep-queue derivative in `build/views/deep`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
 | `make grade-classes`, `make grade-hold-buffers`, `make grade-figures` | The grade's setup endpoints by class of path on a saved stage, its hold buffers by where their chains end, and its final-netlist figures with the spare cells apart |
 | `make figures`, `make clock-report`, `make slack-correlation` | Final-netlist figures, clock and slack of each corner, and the flow's slack against sign-off's |
