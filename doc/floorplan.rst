@@ -690,15 +690,19 @@ MMU pin window no longer: setup at SS on ``mmu_rsp_data[31]`` and hold at
 FF on ``mmu_rsp_data[21]`` missed by 7.8 and 2.6 ps in sign-off.
 
 The comparison finds the nine ready registers changed and mends them with
-one AND2 of the old clear term and the inverted first reset register,
-which takes the place of that term at the eight ``ing_ready`` gates and at
-``ing_cfg_ready``'s D pin. It is mapped onto an INVx1 and an AND2x2 of the
-completion island, 92 and 41 um from the places that the gates want; ten
-nets are routed again, 450 um of wire on M2 to M7 (``make
-grade-mend-report``). Sign-off reads the grade's tightest window unchanged,
-setup +9.0 ps at SS and hold +1.7 ps at FF on the MMU response pin
-registers, and its ``[frozen]`` table holds the base layers, pins, pin
-order and outline against the released layout.
+one AND2 of the old clear term and the first reset register's output, as
+the sync register's inverter drives it, which takes the place of that term
+at the eight ``ing_ready`` gates and at ``ing_cfg_ready``'s D pin. It is
+mapped onto the AND2x2 of the completion island, 37 um from the place that
+the gate wants; eight nets are routed again, 411 um of wire on M2 to M7
+(``make grade-mend-report``). The mapping takes the patch's inputs as they
+are (``revc/spares.py --plain-inputs``): offered the register's inverted
+output too, it tapped that x1 output through a spare inverter 127 um away,
+and the register's scan-input load then read 342 ps of slew at SS against
+the limit of 320 ps. Sign-off reads the grade's tightest window
+unchanged, setup «G_SETUP» ps at SS and hold «G_HOLD» ps at FF on the MMU
+response pin registers, and its ``[frozen]`` table holds the base layers,
+pins, pin order and outline against the released layout.
 
 Revision C in metal
 -------------------
@@ -771,19 +775,18 @@ with the readies' reset in metal (see above).
 Result
 ~~~~~~
 
-In run ``release-501737a``: no cell added, removed, moved or resized, 60
+In run ``signoff-501737a``: no cell added, removed, moved or resized, 60
 nets routed again by the stage (sign-off counts «REVC_NETS» nets whose
 wiring differs, those taken away included), on M2 to M7 (``make
 revc-report``: M2 233, M3 259, M4 509, M5 616, M6 230 and M7 195 um of
-wire). The change uses 18 of the 250 free spare cells, all in the TLB
+wire). The change uses 18 of the 251 free spare cells, all in the TLB
 island (AO21, AO32, NOR2, OA222, OAI22, OR5, three AND3, AND2, six INVx1
 and the OR2x4 that buffers one net to loads far from its driver), and five
 of the twelve gates that it leaves without loads, at the fault port and the
-TLB result registers; seven such gates stay without loads. 232 spares are
+TLB result registers; seven such gates stay without loads. 233 spares are
 left: every island keeps all its kinds but the TLB island, which has no
 AND2, AND3, AO21, AO32, NOR2, OR2x4 or OR5 left and three of its nine
-INVx1, and the completion island, whose AND2 and one INVx1 the readies'
-reset took.
+INVx1, and the completion island, whose AND2 the readies' reset took.
 
 .. list-table::
    :header-rows: 1
@@ -874,7 +877,7 @@ grade's setup repair at placement, scan chains regrouped by clock leaf, the
 scripted ECO round and the delay-cell stage. The released designs' scripts
 are not changed. The plan below was reviewed before the first placement
 (KLADNO-CES design review, Compact derivative); the figures are those of
-the floorplan step on the committed settings.
+the floorplan step on the netlist from which the outline was derived.
 
 Outline
 ~~~~~~~
@@ -903,13 +906,18 @@ synthesized at 850 MHz (52,676 cells, of which 14 are macros, from
      - 12.67% smaller; the goal is at most 43,850 um2
 
 The derived outline is written into ``compact/flow/config.mk`` as
-``CORE_AREA`` and ``DIE_AREA``. Release 1.0's requirement of 52% starting
-utilisation is left for this derivative, whose chip floorplan gives it
-12% less area (KLADNO-CES design review, row K-8). The floorplan step also
-holds the eight fault queue registers that nothing reads (bit 2 of each
-code, kept by the RTL) through its sweep of unread logic, and releases them
-before the scan swap (``compact/flow/scan_swap.tcl``), so that the layout
-holds every register of the synthesized netlist.
+``CORE_AREA`` and ``DIE_AREA`` and kept. On the netlist of commit
+``501737a`` (52,447 cells, ``make compact-synth``) the same rule gives
+7,712.8 um2 of standard cells and a core of 250.074 x 166.860 um; the
+floorplan step prints both and keeps the committed outline, which the
+cells, spare cells and macros fill to 59.93%. Release 1.0's requirement
+of 52% starting utilisation is left for this derivative, whose chip
+floorplan gives it 12% less area (KLADNO-CES design review, row K-8). The
+floorplan step also holds the eight fault queue registers that nothing
+reads (bit 2 of each code, kept by the RTL) through its sweep of unread
+logic, and releases them before the scan swap
+(``compact/flow/scan_swap.tcl``), so that the layout holds every register
+of the synthesized netlist.
 
 Macros
 ~~~~~~
@@ -1026,9 +1034,9 @@ M1 and M2 from the strip's ends. An M8 strap pair moved over the strip
 (``compact-t3``) and M5 straps at half the pitch (``compact-t4``) did not
 reach that rail and were taken back. The macro grid's halo is 1.5 um
 (``COMPACT_MACRO_GRID_HALO``), 1 um inside the rows' halo, so the core's
-straps reach the lowest rail above every macro: sign-off then read 2.21% on
-VDD and 2.32% on VSS (run ``signoff-compact-7469017``), the worst now
-beside queue pair 0's channel, not in the strip.
+straps reach the lowest rail above every macro: sign-off reads 1.83% on
+VDD and 1.83% on VSS (run ``signoff-501737a``), the worst at the east edge
+of queue pair 0's channel, not in the strip.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1079,8 +1087,8 @@ were not run in that trial.
 Result
 ~~~~~~
 
-Run ``signoff-compact-7469017`` (commit ``7469017``) signed off the layout
-with SIGNOFF PASS; the trials that led to it are runs ``compact-t1`` to
+Run ``signoff-501737a`` (commit ``501737a``) signed off the layout with
+SIGNOFF PASS; the trials that led to its plan are runs ``compact-t1`` to
 ``compact-t4``.
 
 .. list-table::
@@ -1092,22 +1100,24 @@ with SIGNOFF PASS; the trials that led to it are runs ``compact-t1`` to
      - 254.232 x 171.180 um (43,519.4 um2, 12.67% below release 1.0's);
        core 250.128 x 166.860 um
    * - Utilisation: at start, after placement, after routing
-     - 59.95%, 63.31%, 63.91% (cells, taps and macros over the core)
+     - 59.93%, 63.34%, 63.96% (cells, taps and macros over the core; ``make
+       compact-place-check``, ``make compact-figures``)
    * - Band under the queue rows, after placement and routing
-     - 51.9%, 53.0%; the queue channels 45 to 50%
+     - 51.9%, 53.1%; the queue channels 46 to 55% (``make compact-band``)
    * - Global route
-     - 193 tracks over capacity on 191 edges, 0.2% of the die above 100%,
-       tightest 110% at queue 2's pin edge between the rows; detailed route
-       0 violations
+     - 197 tracks over capacity on 196 edges, 0.2% of the die above 100%,
+       tightest 107% over queue 2's pin edge in the upper row; detailed
+       route 0 violations
    * - Cells
-     - 60,377 placed and 730 spare (20 flip-flops); 850 hold buffers; SLVT
-       5.1%
+     - 60,837 placed and 730 spare (20 flip-flops); 949 hold buffers; SLVT
+       6.1% (``make compact-figures``)
    * - Timing
-     - setup +51.5 ps at SS; hold +17.4 / +14.9 / +7.0 ps at SS / TT / FF;
-       shift +6,407 ps; port registers 9.5 ps from the mean arrival
+     - setup +47.8 ps at SS; hold +26.5 / +15.6 / +7.5 ps at SS / TT / FF;
+       shift +6,392 ps; port registers 14.4 ps from the mean arrival at SS
+       (sign-off)
    * - Drop and power
-     - 2.21% on VDD, 2.32% on VSS; 94.0 mW on the drawn workload
-       (estimates)
+     - 1.83% on VDD, 1.83% on VSS; 93.7 mW on the drawn workload
+       (sign-off, estimates)
 
 .. image:: ../runs/kladno_ces_compact_units.png
 
@@ -1257,18 +1267,21 @@ plan after its findings.
   gates, through the completion round robin to ``s0_inst[2]``.
 - Hold into the macros: the macros need 50 ps of hold at every input; with
   the macro pins' lead kept, the hold buffers are expected near the
-  compact's count (850), counted at each trial.
+  compact's count (850 in run ``signoff-compact-7469017``), counted at each
+  trial.
 - Power grid and IR drop: the compact's grid; the current falls with the
-  power, so the drop is expected below the compact's 2.21 / 2.32%.
+  power, so the drop is expected below the compact's (2.21 / 2.32% in run
+  ``signoff-compact-7469017``).
 - Spare set: the compact's islands, unchanged; the gates take no spare
   cells.
 
 Register gating
 ~~~~~~~~~~~~~~~
 
-Of the compact's 13,103 flip-flops (4.4 mW with their leakage) 10,200 are
-behind its 112 register gates; the tree's buffers draw 3.0 mW, of which
-1.2 mW clock the 2,883 ungated flip-flops and 0.9 mW are trunk buffers.
+In run ``signoff-compact-7469017``, of the compact's 13,103 flip-flops
+(4.4 mW with their leakage) 10,200 are behind its 112 register gates; the
+tree's buffers draw 3.0 mW, of which 1.2 mW clock the 2,883 ungated
+flip-flops and 0.9 mW are trunk buffers.
 The ungated flip-flops were grouped by RTL register and enable from the
 compact's final netlist (each flip-flop's clock traced back through the
 tree to a gate or the root; each enable found from the logic in front of
@@ -1339,9 +1352,9 @@ and by unit from ``power/instances.tsv``.
 Result
 ~~~~~~
 
-Run ``signoff-lp-4899bf4`` (commit ``4899bf4``) signed off the layout with
-SIGNOFF PASS; it is the first layout after the review, run ``lp-t1``, whose
-sign-off differed only by the record check that a first run cannot pass.
+Run ``signoff-501737a`` (commit ``501737a``) signed off the layout with
+SIGNOFF PASS; its plan is that of the first layout after the review, run
+``lp-t1``.
 
 .. list-table::
    :header-rows: 1
@@ -1352,30 +1365,36 @@ sign-off differed only by the record check that a first run cannot pass.
      - the compact derivative's: 254.232 x 171.180 um, core 250.128 x
        166.860 um; pins and outline held by sign-off's ``frozen`` table
    * - Utilisation: after placement, after routing
-     - 63.38%, 64.23% (the compact's 63.31%, 63.91%)
+     - 63.44%, 64.30% (the compact's 63.34%, 63.96%; ``make
+       lp-place-check``, ``make lp-figures``)
    * - Macro clock gates
-     - 16 ``ICGx8DC``, each 2.7 to 11.4 um from its macro's clock pin
-       after placement, with one ``BUFx12`` behind each after the tree;
-       the macro pins lead their driving registers by 42.0 to 57.6 ps at SS
-       after the tree
+     - 16 ``ICGx8DC``, each 2.7 to 9.3 um from its macro's clock pin
+       after placement (``make lp-gate-report``), with one ``BUFx12``
+       behind each after the tree; the macro pins lead their driving
+       registers by 41.4 to 58.8 ps at SS after the tree (``make
+       lp-clock-report``, placement parasitics)
    * - Global route
-     - 125 tracks over capacity (the compact's 193); detailed route 0
+     - 183 tracks over capacity (the compact's 197); detailed route 0
        violations
    * - Cells
-     - 60,927 placed and 730 spare; 1,320 clock buffers (the compact's
-       799; the added ones are leaves behind the register gates), 870 hold
-       buffers; SLVT 4.2%
+     - 61,925 placed and 730 spare; 1,245 clock buffers (the compact's
+       751; 413 of the 494 more stand behind the register gates), 839 hold
+       buffers; SLVT 3.9% (``make lp-figures``)
    * - Timing
-     - setup +58.6 ps at SS; hold +23.6 / +13.3 / +3.7 ps at SS / TT /
-       FF; shift +6,408 ps; port registers 15.9 ps from the mean arrival
+     - setup +24.2 ps at SS; hold +21.8 / +14.4 / +7.4 ps at SS / TT /
+       FF; shift +6,365 ps; port registers 13.3 ps from the mean arrival
+       at SS (sign-off)
    * - Drop and power
-     - 1.79% on VDD, 1.76% on VSS (the compact's 2.21 and 2.32%); 66.8 mW on the drawn
-       workload, 29.0% below the compact's 94.0 mW (estimates)
+     - 2.09% on VDD, 2.13% on VSS (the compact's 1.83 and 1.83%); 66.9 mW
+       on the drawn workload, 28.6% below the compact's 93.7 mW (sign-off,
+       estimates)
 
 The saving by class, by unit and by macro, with each macro's enable duty
-and clock-pin transitions, is in the run's record; the clock class rose by
-0.14 mW with the added leaves, and every other class but the macros' moved
-by less than 0.03 mW.
+and clock-pin transitions, is given by ``python3 lp/power_report.py`` on
+the two designs' sign-off folders: the macros' class falls by 27.39 mW,
+the clock class rises by 0.49 mW with the added buffers, switching by
+0.12 mW and the combinational cells by 0.07 mW, and the sequential and
+leakage classes move by less than 0.03 mW.
 
 .. image:: ../runs/kladno_ces_lp_units.png
 
@@ -1431,9 +1450,10 @@ queue):
 The derived outline is written into ``deep/flow/config.mk`` as
 ``CORE_AREA`` and ``DIE_AREA`` and kept. The netlist was synthesized again
 on the derivative's constraints, which give the queue macros their 10% of
-derate (KLADNO-CES design review, row Q-1): 53,083 cells, 7,772.8 um2, for
-which the same rule gives 317.628 x 211.950 um (51.94% on the kept core);
-the floorplan step prints both and keeps the committed outline.
+derate (KLADNO-CES design review, row Q-1): at commit ``501737a`` 52,903
+cells, 7,766.9 um2, for which the same rule gives 317.628 x 211.950 um
+(51.93% of that core, 52.02% of the kept one); the floorplan step prints
+both and keeps the committed outline.
 
 Macros
 ~~~~~~
@@ -1571,7 +1591,8 @@ M2 rails, M5 to M9 straps, M8 and M9 at 21.6 um, and M5 straps at 1.35 um
 over each macro joined to the core's M6, the macro grid's halo 1 um inside
 the rows' halo. The fixed macro estimates are 91 mW, 72 mW of them in the
 eight queue macros over 28,000 um2 of the block; the compact derivative
-carried 43 mW in all and read 2.32% at its worst. The queue block's current
+carried 43 mW in all and read 2.32% at its worst (run
+``signoff-compact-7469017``). The queue block's current
 comes down through M9 to M5 into the macros' M4 supply stripes; with the
 die 1.6 times the compact's and the same mesh pitch, the block has about
 1.6 times the compact's M8 and M9 straps over 2.1 times its macro power.
@@ -1588,7 +1609,8 @@ and gives each gate's class (macro gate, register gate), the buffers on
 each level by what lies under them, the fanout of each class and the
 registers that each leaf drives (``make tree-report`` for the compact,
 low-power and deep-queue derivatives; ``make tree-report-bad`` shows it
-stopping on a DEF without the clock net). On the released final layouts:
+stopping on a DEF without the clock net). On the final layouts of commit
+``501737a``:
 
 .. list-table::
    :header-rows: 1
@@ -1596,44 +1618,43 @@ stopping on a DEF without the clock net). On the released final layouts:
    * - Item
      - Compact
      - Low-power
-     - Deep-queue (first layout)
+     - Deep-queue
    * - Clock buffers (all ``BUFx12``)
-     - 799
-     - 1,320
-     - 835
+     - 751
+     - 1,245
+     - 788
    * - above the gates
-     - 237
-     - 231
-     - 193
+     - 176
+     - 241
+     - 227
    * - below the 112 register gates
-     - 562
-     - 1,073
-     - 626
+     - 575
+     - 988
+     - 545
    * - below the 16 macro gates
      - (no gates; 16 buffers in front of the macro pins)
      - 16
      - 16
    * - buffers a register gate, mean / largest
-     - 5.0 / 8
-     - 9.6 / 21
-     - 5.6 / 12
+     - 5.1 / 8
+     - 8.8 / 19
+     - 4.9 / 14
    * - buffer levels below a register gate
      - 2
-     - 4
      - 3
+     - 4
    * - registers a leaf below a register gate, mean / largest
-     - 21.4 / 64
-     - 12.9 / 28
-     - 19.5 / 33
+     - 20.9 / 64
+     - 13.1 / 24
+     - 22.2 / 64
 
-The low-power derivative's 521 more buffers stand behind the register
-gates: 511 more there, the 16 between the macro gates and their macros in
-place of the compact's 16 in front of the macro pins, and 6 fewer above the
-gates. Both designs were built with the same settings (``CTS_ARGS`` with
-``-max_skew 25 -latency_as_skew``, the same 50 ps macro lead); the tree
-builder counts one clock net of 13,099 sinks through the gates and builds
-each gate's output as a tree of its own, and with these settings it is
-unstable between two shapes: trials of the tree step alone on the
+The low-power derivative's 494 more buffers stand mostly behind the
+register gates: 413 more there, the 16 between the macro gates and their
+macros, and 65 more above the gates. Both designs are built with the same
+settings (``CTS_ARGS`` with ``-max_skew 25 -latency_as_skew``, the same
+50 ps macro lead); the tree builder counts one clock net of 13,099 sinks
+through the gates and builds each gate's output as a tree of its own, and
+with these settings it is unstable between two shapes: trials of the tree step alone on the
 low-power derivative's placement gave 1,287 to 1,355 buffers at macro
 leads of 10 to 60 ps but 766 at 35 ps and 807 at 0, and the compact's
 placement 702 to 1,281. So the cause is the skew bound's interplay with
@@ -1714,33 +1735,33 @@ or that drive it):
      - Low-power
      - Difference
    * - Ingress
-     - 1,815
-     - 1,726
-     - +89
+     - 1,917
+     - 1,788
+     - +129
    * - Descriptor queues
-     - 11,524
-     - 10,655
-     - +869
+     - 11,752
+     - 11,203
+     - +549
    * - Arbiters
-     - 8,956
-     - 9,076
-     - -120
+     - 8,877
+     - 9,072
+     - -195
    * - Chunkers
-     - 22,704
-     - 22,467
-     - +237
+     - 22,944
+     - 22,592
+     - +352
    * - TLB
-     - 5,093
-     - 4,881
-     - +212
+     - 5,128
+     - 5,035
+     - +93
    * - Completion
-     - 10,801
-     - 10,734
-     - +67
+     - 10,931
+     - 10,922
+     - +9
    * - Clock tree
-     - 835
-     - 1,320
-     - -485
+     - 788
+     - 1,245
+     - -457
    * - Spare cells
      - 730
      - 730
@@ -1750,6 +1771,6 @@ or that drive it):
      - 68
      - 0
 
-The queues' 869 more cells are the 48 pointer bits, their wider counts
+The queues' 549 more cells are the 48 pointer bits, their wider counts
 and compares, and the buffering of the longer read and write buses over
-the taller rows; the tree's 485 fewer are the skew bound (Clock tree).
+the taller rows; the tree's 457 fewer are the skew bound (Clock tree).

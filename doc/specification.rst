@@ -998,9 +998,10 @@ The low-power derivative
 
 The low-power derivative, ``kladno_ces_lp``, is the compact derivative with
 its power on the drawn workload brought at least 25% below the compact's
-94.0 mW, to at most 70.5 mW, as a drop-in for the same slot of the chip
-floorplan. Power is measured as for the compact derivative: the drawn
-workload (``+test=workload +seed=1``) over the bench's throughput window, at
+94.0 mW (run ``signoff-compact-7469017``), to at most 70.5 mW, as a drop-in
+for the same slot of the chip floorplan. Power is measured as for the
+compact derivative: the drawn workload (``+test=workload +seed=1``) over
+the bench's throughput window, at
 the typical corner, with the requirements' fixed macro estimates added
 (Power), so that the two designs compare item by item.
 
@@ -1106,11 +1107,12 @@ Register gating
 ~~~~~~~~~~~~~~~
 
 The compact derivative already gates its per-engine and per-instance state
-(112 gates). Of its 12.6 mW in cells, flip-flops take 4.7 mW and the clock
-tree 2.9 mW. Further register gating is decided from the flip-flop and tree
-power by unit of the compact's sign-off (KLADNO-CES floorplan, Low-power
-derivative): a group is gated where its saving is measurable against the
-cost of a gate and its enable's timing.
+(112 gates). Of its 12.6 mW in cells in run ``signoff-compact-7469017``,
+flip-flops take 4.7 mW and the clock tree 2.9 mW. Further register gating
+is decided from the flip-flop and tree power by unit of the compact's
+sign-off (KLADNO-CES floorplan, Low-power derivative): a group is gated
+where its saving is measurable against the cost of a gate and its enable's
+timing.
 
 The deep-queue derivative
 -------------------------

@@ -38,8 +38,12 @@ $(GRADE_MEND_DIR)/grade.tsv: $(GRADE_MEND_REFERENCE) eco/dump_netlist.tcl
 $(GRADE_MEND_DIR)/changed.tsv: $(GRADE_MEND_SYNTH_NETLIST) eco/dump_netlist.tcl
 	DUMP_NETLIST=$(GRADE_MEND_SYNTH_NETLIST) DUMP_FILE=$@ $(ECO_DUMP) > $(GRADE_MEND_DIR)/changed.log
 
-# changed endpoints and the gates that mend them, then their mapping onto
-# the spare cells, timed on the start
+# Changed endpoints and the gates that mend them, then their mapping onto
+# the spare cells, timed on the start. The mapper takes the patch's inputs
+# as they are: given the reset register's inverted output as well, it
+# tapped that x1 output with a spare inverter 127 um away, and the
+# register's scan load then missed the slew limit.
+
 GRADE_MEND_CONES := $(GRADE_MEND_DIR)/cones
 GRADE_MEND_SPARES := $(GRADE_MEND_DIR)/spares
 
@@ -63,7 +67,7 @@ grade-mend-spares: $(GRADE_MEND_SPARES)/edits.tcl
 
 $(GRADE_MEND_SPARES)/edits.tcl: $(GRADE_MEND_CONES)/edits.tcl $(GRADE_MEND_DIR)/start.tsv $(GRADE_MEND_DIR)/times.tsv revc/spares.py eco/cones.py
 	$(GRADE_PYTHON) revc/spares.py --layout $(GRADE_MEND_DIR)/start.tsv --edits $< --liberty $(REVC_SPARE_LIBS) \
-	  --times $(GRADE_MEND_DIR)/times.tsv --work $(GRADE_MEND_SPARES) --threads $(THREADS) --prefix mend \
+	  --times $(GRADE_MEND_DIR)/times.tsv --work $(GRADE_MEND_SPARES) --threads $(THREADS) --prefix mend --plain-inputs \
 	  --out $@ --report $(GRADE_MEND_SPARES)/spares.txt
 
 # the patch and the route of revision C's scripts, in build/grade_1ghz/mend/flow

@@ -166,7 +166,7 @@ def verilog_name(index):
     return f"n{index}"
 
 
-def patch_module(edits, library, layout, cells, module):
+def patch_module(edits, library, layout, cells, module, plain_inputs=False):
     """Some of the added gates as one module of assignments. Its inputs are
     the layout's nets that the gates read, its outputs the new nets that the
     layout's pins take."""
@@ -194,7 +194,7 @@ def patch_module(edits, library, layout, cells, module):
     # the mapper as that gate's function of its own inputs, so that the
     # mapping may start one gate earlier; the gate stays for its other loads.
     expanded = {}
-    for net in outside:
+    for net in outside if not plain_inputs else []:
         drivers = [(cell, pin) for cell, pin, direction in layout["nets"][net] if direction == "OUTPUT" and cell != "PORT"]
         if len(drivers) != 1:
             continue
@@ -332,6 +332,8 @@ def main():
     parser.add_argument("--far-pins", type=int, default=3, help="far loads of one net that get a buffer")
     parser.add_argument("--tied", type=float, default=10.0, help="um added for each input tied to another")
     parser.add_argument("--prefix", default="revc", help="first word of the new nets' names, one for each change")
+    parser.add_argument("--plain-inputs", action="store_true",
+                        help="give the mapper the patch's inputs as they are, not as functions of their drivers' inputs")
     parser.add_argument("--weak", type=float, default=20.0, help="um added to the distance of the weakest cells")
     parser.add_argument("--out", required=True, help="edit list for revc/patch.tcl")
     parser.add_argument("--report", required=True)
@@ -433,7 +435,7 @@ def main():
     groups = []
     for index, cells in enumerate(groups_of(edits)):
         module = f"{options.prefix}_patch_{index}"
-        source, names, outside, outputs, absorbed = patch_module(edits, library, layout, cells, module)
+        source, names, outside, outputs, absorbed = patch_module(edits, library, layout, cells, module, options.plain_inputs)
         points = [place for place in (net_place(net) for net in outside) if place]
         points += [(layout["cells"][cell]["x"], layout["cells"][cell]["y"])
                    for cell, pin, net in edits["rewired"] if net in outputs]
