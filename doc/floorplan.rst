@@ -1592,10 +1592,10 @@ over each macro joined to the core's M6, the macro grid's halo 1 um inside
 the rows' halo. The fixed macro estimates are 91 mW, 72 mW of them in the
 eight queue macros over 28,000 um2 of the block; the compact derivative
 carried 43 mW in all and read 2.32% at its worst (run
-``signoff-compact-7469017``). The queue block's current
-comes down through M9 to M5 into the macros' M4 supply stripes; with the
-die 1.6 times the compact's and the same mesh pitch, the block has about
-1.6 times the compact's M8 and M9 straps over 2.1 times its macro power.
+``signoff-compact-7469017``). The queue block's current comes down through
+M9 to M5 into the macros' M4 supply stripes; with the die 1.6 times the
+compact's and the same mesh pitch, the block has about 1.6 times the
+compact's M8 and M9 straps over 2.1 times its macro power.
 The drop is read on each trial's sign-off drop map; where it exceeds 3%,
 the next trial adds straps over the queue block rather than over the whole
 core.
@@ -1677,10 +1677,9 @@ groups that they serve, which the new plan moves with their units.
 Result
 ~~~~~~
 
-The first layout after the review (run ``deep-t1``) kept the plan and was
-taken unchanged to the recorded run ``signoff-deep-2a43043``, which signed
-it off (run records ``runs/deep-t1.rst`` and
-``runs/signoff-deep-2a43043.rst``).
+Run ``signoff-501737a`` (commit ``501737a``) signed off the layout with
+SIGNOFF PASS; its plan is the one that the first layout after the
+review, run ``deep-t1``, kept (run record ``runs/deep-t1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1692,36 +1691,37 @@ it off (run records ``runs/deep-t1.rst`` and
      - 321.624 x 216.000 um, 69,470.8 um2 (at most 71,000)
      - 254.232 x 171.180 um, 43,519.4 um2
    * - Utilisation placed / routed
-     - 54.42% / 54.71%
-     - 63.38% / 64.23%
-   * - The band under the queue rows, placed / routed
-     - 48.2% / 49.3% (9,297 um2 of rows)
+     - 54.41% / 54.76%
+     - 63.44% / 64.30%
+   * - The band under the queue rows, placed / routed (``make deep-band``)
+     - 47.9% / 49.0% (9,297 um2 of rows)
      - (the compact's band, 12,662 um2)
    * - Global route, over capacity
-     - 175 tracks; 56 gcells in the band, none by the engine pins, 79 in
-       the queue block's seam and halos, 22 at the channels
-     - 125 tracks
+     - 172 tracks; 33 gcells in the band, none by the engine pins, 104 in
+       the queue block's seam and halos, 16 at the channels, 7 elsewhere
+       (``make deep-congestion``)
+     - 183 tracks
    * - Detailed route
      - 0 violations
      - 0 violations
    * - Setup at SS, sign-off
-     - +63.6 ps, the chunkers' address registers
-     - +58.6 ps
-   * - Queue reads at SS (flow's extraction)
-     - upper row +161.3 to +175.5 ps, lower row +243.8 to +316.6 ps
+     - +69.7 ps, the arbiters' deficit registers
+     - +24.2 ps
+   * - Queue reads at SS (flow's extraction, ``make deep-queue-read``)
+     - upper row +256.2 to +305.8 ps, lower row +311.0 to +354.4 ps
      -
    * - Hold at SS / TT / FF, sign-off
-     - +21.0 / +15.2 / +5.4 ps
-     - +23.6 / +13.3 / +3.7 ps
+     - +20.4 / +15.4 / +5.6 ps
+     - +21.8 / +14.4 / +7.4 ps
    * - Clock buffers / hold buffers
-     - 835 / 826
-     - 1,320 / 870
+     - 788 / 932
+     - 1,245 / 839
    * - Static drop, VDD / VSS
-     - 1.35% / 1.12%
-     - 1.79% / 1.76%
+     - 1.10% / 1.22%
+     - 2.09% / 2.13%
    * - Cells (final, spare cells apart)
-     - 61,796
-     - 60,927
+     - 62,405
+     - 61,925
 
 Cells by unit on the final layouts (``scripts/unit_picture.py``, which
 names a cell by its register or macro and otherwise by the cells it drives
