@@ -670,9 +670,9 @@ corner a session. After the ECO round, ``grade_1ghz/flow/hold_eco.tcl``
 therefore places one delay cell ahead of each end still under 10 ps of hold
 in the flow's view (``HOLD_ECO_TARGET``), the fastest that reaches it, and
 on paths from input ports lets the flow's setup slack fall to 0: 20 cells on
-the final layout, all on the MMU response pins. Sign-off then reads setup at
-+9.0 ps and hold at FF at +1.3 ps on these registers, the grade's tightest
-window.
+the final layout, all on the MMU response pins. On the released layout
+sign-off reads setup at +9.0 ps and hold at FF at +1.3 ps on these
+registers, the grade's tightest window.
 
 Readies' reset in metal
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -699,10 +699,11 @@ the gate wants; eight nets are routed again, 411 um of wire on M2 to M7
 are (``revc/spares.py --plain-inputs``): offered the register's inverted
 output too, it tapped that x1 output through a spare inverter 127 um away,
 and the register's scan-input load then read 342 ps of slew at SS against
-the limit of 320 ps. Sign-off reads the grade's tightest window
-unchanged, setup «G_SETUP» ps at SS and hold «G_HOLD» ps at FF on the MMU
-response pin registers, and its ``[frozen]`` table holds the base layers,
-pins, pin order and outline against the released layout.
+the limit of 320 ps. In run ``signoff-59b2f4c`` sign-off reads the
+grade's tightest window at setup +7.5 ps at SS and hold +1.9 ps at FF on
+the MMU response pin registers (+9.0 and +1.3 ps on the released layout),
+and its ``[frozen]`` table holds the base layers, pins, pin order and
+outline against the released layout.
 
 Revision C in metal
 -------------------
@@ -775,10 +776,10 @@ with the readies' reset in metal (see above).
 Result
 ~~~~~~
 
-In run ``signoff-501737a``: no cell added, removed, moved or resized, 60
-nets routed again by the stage (sign-off counts «REVC_NETS» nets whose
+In run ``signoff-59b2f4c``: no cell added, removed, moved or resized, 60
+nets routed again by the stage (sign-off counts 67 nets whose
 wiring differs, those taken away included), on M2 to M7 (``make
-revc-report``: M2 233, M3 259, M4 509, M5 616, M6 230 and M7 195 um of
+revc-report``: M2 232, M3 257, M4 528, M5 712, M6 211 and M7 101 um of
 wire). The change uses 18 of the 251 free spare cells, all in the TLB
 island (AO21, AO32, NOR2, OA222, OAI22, OR5, three AND3, AND2, six INVx1
 and the OR2x4 that buffers one net to loads far from its driver), and five
@@ -797,39 +798,39 @@ INVx1, and the completion island, whose AND2 the readies' reset took.
      - Hold at FF, before
      - after
    * - MMU input pin registers
-     - +9.0
-     - +6.1
-     - +1.7
-     - +1.0
+     - +7.5
+     - +5.4
+     - +1.9
+     - +1.8
    * - TLB result registers
      - +58.1
-     - +17.7
+     - +18.2
      - +10.0
      - +10.0
    * - TLB macro inputs
      - +60.1
-     - +18.3
+     - +14.2
      - +56.5
      - +56.6
    * - Fault queue
-     - +183.2
-     - +9.7
+     - +181.7
+     - +9.9
      - +18.6
      - +18.6
    * - Fault port registers
-     - +142.1
-     - +138.9
+     - +140.6
+     - +138.3
+     - +15.2
      - +15.0
-     - +14.2
    * - All other endpoints
-     - +14.8
-     - +11.9
-     - +7.8
-     - +7.1
+     - +13.3
+     - +11.3
+     - +8.0
+     - +7.9
 
 (``make revc-classes``; "before" is the grade's signed-off layout, with the
 readies' reset, rebuilt by ``make grade-layout``.) The fault queue loses
-173 ps and the TLB result registers and macro inputs about 40 ps: the
+172 ps and the TLB result registers and macro inputs 40 to 46 ps: the
 patch's gates in the TLB island, 55 to 86 um from the places that they
 want, drive the fault queue's inputs and read compare nets of the tag
 compare, which also drive the refill's macro enables.
@@ -853,7 +854,7 @@ and two places that a late change touches most lack one:
   enough.
 - The TLB island (60, 57 um) stands 30 to 40 um east of the tag compare (x
   20 to 45 um). Gates placed there load compare nets that other paths
-  share: the macro enables lose 42 ps.
+  share: the macro enables lose 46 ps.
 
 A next layout should hold an island at the fault queue and port and one
 west of the TLB island, at the tag compare; a few flip-flops in each

@@ -319,8 +319,8 @@ The MMU input pin registers (``u_tlb.rsp_pin_q``, ``u_tlb.rsp_pin_valid_q``
 and ``u_tlb.req_ready_pin_q``) are clocked on a branch of their own: a
 BUFx8 fed from a leaf net of the tree about 121 um away, 37 ps ahead of the
 registers' mean arrival at SS and 14 ps at FF (KLADNO-CES floorplan, MMU
-input pin registers). Their window is +9.0 ps of setup at SS and +1.7 ps of
-hold at FF in the grade's sign-off, and +6.1 and +1.0 ps in revision C's. The
+input pin registers). Their window is +7.5 ps of setup at SS and +1.9 ps of
+hold at FF in the grade's sign-off, and +5.4 and +1.8 ps in revision C's. The
 branch is part of the block's clock tree and its lead is in the views'
 Liberty models, so a parent keeps the window only if it keeps what the
 block was signed off against: the clock at ``clk`` with the SDC's 35 ps
@@ -328,7 +328,7 @@ setup and 8 ps hold uncertainty and no more insertion skew between the
 block's ``clk`` pin and the MMU fabric's clock than the budgets allow; the
 MMU inputs driven at most 765 ps and at least 0 ps after the block's mean
 clock arrival, as the views' SDC states them, with a driver no weaker than
-BUFx4; and no change inside the block. Hold at FF has 1 ps to spare, so a
+BUFx4; and no change inside the block. Hold at FF has 2 ps to spare, so a
 parent whose MMU fabric launches its responses earlier than the mean
 arrival, or reaches the pins through less than the modelled wire, must add
 its own delay on those inputs.

@@ -63,3 +63,15 @@ release-432339e-lp,432339e,release sign-off,58.6,0.0,3.7,not measured,0,9430.0
 deep-t1,c555ceb,sign-off (logic; layout; decks; timing),63.6,0.0,5.4,175,0,9415.9
 signoff-deep-2a43043,2a43043,sign-off,63.6,0.0,5.4,175,0,9415.9
 release-7532386-deep,7532386,release sign-off,63.6,0.0,5.4,not measured,0,9415.9
+bench-reset-ready,b285d2e,bench (RTL),not measured,not measured,not measured,not measured,not measured,not measured
+grade-t14,b285d2e,sign-off (slack; clocks),-7.8,-19.5,-2.6,not measured,not measured,not measured
+grade-mend-t1,b285d2e,sign-off (slack; frozen; goals),9.0,0.0,1.7,not measured,not measured,9284.9
+signoff-501737a-eco,501737a,sign-off,23.8,0.0,8.3,not measured,0,9417.1
+signoff-501737a-1ghz,501737a,sign-off (failed: electrical),9.0,0.0,1.7,not measured,0,9284.9
+signoff-501737a-1ghz-eco,501737a,sign-off (failed: electrical),6.1,0.0,1.0,not measured,0,9284.9
+signoff-501737a-compact,501737a,sign-off,47.8,0.0,7.5,197,0,9316.6
+signoff-501737a-lp,501737a,sign-off,24.2,0.0,7.4,183,0,9461.7
+signoff-501737a-deep,501737a,sign-off,69.7,0.0,5.6,172,0,9443.9
+signoff-501737a-frozen,501737a,sign-off (open: bench; coverage; mutants; gatesim),21.0,0.0,8.3,not measured,0,9413.4
+signoff-59b2f4c-1ghz,59b2f4c,sign-off,7.5,0.0,1.9,not measured,0,9284.9
+signoff-59b2f4c-1ghz-eco,59b2f4c,sign-off,5.4,0.0,1.8,not measured,0,9284.9

@@ -26,7 +26,7 @@ out anew in an outline 12.67% smaller than release 1.0's, with release
 less area. The low-power derivative is the compact derivative with a clock
 gate in front of each of the 16 macro clock pins, in the compact's die and
 pin shapes: each macro is clocked only in the cycles that read or write
-it, which takes the drawn workload's power from 94.0 to 66.8 mW (29% less).
+it, which takes the drawn workload's power from 93.7 to 66.9 mW (29% less).
 The deep-queue derivative is the low-power derivative's function with
 each instance's descriptor queue 256 transfers deep instead of 64, in
 eight `fakeram7_256x256` macros, for a GPU whose host posts more work to
@@ -38,7 +38,7 @@ an instance before it waits; it is laid out anew in an outline of its own
 ![Placed cells of the deep-queue derivative by unit, macro clock gates framed](runs/kladno_ces_deep_units.png)
 
 The pictures are the routed block of the deep-queue derivative from run
-`signoff-deep-2a43043` and its placed cells coloured by unit, the spare
+`signoff-501737a` (commit `501737a`) and its placed cells coloured by unit, the spare
 cells in yellow and the 16 macro clock gates framed in red beside the
 clock pins of their macros: the two TLB macros at the two ends of the west
 edge with the MMU pins between them, the eight `fakeram7_256x256` queue
@@ -46,22 +46,22 @@ macros in two rows of facing pairs, the semaphore and count macros on the
 east, and the chunkers along the engine ports in the band under the queue
 rows; `runs/kladno_ces_deep_drop.png` is its static drop map (VDD left,
 VSS right). `runs/kladno_ces_lp.png` and `runs/kladno_ces_lp_units.png`
-show the low-power derivative from run `signoff-lp-4899bf4`: the two TLB
+show the low-power derivative from the same run: the two TLB
 macros as a step on the west, the eight descriptor-queue macros in facing
 pairs, the semaphore and count macros on the east, and the chunkers along
 the engine ports on the south, as in the compact derivative
 (`runs/kladno_ces_compact.png` and `runs/kladno_ces_compact_units.png`,
-run `signoff-compact-7469017`).
+the same run).
 `runs/kladno_ces_1ghz.png` and `runs/kladno_ces_1ghz_units.png` show the
-routed block of the 1 GHz grade from run
-`signoff-grade-7422def`: the TLB macros on the west edge, the eight
+routed block of the 1 GHz grade with the readies' clear in metal, from
+run `signoff-59b2f4c`: the TLB macros on the west edge, the eight
 descriptor-queue macros in facing pairs, the semaphore and count macros on
 the east, the clock tree, and the chunkers along the engine ports on the
 south, and its placed cells coloured by unit, the spare cells in yellow.
 `runs/kladno_ces.png` and `runs/kladno_ces_units.png` show the frozen design
 of release 1.0, and `runs/kladno_ces_1ghz_eco.png` revision C's routed block
-(run `signoff-revc-7ebeb11`), which differs from the grade's only in the
-wiring of 61 nets (KLADNO-CES floorplan, Revision C in metal).
+(run `signoff-59b2f4c`), which differs from the grade's only in the
+wiring of 60 nets (KLADNO-CES floorplan, Revision C in metal).
 
 ## Targets and results
 
@@ -81,34 +81,37 @@ The compact derivative is revision C's RTL at 850 MHz, laid out by
 low-power derivative's RTL with `deep/rtl.patch`, laid out by `deep/`. The
 ECO and the frozen design are signed off against the 850 MHz limits, the
 grade and revision C against the grade's, and each derivative against its
-own. Every figure below comes from run `«RUN»`, a clean clone of commit
-`501737a` (the frozen design's from run `signoff-744edb4`), unless another
-run is named.
+own. Every figure below comes from run `signoff-501737a`, a clean clone of
+commit `501737a`, and for the grade and revision C from run
+`signoff-59b2f4c`, the same clone brought to commit `59b2f4c`, which
+changes only the grade's metal change (the frozen design's figures are
+those of run `signoff-744edb4`, equal in run `signoff-501737a`), unless
+another run is named.
 
 | Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) | Low-power derivative (macro clocks gated) | Deep-queue derivative (256-entry queues) |
 |---|---|---|---|---|---|---| --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS, also at `--release` | SIGNOFF PASS (30 checks); at `--release` in release 1.2 | SIGNOFF PASS (30 checks); at `--release` in release 1.3 | SIGNOFF PASS (31 checks), also at `--release` in release 1.4 | SIGNOFF PASS (31 checks), also at `--release` in release 1.5 |
-| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +22.8 ps | +9.0 ps | +9.5 ps | +51.5 ps (1.176 ns) | +58.6 ps (1.176 ns) | +63.6 ps (1.176 ns) |
-| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.8 / +14.6 / +8.4 ps | +22.5 / +13.7 / +1.3 ps | +22.5 / +12.9 / +1.1 ps | +17.4 / +14.9 / +7.0 ps | +23.6 / +13.3 / +3.7 ps | +21.0 / +15.2 / +5.4 ps |
-| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,372 ps | +6,454 ps | +6,455 ps | +6,407 ps | +6,408 ps | +6,397 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, the bench, coverage, gate-level and mutant checks open on the readies in reset (`tb/pending`); SIGNOFF PASS, also at `--release`, in release 1.0 | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
+| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +23.8 ps | +7.5 ps | +5.4 ps | +47.8 ps (1.176 ns) | +24.2 ps (1.176 ns) | +69.7 ps (1.176 ns) |
+| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.6 / +14.4 / +8.3 ps | +22.5 / +13.3 / +1.9 ps | +22.5 / +12.3 / +1.8 ps | +26.5 / +15.6 / +7.5 ps | +21.8 / +14.4 / +7.4 ps | +20.4 / +15.4 / +5.6 ps |
+| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,373 ps | +6,453 ps | +6,451 ps | +6,392 ps | +6,365 ps | +6,406 ps |
 | Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met | met (release 1.0's) | met (release 1.0's) | met (release 1.0's) |
-| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 9.5 ps | 15.9 ps | 11.2 ps |
+| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 14.4 ps | 13.3 ps | 13.6 ps |
 | Queue depth | 64 transfers an instance; 256 in the deep-queue derivative | 64 | 64 | 64 | 64 | 64 | 64 | 256 (`fakeram7_256x256`) |
-| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,585 synthesized, 61,237 placed | 52,853 synthesized, 60,744 placed and 318 spare cells | 52,738 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,662 synthesized, 60,377 placed and 730 spare cells (20 flip-flops) | 52,268 synthesized, 60,927 placed and 730 spare cells (20 flip-flops); 16 macro clock gates | 53,069 synthesized, 61,796 placed and 730 spare cells (20 flip-flops); 16 macro clock gates |
-| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.1% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 5.1% (`make compact-figures`) | 4.2% (`make lp-figures`) | 6.6% (`make deep-figures`) |
-| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% | 1.5:1, 60% at start (review row K-8): die 254.232 x 171.180 um (43,519.4 um2, goal at most 43,850), core 250.128 x 166.860 um; 12.67% below release 1.0's die; 59.95% at start, 63.31% placed, 63.91% after routing | the compact's die and core (43,519.4 um2); 63.38% placed, 64.23% after routing | 1.5:1, 52% at start: die 321.624 x 216.000 um (69,470.8 um2, goal at most 71,000), core 317.520 x 211.680 um; 39.4% above release 1.0's die and 59.6% above the compact's, for queue macros of 1.8 times the area; 54.42% placed, 54.71% after routing |
-| Instances changed by the ECO | under 2% (1,224) | | 197 (0.32%) | | 0 placed or sized; 13 of 252 spares and 8 freed gates wired in, 61 nets routed again (sign-off: 67 nets rerouted) |  |  |  |
-| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against the ECO's layout (sign-off `frozen`) | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the shorter edges | the compact's pin shapes and outline (sign-off `frozen`, `pins`, `outline`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the derivative's edges |
+| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,710 synthesized, 61,250 placed | 53,448 synthesized from the patched sources (52,853 in the layout's own synthesis); 60,744 placed and 318 spare cells | 53,396 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,433 synthesized, 60,837 placed and 730 spare cells (20 flip-flops) | 52,505 synthesized, 61,925 placed and 730 spare cells (20 flip-flops); 16 macro clock gates | 52,889 synthesized, 62,405 placed and 730 spare cells (20 flip-flops); 16 macro clock gates |
+| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.2% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 6.1% (`make compact-figures`) | 3.9% (`make lp-figures`) | 6.0% (`make deep-figures`) |
+| Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% | 1.5:1, 60% at start (review row K-8): die 254.232 x 171.180 um (43,519.4 um2, goal at most 43,850), core 250.128 x 166.860 um; 12.67% below release 1.0's die; 59.93% at start, 63.34% placed, 63.96% after routing | the compact's die and core (43,519.4 um2); 63.44% placed, 64.30% after routing | 1.5:1, 52% at start: die 321.624 x 216.000 um (69,470.8 um2, goal at most 71,000), core 317.520 x 211.680 um; 39.4% above release 1.0's die and 59.6% above the compact's, for queue macros of 1.8 times the area; 54.41% placed, 54.76% after routing |
+| Instances changed by the ECO | under 2% (1,224) | | 211 (0.34%), with the readies' clear | 0 placed or sized; 1 of 318 spares wired in by the readies' clear, 8 nets routed again | 0 placed or sized; 18 of 251 free spares and 5 freed gates wired in, 60 nets routed again (sign-off: 67 nets rerouted) |  |  |  |
+| Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against its released layout, cells and fill too (sign-off `frozen`, `base_layers`), whose pins equal the ECO's | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the shorter edges | the compact's pin shapes and outline (sign-off `frozen`, `pins`, `outline`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the derivative's edges |
 | Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | 64 chains of 205 to 206, regrouped by clock leaf, all flushed |
-| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,108 (1,404) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 850 | 870 | 826 |
+| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,109 (1,405) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 949 | 839 | 932 |
 | Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) | M2 to M7; M8 and M9 power only | M2 to M7; M8 and M9 power only | M2 to M7; M8 and M9 power only |
-| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 2.32% (estimate) | 1.79% (estimate) | 1.35% (estimate, 91 mW of fixed macro estimates) |
-| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 94.0 mW (estimate) | 66.8 mW (estimate; goal at most 70.5 mW), 29.0% below the compact's | 115.1 mW (estimate; 91.0 mW of it the fixed macro estimates, against the low-power derivative's 43.0) |
+| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 1.83% (estimate) | 2.13% (estimate) | 1.22% (estimate, 91 mW of fixed macro estimates) |
+| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 93.7 mW (estimate) | 66.9 mW (estimate; goal at most 70.5 mW), 28.6% below the compact's | 115.2 mW (estimate; 91.0 mW of it the fixed macro estimates, against the low-power derivative's 43.0) |
 | Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
 | Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% | 0.687% | 0.687% | 0.687%; 0.117% with every queue backlogged from 256 (`+test=deep_backlog`) |
 | Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
 | Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
-| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 140.7 ps | 207.1 ps (estimate) | 55.3 ps at `lookup_write_ok_q` with the read check (estimate) | +195.0 ps at `lookup_ppn_q`, +255.2 ps at `lookup_write_ok_q` (flow's extraction, estimate) | +266.3 ps at `lookup_ppn_q`, +423.4 ps at `lookup_write_ok_q` (`make lp-tlb-path`, flow's extraction, estimate; the compact's layout reads +243.5 and +375.4 ps by the same script) | +274.5 ps at `lookup_ppn_q`, +341.2 ps at `lookup_write_ok_q` (`make deep-tlb-path`, flow's extraction, estimate) |
+| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 216.9 ps (`make eco-report`, flow's extraction; 329.6 ps on the frozen layout by the same script) | 207.1 ps (estimate) | +18.2 ps at the TLB result registers with the read check (`make revc-classes`, flow's extraction, estimate) | +365.3 ps at `lookup_ppn_q`, +412.5 ps at `lookup_write_ok_q` (`make lp-tlb-path` on the compact's layout, flow's extraction, estimate) | +288.8 ps at `lookup_ppn_q`, +295.7 ps at `lookup_write_ok_q` (`make lp-tlb-path`, flow's extraction, estimate) | +296.5 ps at `lookup_hit_q`, +310.2 ps at `lookup_write_ok_q` (`make deep-tlb-path`, flow's extraction, estimate) |
 | Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 | 28 / 20 | 30 / 20 | 30 / 20 |
 
@@ -125,26 +128,26 @@ three configurations in `runs/signoff.csv`.
 
 ## Power of the low-power derivative
 
-From run `signoff-lp-4899bf4` against the compact derivative's run
-`signoff-compact-7469017`, both on the drawn workload's window at the
-typical corner, with the requirements' fixed macro estimates (43.0 mW) in
-both (`python3 lp/power_report.py`, record `runs/signoff-lp-4899bf4.rst`):
+From the low-power derivative's run against the compact derivative's, both
+in run `signoff-501737a`, on the drawn workload's window at the typical
+corner, with the requirements' fixed macro estimates (43.0 mW) in both
+(`python3 lp/power_report.py`, record `runs/signoff-501737a.rst`):
 
 | Class, mW | Compact derivative | Low-power derivative | Difference |
 |---|---|---|---|
-| Total (`power_mw`) | 94.04 | 66.79 | -27.25 (-29.0%; goal at most 70.5) |
-| Internal | 43.19 | 15.95 | -27.24 |
-| Switching | 6.00 | 5.99 | -0.01 |
-| Leakage | 1.85 | 1.85 | 0.00 |
-| Clock tree | 2.98 | 3.11 | +0.14 |
-| Sequential | 4.68 | 4.66 | -0.02 |
-| Combinational | 4.94 | 4.95 | +0.02 |
+| Total (`power_mw`) | 93.68 | 66.87 | -26.80 (-28.6%; goal at most 70.5) |
+| Internal | 42.89 | 15.98 | -26.91 |
+| Switching | 5.93 | 6.05 | +0.12 |
+| Leakage | 1.86 | 1.85 | -0.01 |
+| Clock tree | 2.62 | 3.12 | +0.49 |
+| Sequential | 4.66 | 4.68 | +0.02 |
+| Combinational | 4.95 | 5.02 | +0.07 |
 | Macros (with the fixed estimates) | 81.45 | 54.06 | -27.39 |
 
 The saving is the macros' clock pins: the eight queue macros fall from
 19.33 to 1.07 mW of their own views, the two count and two semaphore
 macros from 14.25 to 5.13 mW, and the two TLB macros, read in every cycle
-of the window, stay at 4.87 mW. It rests on the macros' abstract views,
+of the window, stay at 4.86 mW. It rests on the macros' abstract views,
 which charge 1.345 pJ at every clock edge whatever the enables: a compiled
 memory's power with its clock running and its enable low would differ, and
 so would the saving. No register gating was added beyond the compact's
@@ -152,32 +155,46 @@ so would the saving. No register gating was added beyond the compact's
 
 ## Power of the deep-queue derivative
 
-From run `signoff-deep-2a43043` against the low-power derivative's power
-check on its released layout (66.789 mW, as recorded), both on the drawn
-workload's window at the typical corner, with the requirements' fixed
-macro estimates in both: 91.0 mW here (9 mW for each of the eight
-`fakeram7_256x256` queue macros), 43.0 mW there (`python3
-lp/power_report.py`, record `runs/signoff-deep-2a43043.rst`):
+From the deep-queue derivative's run against the low-power derivative's,
+both in run `signoff-501737a`, on the drawn workload's window at the
+typical corner, with the requirements' fixed macro estimates in both: 91.0
+mW here (9 mW for each of the eight `fakeram7_256x256` queue macros), 43.0
+mW there (`python3 lp/power_report.py`, record `runs/signoff-501737a.rst`):
 
 | Class, mW | Low-power derivative | Deep-queue derivative | Difference |
 |---|---|---|---|
-| Total (`power_mw`) | 66.79 | 115.15 | +48.36 |
-| Total without the fixed macro estimates | 23.79 | 24.15 | +0.36 |
-| Internal | 15.95 | 15.71 | -0.24 |
-| Switching | 5.99 | 6.57 | +0.58 |
+| Total (`power_mw`) | 66.87 | 115.20 | +48.33 |
+| Total without the fixed macro estimates | 23.87 | 24.20 | +0.33 |
+| Internal | 15.98 | 15.89 | -0.09 |
+| Switching | 6.05 | 6.45 | +0.40 |
 | Leakage | 1.85 | 1.86 | +0.01 |
-| Clock tree | 3.11 | 2.80 | -0.31 |
-| Sequential | 4.66 | 4.70 | +0.04 |
-| Combinational | 4.95 | 5.58 | +0.63 |
-| Macros (with the fixed estimates) | 54.06 | 102.05 | +47.99 |
+| Clock tree | 3.12 | 2.94 | -0.17 |
+| Sequential | 4.68 | 4.71 | +0.04 |
+| Combinational | 5.02 | 5.44 | +0.42 |
+| Macros (with the fixed estimates) | 54.06 | 102.10 | +48.04 |
 
 The difference is the fixed estimate of the larger queue macros (+48.0
-mW); the macros' own views are unchanged (the queues are clocked only when
-read or written, as in the low-power derivative), the tree's 485 fewer
-buffers take 0.31 mW off the clock class, and the longer wires of the
-larger die add about 1.2 mW of switching and combinational power.
+mW); the macros' own views are within 0.04 mW (the queues are clocked only
+when read or written, as in the low-power derivative), the tree's 457 fewer
+buffers take 0.17 mW off the clock class, and the longer wires of the
+larger die add about 0.8 mW of switching and combinational power.
 
 ## Status
+
+This version holds every design after the frozen one with both ingress
+readies low from the first cycle of reset. Its designs were signed off in
+run `signoff-501737a` (a clean clone of commit `501737a`, the committed
+`make signoff SIGNOFF_ARGS=--record`): SIGNOFF PASS on the ECO, the
+compact, low-power and deep-queue derivatives, SIGNOFF OPEN on the frozen
+design on its four listed rows, and the own checks on all seven (scan
+flush 64 of 64, four-state 28 of 28). Its grade and revision C failed the
+slew limit on the first metal change of the readies' clear; with the
+change remapped (commit `59b2f4c`) the same clone signed both off in run
+`signoff-59b2f4c`, own checks passing. The figures of both runs are
+recorded in `runs/signoff.csv`. No run at the release bars was made of
+this version, so it is not released: release 1.5 stays the latest
+release. A CI dry run on a clean clone of `b285d2e` passed 29 steps in 18
+min.
 
 Release 1.5 is commit `7532386`: the deep-queue derivative beside the six
 released designs. On a clean clone of it, the committed `make signoff
@@ -207,10 +224,10 @@ own committed `make signoff` was rebuilt unbroken from a clean clone of
 `4d1c448` in run `release-check-4d1c448`. Later commits add only the
 release record, the runs table and this status. Release 1.3 is commit
 `0993934` (run `release-0993934`), release 1.2 `974a7d9`, release 1.1
-`9ebdcea` and release 1.0 `ad4dc20`; their designs build from main as
-released, and the files that make them are unchanged but for `make
-signoff`'s lanes, the four-state check's enable results and a fault hook
-in revision C's routing stage that acts only when its test sets it.
+`9ebdcea` and release 1.0 `ad4dc20`. Main builds the frozen design and the
+grade's released layout as released (the final DEFs of releases 1.0 and
+1.1); every other released database is built by its release commit, since
+main's designs take the readies' clear.
 
 Closed:
 
@@ -230,7 +247,7 @@ Closed:
   anew missed its MMU pin window by 7.8 and 2.6 ps in run `grade-t14`),
   revision C in metal on that layout, and the compact, low-power and
   deep-queue derivatives in their sources, laid out anew. All six are
-  signed off again in run `«RUN»`.
+  signed off again in runs `signoff-501737a` and `signoff-59b2f4c`.
 - Revision B is specified, reviewed before its patch (the Revision B rows of
   the design review), and taken as a scripted ECO on the signed-off
   database (`eco/`): 211 instances changed with the readies' clear, pins, pin order, outline
@@ -335,11 +352,11 @@ Open, and not signed off beyond what sign-off reads:
   stand in `tb/pending`, and `make signoff` runs it without the release
   bars and counts SIGNOFF OPEN (`SIGNOFF_OPEN_CONFIGS`). The ECO is the
   design to build from it.
-- Revision C's metal change now leaves less margin than on the grade's
-  first layout: setup +6.1 ps at SS on the MMU pin registers and +9.7 ps at
-  the fault queue, hold +1.0 ps at FF (KLADNO-CES floorplan, Revision C in
-  metal, Result), and the TLB island has no AND2, AND3, AO21, AO32, NOR2,
-  OR2x4 or OR5 left for a later change.
+- Revision C's metal change leaves less margin than on the grade's first
+  layout: setup +5.4 ps at SS on the MMU pin registers, and in the flow's
+  timing +9.9 ps at the fault queue, hold +1.8 ps at FF (KLADNO-CES
+  floorplan, Revision C in metal, Result), and the TLB island has no AND2,
+  AND3, AO21, AO32, NOR2, OR2x4 or OR5 left for a later change.
 
 - The deep-queue derivative's constraints are the released 850 MHz files
   with one line changed, generated by `make deep-source`: the released
@@ -406,8 +423,10 @@ Open, and not signed off beyond what sign-off reads:
   requirements' estimate (scaled to 1 GHz for the grade), so paths through
   the macros, the power and the IR drop are estimates.
 - The grade's MMU input pins hold their window with a few ps on each side:
-  setup +9.0 ps at SS and hold +1.3 ps at FF on the response pin registers
-  (runs `grade-t3` to `grade-t13`), +9.5 and +1.1 ps in revision C. Any
+  setup +7.5 ps at SS and hold +1.9 ps at FF on the response pin registers
+  with the readies' clear in metal (run `signoff-59b2f4c`; +9.0 and +1.3 ps
+  on the released layout, runs `grade-t3` to `grade-t13`), +5.4 and +1.8
+  ps in revision C. Any
   later change of the layout near them must be signed off again.
 - Revision C's patch depends on the netlist it is compared with: against a
   synthesis that keeps the queue's unread code bits the same rules missed
