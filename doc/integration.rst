@@ -134,7 +134,12 @@ plain file with one port name misspelt, and the FF file timed at SS. On the
 views of the ECO (run ``signoff-eco-47c1ffa``) each of the four worst slacks
 agreed with sign-off's within 1.7 ps, in both modes at every corner, and no
 endpoint was left unconstrained; each bad case failed. On the layout of run
-``signoff-b1eb6e7`` they had agreed within 1.1 ps.
+``signoff-b1eb6e7`` they had agreed within 1.1 ps. The views of every
+design with the readies' clear were written and checked on the clone of
+runs ``signoff-501737a`` and ``signoff-59b2f4c``: in each of the seven
+folders the six SDC files load and agree with that run's sign-off within
+the 3 ps bound. The closer figures given below for each design are those of
+its earlier run, named there.
 
 In OpenSTA the kit's ICG cells pass no rising clock edge while their ``SE``
 is held at 1, so with the kit's Liberty as it stands the ``shift`` mode

@@ -193,8 +193,9 @@ change remapped (commit `59b2f4c`) the same clone signed both off in run
 `signoff-59b2f4c`, own checks passing. The figures of both runs are
 recorded in `runs/signoff.csv`. No run at the release bars was made of
 this version, so it is not released: release 1.5 stays the latest
-release. A CI dry run on a clean clone of `b285d2e` passed 29 steps in 18
-min.
+release. `make views` and `make views-check` on that clone: every
+design's six SDC files load and agree with its sign-off within 3 ps. A CI
+dry run on a clean clone of `91b377f` passed 29 steps in 14 min 41 s.
 
 Release 1.5 is commit `7532386`: the deep-queue derivative beside the six
 released designs. On a clean clone of it, the committed `make signoff
