@@ -63,10 +63,6 @@ include deep/deep.mk
 # of its own at 12 threads (run deep-t1), so it overlaps none of them: it
 # runs after both lanes, at 14 threads. SIGNOFF_ARGS=--release applies the
 # release bars.
-# The frozen design keeps release 1.0's RTL, whose ingress readies stay high
-# in the first cycle of reset: its bench rows stand in tb/pending, so its run
-# ends SIGNOFF OPEN and is made without the release bars.
-SIGNOFF_OPEN_CONFIGS ?= $(SIGNOFF_CONFIG)
 SIGNOFF_LANE_JOBS ?= 7
 SIGNOFF_LANES ?= 7:$(COMPACT_CONFIG),$(LP_CONFIG),$(SIGNOFF_CONFIG) 5:$(ECO_CONFIG),$(GRADE_CONFIG),$(REVC_CONFIG)
 SIGNOFF_LANES_AFTER ?= 14:$(DEEP_CONFIG)
@@ -79,7 +75,7 @@ SIGNOFF_OWN_CHECKS := own-checks grade-own-checks revc-own-checks compact-own-ch
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	status=0; \
-	SIGNOFF_OPEN_CONFIGS="$(SIGNOFF_OPEN_CONFIGS)" scripts/signoff_lanes.sh $(SIGNOFF_LANES_OUT) $(SIGNOFF_LANE_JOBS) "$(SIGNOFF_ARGS)" $(SIGNOFF_LANES) || status=1; \
+	scripts/signoff_lanes.sh $(SIGNOFF_LANES_OUT) $(SIGNOFF_LANE_JOBS) "$(SIGNOFF_ARGS)" $(SIGNOFF_LANES) || status=1; \
 	scripts/signoff_lanes.sh $(SIGNOFF_LANES_OUT)/after $(SIGNOFF_LANE_JOBS) "$(SIGNOFF_ARGS)" $(SIGNOFF_LANES_AFTER) || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status

@@ -651,12 +651,10 @@ Reset
 For ``rst_n`` low from cycle t to cycle u-1, the logic is in reset from t+2
 to u+1. In those cycles ``ing_ready`` and ``ing_cfg_ready`` are 0 and
 completions and responses at the pins are ignored. Every valid output is 0
-from t+3 to u+2. In the frozen design of release 1.0 (revision A),
-``ing_ready`` and ``ing_cfg_ready`` keep their values of cycle t+1 in cycle
-t+2, the first cycle of reset, so a packet offered then can move and is
-dropped. ``ing_ready`` and ``ing_cfg_ready`` rise at the second rising edge
-after the first edge at which ``rst_n`` is sampled high, so a packet offered
-in the first cycle after reset does not move until its ready rises. After
+from t+3 to u+2. ``ing_ready`` and ``ing_cfg_ready`` rise at the second
+rising edge after the first edge at which ``rst_n`` is sampled high, so a
+packet offered in the first cycle after reset does not move until its ready
+rises. After
 reset the TLB clears both macros, which takes 256 cycles. Descriptors and
 configuration packets are accepted during the clear, and the first lookup
 waits for its end. Nothing issued before a reset is answered after it.
@@ -678,8 +676,7 @@ misses is not slowed below the rate at which the TLB takes its responses.
 The revisions at the ports:
 
 - Revision A: 850 MHz, fault codes 1 and 2.
-- Revision B: revision A's ports and handshakes, with fault code 3, and
-  both readies low from the first cycle of reset (see Reset).
+- Revision B: revision A's ports and handshakes, with fault code 3.
 - The 1 GHz grade: revision B at 1 GHz, with the ``mmu_req_ready``
   handshake above.
 - Revision C: the 1 GHz grade's ports, clock, pin order, protocols and

@@ -38,10 +38,10 @@ There is one clock, ``clk``, with no other clock and no asynchronous input.
      - Scan shift
 
 ``rst_n`` is synchronous and active low. It is registered twice at the east
-edge, and the second register drives the internal reset of every unit. From
-revision B on, the first register also clears the two ingress readies, so
-that they are low from the first cycle of internal reset and no packet moves
-into a pin register that the reset clears.
+edge, and the second register drives the internal reset of every unit. The
+first register also clears the two ingress readies, so that they are low
+from the first cycle of internal reset and no packet moves into a pin
+register that the reset clears.
 Control state (valid bits, pointers, counters, state machines, deficits and
 configuration) is reset. Datapath registers and the SRAM contents are not.
 The copy engines and the far end of the MMU port share ``rst_n``, so nothing
@@ -518,7 +518,7 @@ indexed by instance (``[8]``) or engine (``[8]``). The types are those of
    * - ``rst_next``
      - top, ingress
      - The first reset register, inverted: internal reset in the next
-       cycle. Clears the ingress readies (revision B on).
+       cycle. Clears the ingress readies.
    * - ``dq_wr_valid``, ``dq_wr_inst``, ``dq_wr_data``
      - ingress, dq
      - Write a descriptor at the instance's write pointer.
@@ -694,17 +694,15 @@ Revisions
      - The frozen design, signed off at RTL freeze.
    * - B
      - A chunk whose destination translation has its ``write_ok`` bit clear
-       faults its instance with code 3 instead of issuing (see Translation),
-       and the ingress readies clear with the first reset register (see
-       Clocking, reset and modes). Both changes are made as an ECO on the
-       signed-off layout of revision A.
+       faults its instance with code 3 instead of issuing (see Translation).
+       The change is made as an ECO on the signed-off layout of revision A.
    * - B, 1 GHz grade
      - Revision B at 1.000 ns, laid out anew in the same die and pins. The
        MMU request's fields load only while no request is offered, so a
        request follows the last one after two cycles at the earliest (see
-       The 1 GHz grade). The readies' clear of revision B is taken into its
-       released layout in metal (KLADNO-CES floorplan, Readies' reset in
-       metal).
+       The 1 GHz grade). Its layout is made from units without the
+       readies' clear of the first reset register, which is then taken into
+       it in metal (KLADNO-CES floorplan, Readies' reset in metal).
    * - C
      - The 1 GHz grade with a read-permission check: a chunk whose source
        translation has its ``read_ok`` bit clear faults its instance instead

@@ -11,6 +11,8 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--copy", nargs="+", required=True)
 parser.add_argument("--patch", action="append", default=[])
+parser.add_argument("--unpatch", action="append", default=[],
+                    help="a patch taken out of the copies (applied in reverse), before the patches")
 args = parser.parse_args()
 
 out = Path(args.out)
@@ -23,16 +25,18 @@ source.mkdir(parents=True)
 for folder in args.copy:
     shutil.copytree(folder, source / folder)
 
-# the change, applied in patch order
+# patches taken out, then the change, applied in patch order
 changed = set()
-for patch in args.patch:
-    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
+steps = [(patch, "--reverse") for patch in args.unpatch] + [(patch, "--forward") for patch in args.patch]
+for patch, direction in steps:
+    result = subprocess.run(["patch", "-p1", "--batch", direction, "--no-backup-if-mismatch",
                              "-d", str(source), "-i", str(Path(patch).resolve())],
                             capture_output=True, text=True)
     sys.stdout.write(result.stdout)
     if result.returncode != 0:
         sys.stderr.write(result.stderr)
-        sys.exit(f"{patch} does not apply to the frozen sources")
+        taken = "taken out of" if direction == "--reverse" else "applied to"
+        sys.exit(f"{patch} cannot be {taken} the frozen sources")
     for line in result.stdout.splitlines():
         if line.startswith("patching file "):
             changed.add(line[len("patching file "):].strip().strip("'"))

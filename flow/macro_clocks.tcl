@@ -1,7 +1,7 @@
 # The macros need 50 ps of hold at every input. Each macro is clocked ahead of
 # the registers that drive it: a negative latency on its clock pins asks the
 # tree builder for that lead, which it builds as skew in the tree and then
-# removes from the pins (PNR_CTS_OPTIONS in tools/). The lead is set at the
+# removes from the pins (-latency_as_skew in CTS_ARGS). The lead is set at the
 # slow corner and shrinks with the cell delays at the others.
 proc macro_clock_pins { } {
   set pins {}

@@ -7,24 +7,32 @@ GRADE_SDC_FUNC := grade_1ghz/constraints/kladno_ces_1ghz_func.sdc
 GRADE_SDC_SHIFT := constraints/kladno_ces_shift.sdc
 GRADE_FLOW_CONFIG := grade_1ghz/flow/config.mk
 GRADE_PYTHON ?= python3
-GRADE_PATCHES := eco/reset_ready.patch eco/tb.patch
-grade_design = $(shell $(GRADE_PYTHON) -c 'import json; design = json.load(open("$(GRADE_SOURCE_DESIGN)")); print(*$(1))')
-GRADE_RTL_FILES := $(call grade_design,design["files"])
+GRADE_PATCHES := eco/tb.patch
+GRADE_MEND_PATCH := grade_1ghz/reset_ready.patch
+GRADE_RELEASED_DIR := $(GRADE_DIR)/released
+GRADE_RELEASED_DESIGN := $(GRADE_RELEASED_DIR)/design.json
+grade_design = $(shell $(GRADE_PYTHON) -c 'import json; design = json.load(open("$(GRADE_RELEASED_DESIGN)")); print(*$(1))')
+GRADE_RTL_FILES = $(call grade_design,design["files"])
 
 .PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-final \
   grade-eco grade-layout grade-signoff grade-check-design grade-ci-function grade-ci-early \
   grade-ci-equivalence grade-place-check grade-own-checks
 
-# The grade's layout flow takes the released grade's RTL (GRADE_RTL_FILES),
-# and the signed-off grade is that layout with the readies' reset of
-# eco/reset_ready.patch taken in metal (grade_1ghz/mend.mk). Its sources
-# are the frozen units with that patch and revision B's bench (the frozen
-# bench with eco/tb.patch), in copies of their own.
+# The grade's layout flow takes the released grade's RTL (GRADE_RTL_FILES):
+# the frozen units without the readies' clear (grade_1ghz/reset_ready.patch
+# taken out of a copy) and the grade's own package and TLB. The signed-off
+# grade is that layout with the readies' clear taken in metal
+# (grade_1ghz/mend.mk). Its sources are the frozen units and revision B's
+# bench (the frozen bench with eco/tb.patch), in copies of their own.
 grade-source: $(GRADE_DESIGN)
 
 $(GRADE_DESIGN): $(GRADE_SOURCE_DESIGN) eco/source.py $(GRADE_PATCHES) $(shell find rtl tb -type f)
 	$(GRADE_PYTHON) eco/source.py --design $(GRADE_SOURCE_DESIGN) --out $(GRADE_DIR) --copy rtl tb \
 	  $(addprefix --patch ,$(GRADE_PATCHES))
+
+$(GRADE_RELEASED_DESIGN): $(GRADE_SOURCE_DESIGN) eco/source.py $(GRADE_MEND_PATCH) $(shell find rtl -type f)
+	$(GRADE_PYTHON) eco/source.py --design $(GRADE_SOURCE_DESIGN) --out $(GRADE_RELEASED_DIR) --copy rtl \
+	  --unpatch $(GRADE_MEND_PATCH)
 
 # synthesis with the frozen script at the grade's constraints
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
@@ -33,7 +41,7 @@ GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/$(TOP).v
 grade-synth: $(GRADE_SYNTH_NETLIST)
 
 ifneq ($(SYNTH_DIR),$(GRADE_SYNTH_DIR))
-$(GRADE_SYNTH_NETLIST): FORCE
+$(GRADE_SYNTH_NETLIST): $(GRADE_RELEASED_DESIGN) FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_SYNTH_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
 	  SDC_FUNC=$(GRADE_SDC_FUNC)
 endif
@@ -138,7 +146,7 @@ $(GRADE_PLACED_NETLIST): $(GRADE_FLOW_BUILD)/3_place.def
 
 $(GRADE_FLOW_BUILD)/3_place.def: grade-place
 
-grade-ci-equivalence: $(GRADE_PLACED_NETLIST)
+grade-ci-equivalence: $(GRADE_PLACED_NETLIST) $(GRADE_RELEASED_DESIGN)
 	$(MAKE) --no-print-directory equivalence EQUIV_DIR=$(GRADE_DIR)/equivalence SYNTH_DIR=$(GRADE_SYNTH_DIR) \
 	  RTL_FILES="$(GRADE_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) EQUIV_INPUT=$(GRADE_PLACED_NETLIST)
 

@@ -1,7 +1,7 @@
-# The readies' reset (eco/reset_ready.patch) taken into the released
+# The readies' clear (grade_1ghz/reset_ready.patch) taken into the released
 # grade's routed database in metal alone, on its spare cells, by revision
 # C's scripts: the signed-off grade. Revision C is made on the released
-# layout directly, with the same patch in its sources.
+# layout directly; its sources hold the clear, as the frozen units do.
 GRADE_MEND_DIR := build/grade_1ghz/mend
 grade_mend_design = $(shell $(GRADE_PYTHON) -c 'import json; design = json.load(open("$(GRADE_DESIGN)")); print(*$(1))')
 

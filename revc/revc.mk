@@ -5,7 +5,7 @@ REVC_DIR := build/revc
 REVC_DESIGN := $(REVC_DIR)/design.json
 REVC_CONFIG := signoff/kladno_ces_1ghz_eco.toml
 REVC_PYTHON ?= python3
-REVC_PATCHES := eco/reset_ready.patch eco/tb.patch revc/tb.patch revc/rtl.patch
+REVC_PATCHES := eco/tb.patch revc/tb.patch revc/rtl.patch
 revc_design = $(shell $(REVC_PYTHON) -c 'import json; design = json.load(open("$(REVC_DESIGN)")); print(*$(1))')
 
 .PHONY: revc-source revc-synth

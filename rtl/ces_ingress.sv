@@ -1,6 +1,7 @@
 module ces_ingress import ces_pkg::*; (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      rst_next,
   input  logic                      scan_en,
 
   input  logic                      ing_valid,
@@ -83,8 +84,10 @@ module ces_ingress import ces_pkg::*; (
     assign ready_next[i] = committed < 8'(DQ_DEPTH);
   end
 
+  // The readies clear one cycle ahead of the logic behind them, so that
+  // no packet moves in the first cycle of reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       ing_ready <= '0;
       ing_cfg_ready <= 1'b0;
     end else begin

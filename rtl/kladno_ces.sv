@@ -49,6 +49,7 @@ module kladno_ces
   logic rst_n_pin_q;
   logic rst_n_sync_q;
   logic rst;
+  logic rst_next;
 
   always_ff @(posedge clk) begin
     rst_n_pin_q <= rst_n;
@@ -56,6 +57,7 @@ module kladno_ces
   end
 
   assign rst = !rst_n_sync_q;
+  assign rst_next = !rst_n_pin_q;
 
   // configuration
   logic [NUM_INST-1:0][7:0]  cfg_engine_mask;
@@ -114,6 +116,7 @@ module kladno_ces
   ces_ingress u_ingress (
     .clk              (clk),
     .rst              (rst),
+    .rst_next         (rst_next),
     .scan_en          (scan_en),
     .ing_valid        (ing_valid),
     .ing_priv         (ing_priv),

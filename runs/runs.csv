@@ -75,3 +75,5 @@ signoff-501737a-deep,501737a,sign-off,69.7,0.0,5.6,172,0,9443.9
 signoff-501737a-frozen,501737a,sign-off (open: bench; coverage; mutants; gatesim),21.0,0.0,8.3,not measured,0,9413.4
 signoff-59b2f4c-1ghz,59b2f4c,sign-off,7.5,0.0,1.9,not measured,0,9284.9
 signoff-59b2f4c-1ghz-eco,59b2f4c,sign-off,5.4,0.0,1.8,not measured,0,9284.9
+frozen-t1,bbb75c2,final (ECO round),18.1,0.0,10.1,120,0,not measured
+frozen-t2,bbb75c2,final (ECO round),33.4,0.0,10.0,137,0,9413.9

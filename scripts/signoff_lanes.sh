@@ -7,10 +7,7 @@
 # every 5 s; with two lanes the machine's figure counts both runs). The script
 # fails if any run's last line is not SIGNOFF PASS, or if a run left no
 # verdict. A lane that starts with a number and a colon (7:a.toml,b.toml)
-# runs at that many threads instead of JOBS. A configuration named in
-# SIGNOFF_OPEN_CONFIGS (space-separated) has rows of its own that stand in
-# the pending lists: it runs without --release, whose bars allow nothing
-# open, and its run counts when its last line is SIGNOFF OPEN or PASS.
+# runs at that many threads instead of JOBS.
 # usage: signoff_lanes.sh OUT JOBS "ARGS" LANE [LANE ...]
 set -u -o pipefail
 out=$1
@@ -35,25 +32,13 @@ tree_mb() {
     }'
 }
 
-is_open() {
-  local open
-  for open in ${SIGNOFF_OPEN_CONFIGS:-}; do
-    if [ "$open" = "$1" ]; then return 0; fi
-  done
-  return 1
-}
-
 run_lane() {
   local lane=$1 configs=$2 jobs=$3 config name start pid peak used tree run verdict
   for config in ${configs//,/ }; do
     name=$(basename "$config" .toml)
     start=$(date +%s)
-    run_args=$args
-    if is_open "$config"; then
-      run_args=$(echo " $args " | sed 's/ --release / /g')
-    fi
-    echo "lane $lane: signoff run $config -j $jobs $run_args"
-    signoff run "$config" -j "$jobs" $run_args > "$out/$name.log" 2>&1 &
+    echo "lane $lane: signoff run $config -j $jobs $args"
+    signoff run "$config" -j "$jobs" $args > "$out/$name.log" 2>&1 &
     pid=$!
     peak=0
     run=0
@@ -86,10 +71,6 @@ wait
 column -t -s $'\t' "$summary"
 runs=$(tail -n +2 "$summary" | wc -l)
 passed=$(tail -n +2 "$summary" | awk -F '\t' '$4 ~ /^SIGNOFF PASS/' | wc -l)
-open=0
-while IFS=$'\t' read -r config lane_number lane_jobs verdict rest; do
-  if is_open "$config" && [[ $verdict =~ ^SIGNOFF\ OPEN ]]; then open=$((open + 1)); fi
-done < <(tail -n +2 "$summary")
 expected=$(echo "$@" | tr ', ' '\n\n' | sed -E 's/^[0-9]+://' | grep -c .)
-echo "signoff lanes: $passed of $expected runs passed, $open open on their listed rows"
-test "$runs" -eq "$expected" && test "$((passed + open))" -eq "$expected"
+echo "signoff lanes: $passed of $expected runs passed"
+test "$runs" -eq "$expected" && test "$passed" -eq "$expected"

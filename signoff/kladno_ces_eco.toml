@@ -92,9 +92,9 @@ keep = ["pins", "pin_order", "outline", "placement"]
 except = ["_*_", "rebuffer*"]
 reason = "the ECO rewires the cones of the changed registers, so their gates and the repair's buffers may be removed, resized or moved; registers, clock gates, the clock tree, port buffers and macros keep their places"
 
-# under 2% of the frozen design's 61,212 instances (61,198 cells and 14
-# macros, run signoff-744edb4)
+# under 2% of the frozen design's 61,341 instances (61,327 cells and 14
+# macros, run frozen-t2)
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1224
+max = 1226

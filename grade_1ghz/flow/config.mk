@@ -1,6 +1,12 @@
 # The grade starts from the frozen design's settings: the same outline, pins,
-# grid, scan and clock tree.
+# grid, scan and clock buffer, with the skew bound set again below.
 include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/config.mk
+
+# the clock tree's skew bound of tools/pnr_options.mk (25 ps), where the
+# frozen design takes 35: with 35 the grade's tree was larger (951 against
+# 734 buffers)
+export CTS_ARGS = -buf_list $(CLOCK_TREE_BUFFER) -root_buf $(CLOCK_TREE_BUFFER) \
+  $(PNR_CTS_OPTIONS)
 
 export GRADE_FLOW_DIR = $(PROJECT_DIR)/grade_1ghz/flow
 

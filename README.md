@@ -10,13 +10,13 @@ instance. The block is one flat level, `kladno_ces`, in SystemVerilog for
 ASAP7 at 850 MHz, with about 52,000 cells and 14 SRAM macros. Revision B adds
 a check of the write-permission bit on every destination translation, taken
 as an ECO on the signed-off layout: a chunk bound for a read-only page faults
-its instance instead of issuing. The same ECO holds both ingress readies low
-from the first cycle of reset, so that no packet moves into a pin register
-that the reset clears; the frozen design keeps release 1.0's RTL, which
-holds them high in that cycle. The 1 GHz grade is revision B at 1.000 ns,
+its instance instead of issuing. In every design both ingress readies are
+low from the first cycle of reset, so that no packet moves into a pin
+register that the reset clears. The 1 GHz grade is revision B at 1.000 ns,
 laid out anew as a drop-in for the same chip floorplan: the same die, pin
-shapes and pin order, with spare-cell islands for later changes, and the
-readies' clear taken into that layout in metal on two spares. Revision C
+shapes and pin order, with spare-cell islands for later changes; its layout
+is made from units without the readies' clear, which is taken into it in
+metal on one spare AND2. Revision C
 adds a check of the read-permission bit on every source translation (code
 4), taken into the grade's signed-off layout in metal alone, on its spare
 cells and the gates that the change frees: no cell added, removed, moved or
@@ -347,12 +347,6 @@ Closed:
 
 Open, and not signed off beyond what sign-off reads:
 
-- The frozen design keeps release 1.0's RTL, whose readies stay high in
-  the first cycle of reset, so a packet offered then moves and is lost. Its
-  bench, coverage, gate-level and mutant checks fail on that cycle and
-  stand in `tb/pending`, and `make signoff` runs it without the release
-  bars and counts SIGNOFF OPEN (`SIGNOFF_OPEN_CONFIGS`). The ECO is the
-  design to build from it.
 - Revision C's metal change leaves less margin than on the grade's first
   layout: setup +5.4 ps at SS on the MMU pin registers, and in the flow's
   timing +9.9 ps at the fault queue, hold +1.8 ps at FF (KLADNO-CES
@@ -450,9 +444,9 @@ Open, and not signed off beyond what sign-off reads:
   equivalence tool of `tools/` (no answer after 38 minutes); sign-off's
   `equiv` and `rtl` checks pass on it. The grade's placed netlist is proved
   in CI.
-- The frozen RTL keeps the `lookup_takes_one_cycle` assertion that fails
-  from an all-ones start, since release 1.0's designs stay as released; the
-  grade's RTL holds the fixed one.
+- The frozen RTL's `lookup_takes_one_cycle` assertion fails in a
+  simulation started from all ones before reset; the grade's RTL holds the
+  fixed one.
 - Sign-off's DRC reads a sample of the die's windows (107 of 532).
 
 ## Using the repository
@@ -483,7 +477,7 @@ lists with their versions and steps.
 | `make compact-layout` | The compact derivative's synthesis and layout flow to the routed block with its ECO stages, in `build/compact` (`make compact-place-check`, `make compact-band`, `make compact-classes`, `make compact-figures` for its checks and figures) |
 | `make lp-layout` | The low-power derivative's synthesis and layout flow to the routed block, in `build/lp` (`make lp-place-check`, `make lp-gate-report`, `make lp-clock-report`, `make lp-tlb-path`, `make lp-figures` for its checks and figures) |
 | `make deep-layout` | The deep-queue derivative's synthesis and layout flow to the routed block, in `build/deep` (`make deep-place-check`, `make deep-band`, `make deep-congestion`, `make deep-queue-read`, `make deep-tlb-path`, `make deep-gate-report`, `make deep-clock-report`, `make deep-figures` for its checks and figures; `make tree-report` for the clock tree of the compact, low-power and deep-queue derivatives) |
-| `make signoff` | The seven designs' layouts, then the six released designs' whole sign-off runs in two lanes side by side (`scripts/signoff_lanes.sh`: the compact and low-power derivatives and the frozen design in one at 7 threads, the ECO, the grade and revision C in the other at 5), then the deep-queue derivative's alone at 14 threads, then the own checks on each; `SIGNOFF_ARGS=--release` for the release bars, which the frozen design's run leaves out (it counts when it ends SIGNOFF OPEN on its listed rows) |
+| `make signoff` | The seven designs' layouts, then the six released designs' whole sign-off runs in two lanes side by side (`scripts/signoff_lanes.sh`: the compact and low-power derivatives and the frozen design in one at 7 threads, the ECO, the grade and revision C in the other at 5), then the deep-queue derivative's alone at 14 threads, then the own checks on each; `SIGNOFF_ARGS=--release` for the release bars |
 | `make views`, `make views-check` | The hand-off views of the ECO in `build/views`, of the grade in `build/views/grade_1ghz`, of revision C in `build/views/revc`, of the compact derivative in `build/views/compact`, of the low-power derivative in `build/views/lp` and of the deep-queue derivative in `build/views/deep`, and their check in a plain timing session (`make views-frozen` for the frozen design's) |
 | `make grade-classes`, `make grade-hold-buffers`, `make grade-figures` | The grade's setup endpoints by class of path on a saved stage, its hold buffers by where their chains end, and its final-netlist figures with the spare cells apart |
 | `make figures`, `make clock-report`, `make slack-correlation` | Final-netlist figures, clock and slack of each corner, and the flow's slack against sign-off's |
