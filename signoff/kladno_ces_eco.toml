@@ -89,8 +89,8 @@ reason = "reserved bits of each completion (15:8) and of the MMU response (63:33
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_*_", "rebuffer*"]
-reason = "the ECO rewires the cones of the changed registers, so their gates and the repair's buffers may be removed, resized or moved; registers, clock gates, the clock tree, port buffers and macros keep their places"
+except = ["_*_", "rebuffer*", "remap*"]
+reason = "the ECO rewires the cones of the changed registers, so their gates, the gates that the timing repair remapped and the repair's buffers may be removed, resized or moved; registers, clock gates, the clock tree, port buffers and macros keep their places"
 
 # under 2% of the frozen design's 61,341 instances (61,327 cells and 14
 # macros, run frozen-t2)
