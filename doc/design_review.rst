@@ -707,8 +707,9 @@ followed the fixes.
        settings; the semaphore pair is placed from the row's real end. The
        release 1.0 section is left as released.
      - Reading of the floorplan log against the document.
-     - Fixed for the derivative; the release 1.0 figure stays open as
-       stated (the section names no run for its count).
+     - Fixed for the derivative; for the frozen design the Timing repair
+       section now gives its new layout's count with its run: 2,087 hold
+       buffers, run frozen-t2, as in that run's record.
    * - K-8
      - The requirements set 52% starting utilisation; the derivative starts
        at 60%, and neither the review table nor the README's targets said

@@ -19,7 +19,7 @@ outline is written into ``flow/config.mk`` as ``CORE_AREA`` and ``DIE_AREA``.
 
 The picture (``runs/kladno_ces_units.png``, made by
 ``make runs/kladno_ces_units.png`` from the routed layout of run
-``layout-eba1357``) shows the placed standard cells coloured by unit, with
+``frozen-t2``) shows the placed standard cells coloured by unit, with
 each macro hatched in the colour of its unit. Registers, clock gates and
 macros keep their unit in their names. Every other cell takes the unit that
 is commonest among the nearest of these in its fan-out, or in its fan-in
@@ -85,13 +85,14 @@ pins' wires and the end cells, rounded to the same grid: 2.052 um on the west
 and east, 2.160 um on the south and north, for a die of 272.214 x 183.060 um
 (49,831.5 um2).
 
-The frozen design (commit ``b1eb6e7``) has 52,376 cells with 7,712.2 um2
-of standard cells, which would derive a core of 268.218 x 179.010 um; on the
-frozen outline it starts at 52.03%. Scan flip-flops are larger than the plain
-ones (1.35 against 1.08 um wide), and placement adds port and repair buffers
-and taps, so the placed design sits at 55.3%; the clock tree and the hold
-buffers bring the final layout to 55.9% (run ``layout-eba1357``, figures of
-``make figures``). The floorplan check allows 52% +- 6 points.
+The frozen design has 52,274 cells with 7,703.2 um2 of standard cells,
+which would derive a core of 268.164 x 179.010 um; on the frozen outline it
+starts at 52.02%. Scan flip-flops are larger than the plain ones (1.35
+against 1.08 um wide), and placement adds port and repair buffers and taps,
+so the placed design sits at 55.29%; the clock tree and the hold buffers
+bring the final layout to 55.93% (run ``frozen-t2``: the floorplan step's
+derivation, and ``scripts/floorplan_figures.py`` on the placed and the final
+DEF). The floorplan check allows 52% +- 6 points.
 
 Macros
 ------
@@ -281,18 +282,22 @@ After the floorplan, ``flow/scan_swap.tcl`` replaces every ``DFFHQNx<n>`` by
 and joins each SE pin to ``scan_en``; the masters differ in their pin count,
 so each flop is recreated. Synthesis uses no other flip-flop.
 
-After global placement, ``flow/scan_stitch.tcl`` orders the 13,064 scan
-flops along a Hilbert curve over the core and cuts the order into 64 pieces
-of 204 or 205 flops, below the limit of 300. Each piece ends at its flop
-nearer the east edge, because the path from the last flop to ``scan_out`` is
-timed in functional mode, and the pieces go to the chains in the order of
-their ends from south to north, the order of the ``scan_out`` pins. In each
-chain the SI of a flop takes the QN of the one before it, so the chain
-inverts at every flop. The RTL ties ``scan_out`` low: the tie cell behind
-each ``scan_out`` (and its port buffer) is found by walking back from the
-port, its load moves onto the chain's last QN net, and the tie is removed.
-The placement's repair step then buffers ``scan_en``: 758 buffers and
-inverters in 13 levels, no net driving more than 47 pins.
+After global placement, ``flow/scan_stitch.tcl`` orders the 13,083 scan
+flops (run ``frozen-t2``) along a Hilbert curve over the core and cuts the
+order into 64 pieces of 204 or 205 flops, below the limit of 300. Each
+piece ends at its flop nearer the east edge, because the path from the last
+flop to ``scan_out`` is timed in functional mode, and the pieces go to the
+chains in the order of their ends from south to north, the order of the
+``scan_out`` pins. In each chain the SI of a flop takes the QN of the one
+before it, so the chain inverts at every flop. The RTL ties ``scan_out``
+low: the tie cell behind each ``scan_out`` (and its port buffer) is found by
+walking back from the port, its load moves onto the chain's last QN net, and
+the tie is removed. The placement's repair step then buffers ``scan_en``:
+765 buffers and inverters in 12 levels, no net driving more than 51 pins;
+after the repair of the scan enable tree that follows the clock tree
+(Timing repair), the final layout has 766 in 13 levels, at most 65 pins a
+net (run ``frozen-t2``, ``scripts/scan_chains.py`` on the placed and the
+final DEF).
 
 Clock
 -----
@@ -324,32 +329,40 @@ placement is no worse than -59 ps (5% of the period).
      - Global placement (ps)
      - Detailed placement (ps)
    * - Input ports
-     - 78.9
-     - 77.6
+     - 100.6
+     - 99.8
    * - Output ports
-     - 71.5
-     - 56.3
+     - 41.7
+     - 151.6
    * - Macro outputs
-     - 220.1
-     - 222.8
+     - 165.0
+     - 162.0
    * - Macro inputs
-     - 66.0
-     - 69.0
+     - 58.4
+     - 62.4
    * - Register to register
-     - -105.2
-     - 1.2
+     - -137.0
+     - 12.9
 
-After global placement the worst paths are the chunkers' address adders:
-the 48 bits of a chunker's source or destination address spread over up to
-90 um of the south band, which the repair of the placement step then
-buffers. After detailed placement the worst register path (queue 3's
-destination to the count event, 13 um) is logic depth. The paths that the
-floorplan drives are the MMU ready input, which loads a request register
-spread over 100 um of the TLB column, the MMU request outputs (56 ps), and
-the instance stop bits, which run from the completion unit in the east to
-the TLB macros' addresses in the west (233 um, 69 ps of slack). Every class
-is within the aim at both points but register to register after global
-placement, before any repair.
+The table gives run ``frozen-t2``. After global placement the worst
+register paths start at instance 3's chunk size register
+(``u_ingress.gen_config[3].chunk_code[1]``), whose output, not yet buffered,
+drives 31.7 fF at 502 ps of slew, and end at the deficit registers of the
+arbiters of engines 2, 3 and 7, 31 to 60 um away; the repair of the
+placement step then buffers such nets. The worst output path then runs
+from a chunker's port register to ``eng_chunk_data[49]`` (54 um), whose
+register output, not yet buffered, drives 44.1 fF at 695 ps of slew; the
+next run from chain ends to ``scan_out`` pins 260 to 294 um away. After
+detailed placement the worst register path runs from instance 1's stop bit
+to the TLB lookup address (``u_tlb.lookup_va_q[4]``, 82 um, 12.9 ps); the
+next are a queue's byte count to the count event (16 um, 28.4 ps) and the
+chunkers' address adders (53 to 102 um, 32.7 ps). The paths that the
+floorplan drives are the MMU ready input, which loads the request
+registers 77 to 84 um from its pin (99.8 ps), the MMU request outputs
+(151.6 ps, the worst output class), and the instance stop bits, which also
+reach the TLB macros' addresses at the west edge (178 um, 62.4 ps). Every
+class is within the aim at both points but register to register after
+global placement, before any repair.
 
 Checks and figures
 ------------------
@@ -373,13 +386,17 @@ and instance) and ``scripts/scan_chains.py`` (chains, lengths and the
 Clock tree
 ----------
 
-``make cts`` builds one tree from ``clk`` over the 13,069 flip-flops, the
+``make cts`` builds one tree from ``clk`` over the 13,083 flip-flops, the
 112 clock gates and the 16 macro clock pins (``flow/config.mk``,
 ``CTS_ARGS``). It uses one cell, BUFx12 in LVT, at the root and at every
 level, so that a level has one delay wherever it stands, and bounds the
-skew at 25 ps: the registers on port paths must stay close to the mean
-arrival that the port budgets count from. The tree balances the gated
-branches against the free ones; no clock gate is copied.
+skew, so that the registers on port paths stay close to the mean arrival
+that the port budgets count from. The bound is 35 ps: on the frozen
+design's placement a bound of 25 ps made the tree builder take 1,330 clock
+buffers and the repair after it 3,054 hold buffers (run ``frozen-t1``),
+against 718 and 1,834 at 35 ps (run ``frozen-t2``), whose registers on port
+paths lie within 8 ps of the mean. The 1 GHz grade keeps 25 ps. The tree
+balances the gated branches against the free ones; no clock gate is copied.
 
 Each macro is clocked ahead of the flip-flops that drive it, as the
 specification (Timing plan) asks. ``flow/pre_cts.tcl`` sets a latency of
@@ -401,7 +418,8 @@ corner, each in a session of its own, on a stage
 (``REPORT_PARASITICS``: ``placement``, ``global_routing``, ``extract`` or a
 SPEF file). It writes ``build/flow/reports/asap7/kladno_ces/base/
 clock_STAGE/CORNER.txt``. A latency is the mean of the early and late
-arrival, as the port budgets take it. On the final layout, extracted:
+arrival, as the port budgets take it. On the final layout of run
+``frozen-t2``, extracted:
 
 .. list-table::
    :header-rows: 1
@@ -414,82 +432,89 @@ arrival, as the port budgets take it. On the final layout, extracted:
      - Largest slew at a register (ps)
      - Macro lead (ps)
    * - SS
-     - 341.3
-     - 24.8
-     - 331.4-356.2 / 333.3-353.7
-     - 12.4
-     - 52.5
-     - 41.1-60.8
+     - 343.3
+     - 14.1
+     - 335.5-349.2 / 335.1-346.8
+     - 8.0
+     - 50.3
+     - 39.1-52.1
    * - TT
-     - 254.8
-     - 23.7
-     - 246.2-267.2 / 249.0-269.9
-     - 15.1
-     - 39.8
-     - 29.1-47.0
+     - 256.7
+     - 13.0
+     - 249.5-261.3 / 251.1-262.6
+     - 6.8
+     - 36.9
+     - 27.7-41.6
    * - FF
-     - 205.8
-     - 25.1
-     - 197.0-217.1 / 200.6-222.1
-     - 16.4
-     - 36.5
-     - 22.3-40.9
+     - 207.7
+     - 15.0
+     - 200.3-211.7 / 203.1-215.3
+     - 7.4
+     - 31.2
+     - 20.2-35.5
 
 The macro lead is the mean latency of the registers that drive a macro's
 inputs less the latest of its clock pins; from the earliest of those
-registers it is at least 34.8 ps at SS and 14.4 ps at FF. The clock gates
-arrive 90 ps before the registers at SS.
+registers it is at least 34.1 ps at SS (queue 3) and 13.3 ps at FF
+(``u_tlb_ram[0]``). The clock gates arrive 91 ps before the registers at SS,
+on the means.
 
 Timing repair
 -------------
 
 From the tree on, every stage times SS and FF together (``CORNERS``, set by
 ``flow/flow.mk`` for those stages alone, so that placement stays at SS).
-Setup is repaired at SS with a margin of 5 ps, hold at SS and FF with 6 ps,
-on top of the SDC's 8 ps of hold uncertainty; TT lies between them and is
-checked by the clock report and at sign-off.
+Setup is repaired at SS with a margin of 5 ps, hold at SS and FF with
+10 ps, on top of the SDC's 8 ps of hold uncertainty; TT lies between them
+and is checked by the clock report and at sign-off. Sign-off read hold at
+FF up to 3.2 ps worse than the flow's extraction on its 200 worst ends (run
+``layout-eba1357``, ``make slack-correlation``), so the flow repairs hold to
+10 ps for about 6 ps at sign-off.
 
 - Estimates follow the kit's extraction rules from the tree step on
   (``flow/extraction_rc.tcl``). With the per-layer values alone the tree
   came about 30 ps later at SS than extracted and its branches moved by
-  different amounts, which hid hold misses at the macro inputs.
+  different amounts, which hid hold misses at the macro inputs (run
+  ``layout-r06``).
 - After the tree, ``flow/post_cts.tcl`` reads the functional SDC again with
   the tree built, so that the port budgets count from the mean arrival at
   the registers; ``flow/global_route.tcl`` does the same before global
   routing.
 - Hold repair mends only the ends that miss the margin
   (``flow/repair.tcl``); otherwise it pads ends that meet it, 2,995 buffers
-  for 239 failing ends after global routing. The hold delay cells HB1xp67 to
-  HB4xp67 are freed for these stages.
+  for 239 failing ends after global routing (run ``layout-r03``). The hold
+  delay cells HB1xp67 to HB4xp67 are freed for these stages.
 - The SDC holds ``scan_en`` at 0, which leaves its nets without a slew for
   the repairs. The scan enable tree is repaired with the case analysis lifted
   after the tree and before global routing: the SE pins of 42 clock gates
-  had reached 350 ps at SS against Liberty's 320 ps.
+  had reached 350 ps at SS against Liberty's 320 ps (run ``layout-r08``).
 - An output port whose net also drives logic gets a buffer of its own
   (``flow/port_buffers.tcl``): the scan stitch hangs some ``scan_out`` ports
   on a flip-flop's QN net.
 
 Every input port has a hold budget of 0 ps from the mean arrival, against
-registers clocked up to 25 ps later and 5% of on-chip variation on a tree of
-340 ps, so most hold buffers sit on input paths. The clock report counts
-the hold buffers by the ends they delay. On the final layout there are
-1,283 (92.6 um2): 633 before registers loaded from input ports, 650 before
-scan inputs, where a chain joins flip-flops on different leaves, and none
-before a macro input or another register. With the macros balanced with
-their flip-flops instead (``layout-r08``, and the same with the margin of
-6 ps), the flow gave 974 and 1,141 hold buffers and still missed hold at a
-queue macro's input at sign-off, by 1.1 ps; the count moves by some hundred
-from one placement to the next.
+registers on port paths clocked up to 8 ps from the mean and 5% of on-chip
+variation on a tree of 343 ps at SS, so the registers loaded from input
+ports need hold buffers; so do the scan inputs where a chain joins
+flip-flops on different leaves. The clock report counts the hold buffers by
+the ends they delay. On the final layout of run ``frozen-t2`` there are
+2,087 (138.5 um2): 1,460 before scan inputs, 627 before registers loaded
+from input ports, and none before a macro input or another register.
+``make figures`` counts the same 2,087 in the final netlist by origin; the
+flow's logs give 1,834 of them inserted after the tree, 183 after global
+routing and 70 in the ECO round.
 
 Routing
 -------
 
 Signals route on M2 to M7 and reach the cells' pins on M1, the clock on M4
 to M7; M8 and M9 carry only the power mesh. Global routing keeps the
-platform's reduction of 25% on every layer. It ends with 176 tracks over the
-reduced capacity on 172 gcell edges, all with free tracks left, the
-tightest at the inner pin edges of the queue pairs (108% of what detailed
-routing can fill), as at placement.
+platform's reduction of 25% on every layer. In run ``frozen-t2`` it ends
+with 137 tracks over the reduced capacity on 135 gcell edges, all with free
+tracks left, 112 of those tracks on M6 (``5_1_grt.log`` and
+``congestion.rpt``). They lie at the inner pin edges of the queue pairs, as
+at placement, the tightest beside queue 2's pins between the two rows
+(109% of what detailed routing can fill; 0.3% of the die is above 100%).
 
 The count and semaphore macros need one change before routing
 (``flow/macro_pin_access.tcl``). Their pins are 24 nm squares on M4 at one
@@ -501,7 +526,9 @@ extension ran onto the stripes: 244 shorts and spacing faults. M5 is
 blocked over such a pin column, where a track lies inside it and a stripe
 begins within one pitch, and the router takes the track outside; the
 blockage is not written to the final DEF. Detailed routing then ends with no
-violation.
+violation that the router counts; in run ``frozen-t2`` it reports, apart
+from these, one short on M5 among cells (DRT-9916), which sign-off's DRC
+reads on the final layout.
 
 Filler and decap cells fill every row after routing; the kit has no metal
 fill and no antenna rules. The GDS takes the cells' layouts and leaves the
@@ -512,9 +539,11 @@ database, timed on its own extraction at SS and FF, while an end is within
 the repair margins or over a slew or capacitance limit: the repairs, the new
 and resized cells placed with the rest locked, the wires of every touched
 net removed and routed again, fill and supply connections again. The final
-DEF, netlist, SPEF and GDS follow from its database. On the final layout it
-found hold at 5.2 ps at FF, inserted 12 hold buffers and 8 slew buffers,
-routed 59 nets again with no violation left, and ended at 6.1 ps.
+DEF, netlist, SPEF and GDS follow from its database. In run ``frozen-t2``
+it found hold at 6.4 ps at FF and setup at 33.4 ps at SS, inserted 70 hold
+buffers and 2 slew buffers and resized 8 cells, routed 156 nets again with
+no violation left, and ended at 10.0 ps of hold, setup unchanged
+(``6_eco.log``).
 
 Views and sign-off
 ------------------
@@ -530,28 +559,33 @@ come from the same rules. ``make views-check`` loads every SDC in a plain
 timing session with the views and compares its slack with sign-off's
 (KLADNO-CES integration notes).
 
-``make signoff`` runs the whole sign-off on ``build/flow/6_final.def`` and
-the final GDS (``signoff/kladno_ces.toml``, ``[files]``), with at most 8
-jobs, after the ECO round. The final layout passed every check: setup
-slack 29.8 ps and hold slack 2.2 ps over both modes and all corners, 9,382
-um2 of cells, 92.4 mW. Its figures are recorded in ``runs/signoff.csv``
-(``make signoff SIGNOFF_ARGS=--record``, after a change that moves them),
-and the runs that led to it in ``runs/``.
+``make signoff-frozen`` runs the whole sign-off on
+``build/flow/6_final.def`` and the final GDS (``signoff/kladno_ces.toml``,
+``[files]``) with 8 jobs after the ECO round, and ``make signoff`` runs it
+in its first lane with 7. In run ``signoff-65fe76c`` the final layout
+passed every check: setup slack 42.8 ps at SS and hold slack 7.0 ps at FF
+over both modes and all corners, 9,413.8 um2 of cells, 93.4 mW. Its
+figures are recorded in ``runs/signoff.csv`` (``make signoff
+SIGNOFF_ARGS=--record``, after a change that moves them), and the runs
+that led to it in ``runs/``.
 
-From the placed design to the GDS the flow takes about 1.5 minutes on 8
-threads (clock tree 18 s, global routing 15 s, detailed routing 16 s, final
-report 6 s, GDS 10 s), the ECO round about 1 minute, the views 3 minutes and
-the sign-off 26 to 30 minutes.
+From the placed design to the GDS the flow took about 85 s on 6 threads in
+run ``frozen-t2`` (clock tree 30 s, global routing 17 s, detailed routing
+16 s, fill 4 s, final report 7 s, GDS 11 s), and the ECO round about 40 s.
+The views take about 3 minutes, as timed on release 1.0's layout, and the
+sign-off took 32 minutes at 7 threads in run ``signoff-65fe76c``.
 
 The 1 GHz grade
 ---------------
 
 The grade (``grade_1ghz/``) keeps the frozen design's outline, pins, macro
-places, power grid, scan swap and clock tree settings: its
-``grade_1ghz/flow/config.mk`` includes ``flow/config.mk`` and names only the
-hooks that differ. Its pins come from the same script and the same outline,
-so their shapes and order equal revision B's, which sign-off's ``[frozen]``
-table holds against the final layout of the write-permission ECO.
+places, power grid, scan swap and clock buffer: its
+``grade_1ghz/flow/config.mk`` includes ``flow/config.mk``, names the hooks
+that differ and sets the clock tree's skew bound of ``tools/pnr_options.mk``
+(25 ps) in place of the frozen design's 35 ps. Its pins come from the same
+script and the same outline, so their shapes and order equal revision B's,
+which sign-off's ``[frozen]`` table holds against the final layout of the
+write-permission ECO.
 
 .. image:: ../runs/kladno_ces_1ghz_units.png
 
@@ -677,17 +711,19 @@ registers, the grade's tightest window.
 Readies' reset in metal
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The readies' reset of revision B (KLADNO-CES specification, Clocking,
-reset and modes) is taken into the grade's released layout in metal alone,
-by the stage and scripts of revision C below (``grade_1ghz/mend.mk``,
-``make grade-mend-layout``): the grade's layout flow builds the released
-layout from the released grade's RTL, the grade's sources with
-``eco/reset_ready.patch`` are synthesised with the same script, and the
-comparison, mapping, patch and route of steps 2 to 6 take the change onto
-the spare cells. That layout is the grade's signed-off one, and revision C
-starts from it. The grade's layout laid out anew with the patch met the
-MMU pin window no longer: setup at SS on ``mmu_rsp_data[31]`` and hold at
-FF on ``mmu_rsp_data[21]`` missed by 7.8 and 2.6 ps in sign-off.
+The readies' clear of the first reset register (KLADNO-CES specification,
+Clocking, reset and modes) is taken into the grade's released layout in
+metal alone, by the stage and scripts of revision C below
+(``grade_1ghz/mend.mk``, ``make grade-mend-layout``): the grade's layout
+flow builds the released layout from the released grade's RTL (the frozen
+units with ``grade_1ghz/reset_ready.patch`` taken out of a copy, and the
+grade's package and TLB), the grade's sources, which hold the clear, are
+synthesised with the same script, and the comparison, mapping, patch and
+route of steps 2 to 6 take the change onto the spare cells. That layout is
+the grade's signed-off one, and revision C starts from it. The grade's
+layout laid out anew with the patch met the MMU pin window no longer: setup
+at SS on ``mmu_rsp_data[31]`` and hold at FF on ``mmu_rsp_data[21]`` missed
+by 7.8 and 2.6 ps in sign-off.
 
 The comparison finds the nine ready registers changed and mends them with
 one AND2 of the old clear term and the first reset register's output, as

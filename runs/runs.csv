@@ -77,3 +77,5 @@ signoff-59b2f4c-1ghz,59b2f4c,sign-off,7.5,0.0,1.9,not measured,0,9284.9
 signoff-59b2f4c-1ghz-eco,59b2f4c,sign-off,5.4,0.0,1.8,not measured,0,9284.9
 frozen-t1,bbb75c2,final (ECO round),18.1,0.0,10.1,120,0,not measured
 frozen-t2,bbb75c2,final (ECO round),33.4,0.0,10.0,137,0,9413.9
+signoff-65fe76c-frozen,65fe76c,sign-off,42.8,0.0,7.0,not measured,0,9413.8
+signoff-65fe76c-eco,fb859c7,sign-off (first at 65fe76c failed frozen),42.8,0.0,6.8,not measured,0,9414.9

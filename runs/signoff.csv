@@ -8,18 +8,18 @@ kladno_ces,bench_share_error_pct,0.687
 kladno_ces,bench_window_cycles,216936
 kladno_ces,bench_window_end_ns,270237
 kladno_ces,bench_window_start_ns,15119.8
-kladno_ces,cell_area_um2,9413.4
+kladno_ces,cell_area_um2,9413.84
 kladno_ces,core_area_um2,47922
 kladno_ces,die_area_um2,49831.5
 kladno_ces,excepted_endpoints,0
 kladno_ces,exceptions,2
-kladno_ces,hold_slack_ns,0.008309
+kladno_ces,hold_slack_ns,0.007003
 kladno_ces,period_ns,1.176
-kladno_ces,power_mw,93.7343
-kladno_ces,setup_slack_ns,0.021031
-kladno_ces,synth_cells,52376
+kladno_ces,power_mw,93.3962
+kladno_ces,setup_slack_ns,0.042818
+kladno_ces,synth_cells,52260
 kladno_ces,timed_endpoints,60420
-kladno_ces,wire_length_um,633812
+kladno_ces,wire_length_um,636961
 kladno_ces_1ghz,bench_cpl_to_sem_cycles,5
 kladno_ces_1ghz,bench_cycles,240997
 kladno_ces_1ghz,bench_cycles_per_chunk,2
@@ -120,19 +120,19 @@ kladno_ces_eco,bench_share_error_pct,0.687
 kladno_ces_eco,bench_window_cycles,216936
 kladno_ces_eco,bench_window_end_ns,270237
 kladno_ces_eco,bench_window_start_ns,15119.8
-kladno_ces_eco,cell_area_um2,9417.15
+kladno_ces_eco,cell_area_um2,9414.89
 kladno_ces_eco,core_area_um2,47922
 kladno_ces_eco,die_area_um2,49831.5
-kladno_ces_eco,eco_changed_cells,211
+kladno_ces_eco,eco_changed_cells,35
 kladno_ces_eco,excepted_endpoints,0
 kladno_ces_eco,exceptions,2
-kladno_ces_eco,hold_slack_ns,0.008269
+kladno_ces_eco,hold_slack_ns,0.006754
 kladno_ces_eco,period_ns,1.176
-kladno_ces_eco,power_mw,93.8539
-kladno_ces_eco,setup_slack_ns,0.023849
+kladno_ces_eco,power_mw,93.4927
+kladno_ces_eco,setup_slack_ns,0.042822
 kladno_ces_eco,synth_cells,52710
 kladno_ces_eco,timed_endpoints,60420
-kladno_ces_eco,wire_length_um,638278
+kladno_ces_eco,wire_length_um,638644
 kladno_ces_lp,bench_cpl_to_sem_cycles,5
 kladno_ces_lp,bench_cycles,240997
 kladno_ces_lp,bench_cycles_per_chunk,2

@@ -58,22 +58,22 @@ run `signoff-59b2f4c`: the TLB macros on the west edge, the eight
 descriptor-queue macros in facing pairs, the semaphore and count macros on
 the east, the clock tree, and the chunkers along the engine ports on the
 south, and its placed cells coloured by unit, the spare cells in yellow.
-`runs/kladno_ces.png` and `runs/kladno_ces_units.png` show the frozen design
-of release 1.0, and `runs/kladno_ces_1ghz_eco.png` revision C's routed block
+`runs/kladno_ces.png` and `runs/kladno_ces_units.png` show the frozen
+design's routed block and placed cells from its layout of commit `65fe76c`
+(run `frozen-t2`, signed off in run `signoff-65fe76c`), and `runs/kladno_ces_1ghz_eco.png` revision C's routed block
 (run `signoff-59b2f4c`), which differs from the grade's only in the
 wiring of 60 nets (KLADNO-CES floorplan, Revision C in metal).
 
 ## Targets and results
 
-The frozen design is commit `b1eb6e7` (RTL freeze), laid out and signed off
-in run `signoff-744edb4`, a clean clone of commit `744edb4`, and kept as
-released: against the bench's check of the readies in the first cycle of
-reset its runs end SIGNOFF OPEN on the four rows of `tb/pending`. Every
-other design takes the readies' clear of `eco/reset_ready.patch`. The ECO
-is revision B and that clear on the frozen database. The 1 GHz grade is
-revision B with the grade's RTL changes (commit `aef8c97`), laid out by the
-flow of commit `7422def`, with the readies' clear then taken in metal on
-that layout (`grade_1ghz/mend.mk`). Revision C is the grade with the patch
+The frozen design is the RTL of the freeze (commit `b1eb6e7`) with the
+readies' clear of the first reset register (commit `65fe76c`), laid out
+anew by its flow (run `frozen-t2`). The ECO is revision B on that frozen
+database. The 1 GHz grade is revision B with the grade's RTL changes
+(commit `aef8c97`), laid out by the flow of commit `7422def` from units
+without the readies' clear (`grade_1ghz/reset_ready.patch` taken out of a
+copy), with the clear then taken in metal on that layout
+(`grade_1ghz/mend.mk`). Revision C is the grade with the patch
 `revc/rtl.patch`, taken in metal on the grade's final layout by `revc/`.
 The compact derivative is revision C's RTL at 850 MHz, laid out by
 `compact/`; the low-power derivative is the compact derivative's RTL with
@@ -81,37 +81,37 @@ The compact derivative is revision C's RTL at 850 MHz, laid out by
 low-power derivative's RTL with `deep/rtl.patch`, laid out by `deep/`. The
 ECO and the frozen design are signed off against the 850 MHz limits, the
 grade and revision C against the grade's, and each derivative against its
-own. Every figure below comes from run `signoff-501737a`, a clean clone of
-commit `501737a`, and for the grade and revision C from run
-`signoff-59b2f4c`, the same clone brought to commit `59b2f4c`, which
-changes only the grade's metal change (the frozen design's figures are
-those of run `signoff-744edb4`, equal in run `signoff-501737a`), unless
-another run is named.
+own. The frozen design's and the ECO's figures below come from run
+`signoff-65fe76c`; the compact, low-power and deep-queue derivatives' from
+run `signoff-501737a`, a clean clone of commit `501737a`; the grade's and
+revision C's from run `signoff-59b2f4c`, the same clone brought to commit
+`59b2f4c`, unless another run is named. Those five designs' final DEFs are
+built unchanged by commit `65fe76c`.
 
 | Target | Limit | Frozen design | ECO (revision B) | 1 GHz grade | Revision C (metal) | Compact derivative (revision C, 850 MHz) | Low-power derivative (macro clocks gated) | Deep-queue derivative (256-entry queues) |
 |---|---|---|---|---|---|---| --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed, the bench, coverage, gate-level and mutant checks open on the readies in reset (`tb/pending`); SIGNOFF PASS, also at `--release`, in release 1.0 | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
-| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +21.0 ps | +23.8 ps | +7.5 ps | +5.4 ps | +47.8 ps (1.176 ns) | +24.2 ps (1.176 ns) | +69.7 ps (1.176 ns) |
-| Hold, SS / TT / FF (8 ps) | 0 ps | +20.9 / +14.7 / +8.3 ps | +20.6 / +14.4 / +8.3 ps | +22.5 / +13.3 / +1.9 ps | +22.5 / +12.3 / +1.8 ps | +26.5 / +15.6 / +7.5 ps | +21.8 / +14.4 / +7.4 ps | +20.4 / +15.4 / +5.6 ps |
-| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,373 ps | +6,453 ps | +6,451 ps | +6,392 ps | +6,365 ps | +6,406 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
+| Clock, `func` (SS, 5% OCV, 35 ps) | 1.176 ns; grade 1.000 ns | setup slack +42.8 ps | +42.8 ps | +7.5 ps | +5.4 ps | +47.8 ps (1.176 ns) | +24.2 ps (1.176 ns) | +69.7 ps (1.176 ns) |
+| Hold, SS / TT / FF (8 ps) | 0 ps | +28.0 / +17.7 / +7.0 ps | +28.0 / +17.7 / +6.8 ps | +22.5 / +13.3 / +1.9 ps | +22.5 / +12.3 / +1.8 ps | +26.5 / +15.6 / +7.5 ps | +21.8 / +14.4 / +7.4 ps | +20.4 / +15.4 / +5.6 ps |
+| Clock, `shift` | 10 ns | setup slack +6,369 ps | +6,366 ps | +6,453 ps | +6,451 ps | +6,392 ps | +6,365 ps | +6,406 ps |
 | Port budgets outside (`ing`, `eng`, `sem`/`flt`, `mmu`) | 530, 470, 590, 765 ps; grade 451, 400, 502, 765 ps | met | met | met | met | met (release 1.0's) | met (release 1.0's) | met (release 1.0's) |
-| Port registers from the mean arrival, SS | 5% of the period | 12.2 ps | 12.3 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 14.4 ps | 13.3 ps | 13.6 ps |
+| Port registers from the mean arrival, SS | 5% of the period | 9.9 ps | 9.9 ps | 32.6 ps (MMU pin registers) | 32.6 ps (unchanged) | 14.4 ps | 13.3 ps | 13.6 ps |
 | Queue depth | 64 transfers an instance; 256 in the deep-queue derivative | 64 | 64 | 64 | 64 | 64 | 64 | 256 (`fakeram7_256x256`) |
-| Cells | about 52,000 (104,000 ceiling) | 52,376 synthesized, 61,198 placed | 52,710 synthesized, 61,250 placed | 53,448 synthesized from the patched sources (52,853 in the layout's own synthesis); 60,744 placed and 318 spare cells | 53,396 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,433 synthesized, 60,837 placed and 730 spare cells (20 flip-flops) | 52,505 synthesized, 61,925 placed and 730 spare cells (20 flip-flops); 16 macro clock gates | 52,889 synthesized, 62,405 placed and 730 spare cells (20 flip-flops); 16 macro clock gates |
-| SLVT share, final netlist | at most 35% of cells | 4.1% (`make figures`) | 4.2% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 6.1% (`make compact-figures`) | 3.9% (`make lp-figures`) | 6.0% (`make deep-figures`) |
+| Cells | about 52,000 (104,000 ceiling) | 52,260 synthesized, 61,327 placed | 52,710 synthesized, 61,343 placed | 53,448 synthesized from the patched sources (52,853 in the layout's own synthesis); 60,744 placed and 318 spare cells | 53,396 synthesized; the grade's 60,744 placed and 318 spare cells, none added, removed, moved or resized | 52,433 synthesized, 60,837 placed and 730 spare cells (20 flip-flops) | 52,505 synthesized, 61,925 placed and 730 spare cells (20 flip-flops); 16 macro clock gates | 52,889 synthesized, 62,405 placed and 730 spare cells (20 flip-flops); 16 macro clock gates |
+| SLVT share, final netlist | at most 35% of cells | 4.6% (`make figures`) | 4.6% | 7.7% (`make grade-figures`) | 7.7% (`make revc-figures`) | 6.1% (`make compact-figures`) | 3.9% (`make lp-figures`) | 6.0% (`make deep-figures`) |
 | Outline | 1.5:1, 52% at start, frozen | die 272.214 x 183.060 um (49,831.5 um2), 55.9% after routing | unchanged, 55.9% | unchanged, 55.7% | unchanged, 55.7% | 1.5:1, 60% at start (review row K-8): die 254.232 x 171.180 um (43,519.4 um2, goal at most 43,850), core 250.128 x 166.860 um; 12.67% below release 1.0's die; 59.93% at start, 63.34% placed, 63.96% after routing | the compact's die and core (43,519.4 um2); 63.44% placed, 64.30% after routing | 1.5:1, 52% at start: die 321.624 x 216.000 um (69,470.8 um2, goal at most 71,000), core 317.520 x 211.680 um; 39.4% above release 1.0's die and 59.6% above the compact's, for queue macros of 1.8 times the area; 54.41% placed, 54.76% after routing |
-| Instances changed by the ECO | under 2% (1,224) | | 211 (0.34%), with the readies' clear | 0 placed or sized; 1 of 318 spares wired in by the readies' clear, 8 nets routed again | 0 placed or sized; 18 of 251 free spares and 5 freed gates wired in, 60 nets routed again (sign-off: 67 nets rerouted) |  |  |  |
+| Instances changed by the ECO | under 2% (1,226) |  | 35 (0.06%): 24 added, 8 removed, 3 resized, none moved; 167 nets routed again | 0 placed or sized; 1 of 318 spares wired in by the readies' clear, 8 nets routed again | 0 placed or sized; 18 of 251 free spares and 5 freed gates wired in, 60 nets routed again (sign-off: 67 nets rerouted) |  |  |  |
 | Pins, pin order, outline | unchanged by the ECO and the grade | | unchanged (sign-off `frozen`) | unchanged against its released layout, cells and fill too (sign-off `frozen`, `base_layers`), whose pins equal the ECO's | unchanged against the grade's layout, cells and fill too (sign-off `frozen`, `base_layers`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the shorter edges | the compact's pin shapes and outline (sign-off `frozen`, `pins`, `outline`) | release 1.0's edges and order (sign-off `frozen`, `pin_order`), spread over the derivative's edges |
 | Scan chains | at most 300 flops | 64 chains of 204 to 205, all flushed | the same chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | the grade's chains, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | 64 chains of 204 to 205, regrouped by clock leaf, all flushed | 64 chains of 205 to 206, regrouped by clock leaf, all flushed |
-| Hold buffers (chains ending at scan inputs) | counted | 2,101 (1,398) | 2,109 (1,405) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 949 | 839 | 932 |
+| Hold buffers (chains ending at scan inputs) | counted | 2,087 (1,460) | 2,091 (1,464) | 820 (181), `make grade-hold-buffers` | the grade's 820 | 949 | 839 | 932 |
 | Routing layers | signals on M1 to M7 | M2 to M7; M8 and M9 power only | the same | the same | the change on M2 to M7 (`make revc-report`) | M2 to M7; M8 and M9 power only | M2 to M7; M8 and M9 power only | M2 to M7; M8 and M9 power only |
-| Static IR drop | 3% per rail | 1.78% (estimate) | 1.78% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 1.83% (estimate) | 2.13% (estimate) | 1.22% (estimate, 91 mW of fixed macro estimates) |
-| Power, workload window | | 93.7 mW (estimate) | 93.9 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 93.7 mW (estimate) | 66.9 mW (estimate; goal at most 70.5 mW), 28.6% below the compact's | 115.2 mW (estimate; 91.0 mW of it the fixed macro estimates, against the low-power derivative's 43.0) |
+| Static IR drop | 3% per rail | 2.22% (estimate) | 2.22% (estimate) | 2.36% (estimate, macros at 1 GHz power) | 2.36% (estimate) | 1.83% (estimate) | 2.13% (estimate) | 1.22% (estimate, 91 mW of fixed macro estimates) |
+| Power, workload window |  | 93.4 mW (estimate) | 93.5 mW (estimate) | 110.0 mW (estimate) | 110.0 mW (estimate) | 93.7 mW (estimate) | 66.9 mW (estimate; goal at most 70.5 mW), 28.6% below the compact's | 115.2 mW (estimate; 91.0 mW of it the fixed macro estimates, against the low-power derivative's 43.0) |
 | Sustained issue | at most 3.0 cycles a chunk | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
 | Share error | at most 5% | 0.687% (drawn workload, 40 rounds) | 0.687% | 0.687% | 0.687% | 0.687% | 0.687% | 0.687%; 0.117% with every queue backlogged from 256 (`+test=deep_backlog`) |
 | Queue head to chunk | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
 | Last completion to semaphore | at most 8 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
-| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 244.1 ps (result register) | 216.9 ps (`make eco-report`, flow's extraction; 329.6 ps on the frozen layout by the same script) | 207.1 ps (estimate) | +18.2 ps at the TLB result registers with the read check (`make revc-classes`, flow's extraction, estimate) | +365.3 ps at `lookup_ppn_q`, +412.5 ps at `lookup_write_ok_q` (`make lp-tlb-path` on the compact's layout, flow's extraction, estimate) | +288.8 ps at `lookup_ppn_q`, +295.7 ps at `lookup_write_ok_q` (`make lp-tlb-path`, flow's extraction, estimate) | +296.5 ps at `lookup_hit_q`, +310.2 ps at `lookup_write_ok_q` (`make deep-tlb-path`, flow's extraction, estimate) |
+| TLB lookup, setup at SS | 60 ps reserve for the check; none in the grade | 271.3 ps (`make eco-report` on the frozen layout, flow's extraction) | 222.3 ps (`make eco-report`, flow's extraction) | 207.1 ps (estimate) | +18.2 ps at the TLB result registers with the read check (`make revc-classes`, flow's extraction, estimate) | +365.3 ps at `lookup_ppn_q`, +412.5 ps at `lookup_write_ok_q` (`make lp-tlb-path` on the compact's layout, flow's extraction, estimate) | +288.8 ps at `lookup_ppn_q`, +295.7 ps at `lookup_write_ok_q` (`make lp-tlb-path`, flow's extraction, estimate) | +296.5 ps at `lookup_hit_q`, +310.2 ps at `lookup_write_ok_q` (`make deep-tlb-path`, flow's extraction, estimate) |
 | Coverage, lines / branches | 90% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% | 99.7% / 99.7% |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | 28 / 20 | 28 / 20 | 28 / 20 | 30 / 20 | 30 / 20 |
 
@@ -124,7 +124,7 @@ at 1 GHz is the macros' estimated power. The grade's cell count is below
 release 1.0's because regrouping the scan chains by clock leaf removed most
 of the hold buffers on scan links. Run records are in `runs/`, with the
 table of runs in `runs/runs.csv` and the recorded sign-off figures of the
-three configurations in `runs/signoff.csv`.
+seven configurations in `runs/signoff.csv`.
 
 ## Power of the low-power derivative
 
@@ -181,21 +181,20 @@ larger die add about 0.8 mW of switching and combinational power.
 
 ## Status
 
-This version holds every design after the frozen one with both ingress
-readies low from the first cycle of reset. Its designs were signed off in
-run `signoff-501737a` (a clean clone of commit `501737a`, the committed
-`make signoff SIGNOFF_ARGS=--record`): SIGNOFF PASS on the ECO, the
-compact, low-power and deep-queue derivatives, SIGNOFF OPEN on the frozen
-design on its four listed rows, and the own checks on all seven (scan
-flush 64 of 64, four-state 28 of 28). Its grade and revision C failed the
-slew limit on the first metal change of the readies' clear; with the
-change remapped (commit `59b2f4c`) the same clone signed both off in run
-`signoff-59b2f4c`, own checks passing. The figures of both runs are
-recorded in `runs/signoff.csv`. No run at the release bars was made of
-this version, so it is not released: release 1.5 stays the latest
-release. `make views` and `make views-check` on that clone: every
-design's six SDC files load and agree with its sign-off within 3 ps. A CI
-dry run on a clean clone of `91b377f` passed 29 steps in 14 min 41 s.
+This version holds every design with both ingress readies low from the
+first cycle of reset. The frozen design takes the readies' clear in its RTL
+and is laid out anew by its flow, with the clock tree's skew bound at 35
+ps (runs `frozen-t1` and `frozen-t2`); the ECO is revision B alone on that
+layout. Both were signed off with `--record` in run `signoff-65fe76c` (the
+working tree at commit `65fe76c`, and for the ECO at `fb859c7`, whose
+placement check takes the timing repair's remapped gates among the cells
+that the ECO may change): SIGNOFF PASS on each with no pending row, and
+the own checks on both (scan flush 64 of 64, four-state 28 of 28). This
+version builds the other five designs' final DEFs byte for byte as run
+`signoff-501737a` built them, so their sign-off in runs `signoff-501737a`
+and `signoff-59b2f4c` stands.
+No run at the release bars has been made of this version yet, so release
+1.5 stays the latest release.
 
 Release 1.5 is commit `7532386`: the deep-queue derivative beside the six
 released designs. On a clean clone of it, the committed `make signoff
@@ -225,34 +224,39 @@ own committed `make signoff` was rebuilt unbroken from a clean clone of
 `4d1c448` in run `release-check-4d1c448`. Later commits add only the
 release record, the runs table and this status. Release 1.3 is commit
 `0993934` (run `release-0993934`), release 1.2 `974a7d9`, release 1.1
-`9ebdcea` and release 1.0 `ad4dc20`. Main builds the frozen design and the
-grade's released layout as released (the final DEFs of releases 1.0 and
-1.1); every other released database is built by its release commit, since
-main's designs take the readies' clear.
+`9ebdcea` and release 1.0 `ad4dc20`. Main builds the grade's released
+layout as released (the final DEF of release 1.1), under its metal change;
+every other released database is built by its release commit, since
+main's designs take the readies' clear. The ECO that took the readies'
+clear with revision B onto release 1.0's frozen database (run
+`signoff-501737a`) runs at commit `bbb75c2`, where it is
+`eco/reset_ready.patch`; main keeps that patch as
+`grade_1ghz/reset_ready.patch`, the grade's metal change.
 
 Closed:
 
-- The frozen design was signed off from a clean clone, at the release bars
-  too, with the outline as a goal of the limits, in release 1.0; the
-  project's own checks (scan flush, four-state reset check, floorplan
-  check, kept-register check, views check) pass on it. It stays as released
-  and is no longer signed off against the current bench (see Open).
+- The frozen design is signed off against the current bench with no
+  pending row (run `signoff-65fe76c`), with the outline as a goal of the
+  limits; the project's own checks (scan flush, four-state reset check,
+  floorplan check, kept-register check, views check) pass on it.
 - Both ingress readies are 0 from the first cycle in which the logic is in
-  reset in every design after the frozen one (`eco/reset_ready.patch`:
-  they also clear while the first reset register holds `rst_n` low, and
-  rise in the same cycle as before). The locked bench checks that cycle;
-  on the frozen RTL `+test=reset` fails at cycle 430 (run
-  `bench-reset-ready`). The ECO takes the change with revision B on the
-  frozen database, the grade in metal on its released layout (two spares,
-  ten nets routed again; run `grade-mend-t1`, after the grade laid out
-  anew missed its MMU pin window by 7.8 and 2.6 ps in run `grade-t14`),
-  revision C in metal on that layout, and the compact, low-power and
-  deep-queue derivatives in their sources, laid out anew. All six are
-  signed off again in runs `signoff-501737a` and `signoff-59b2f4c`.
+  reset in every design: they also clear while the first reset register
+  holds `rst_n` low, and rise in the same cycle as before. The locked
+  bench checks that cycle; on the frozen RTL as released `+test=reset`
+  failed at cycle 430 (run `bench-reset-ready`) and passes on every design
+  now. The frozen design takes the clear in its RTL and is laid out anew
+  (runs `frozen-t1` and `frozen-t2`), and the ECO takes revision B alone on
+  that layout (run `signoff-65fe76c`). The grade takes the clear in metal
+  on its released layout (one spare AND2, eight nets routed again; commit
+  `59b2f4c`, after the grade laid out anew missed its MMU pin window by 7.8
+  and 2.6 ps in run `grade-t14`), revision C in metal on that layout, and
+  the compact, low-power and deep-queue derivatives in their sources, laid
+  out anew; those five are signed off in runs `signoff-501737a` and
+  `signoff-59b2f4c`.
 - Revision B is specified, reviewed before its patch (the Revision B rows of
   the design review), and taken as a scripted ECO on the signed-off
-  database (`eco/`): 211 instances changed with the readies' clear, pins, pin order, outline
-  and macro placement kept, signed off against the same limits with its own
+  database (`eco/`): 35 instances changed (run `signoff-65fe76c`), pins,
+  pin order, outline and macro placement kept, signed off against the same limits with its own
   `[frozen]` table and goal.
 - The 1 GHz grade is specified (KLADNO-CES specification, The 1 GHz grade),
   reviewed before its RTL changes (rows G-1 to G-6 of the design review),
@@ -410,9 +414,6 @@ Open, and not signed off beyond what sign-off reads:
   page (a TLB hit after a refill); a read-denied destination, a denial in
   the cycle of another instance's MMU fault and one during a drain are left
   to the bench.
-- Release 1.0's floorplan document gives 1,283 hold buffers in its Timing
-  repair section where its records give 2,101; the section names no run
-  and is left as released (review row K-7).
 
 - The macros' timing views are typical only and their power is the
   requirements' estimate (scaled to 1 GHz for the grade), so paths through
