@@ -131,15 +131,16 @@ the corner's Liberty model and checks that it has a pin for every port.
 ``make views-check-bad`` runs it on three inputs that must fail: the
 ``func`` file of ``constraints/``, which sources the sign-off procedures, a
 plain file with one port name misspelt, and the FF file timed at SS. On the
-views of the ECO (run ``signoff-eco-47c1ffa``) each of the four worst slacks
-agreed with sign-off's within 1.7 ps, in both modes at every corner, and no
-endpoint was left unconstrained; each bad case failed. On the layout of run
-``signoff-b1eb6e7`` they had agreed within 1.1 ps. The views of every
-design with the readies' clear were written and checked on the clone of
-runs ``signoff-501737a`` and ``signoff-59b2f4c``: in each of the seven
-folders the six SDC files load and agree with that run's sign-off within
-the 3 ps bound. The closer figures given below for each design are those of
-its earlier run, named there.
+views of the ECO's layout of run ``signoff-65fe76c`` each of the four worst
+slacks agreed with sign-off's within 1.4 ps, in both modes at every corner,
+and no endpoint was left unconstrained; on the frozen design's views
+(``make views-frozen``) within 1.8 ps; each bad case failed on the ECO's
+views. The views of the grade, revision C and the three derivatives were
+written and checked on the clone of runs ``signoff-501737a`` and
+``signoff-59b2f4c``: in each of those five folders the six SDC files load
+and agree with that run's sign-off within the 3 ps bound. The closer
+figures given below for those designs are those of their earlier runs,
+named there.
 
 In OpenSTA the kit's ICG cells pass no rising clock edge while their ``SE``
 is held at 1, so with the kit's Liberty as it stands the ``shift`` mode
@@ -158,8 +159,9 @@ the budget plus that arrival and an output delay the budget less it. With
 5% on-chip variation the arrival has an early and a late value, and sign-off
 takes the late one for ``-max`` and the early one for ``-min``, as the
 hand-off SDC files do. The arrivals below are those of the ECO's signed-off
-layout (run ``signoff-eco-47c1ffa``), which the block is handed over as, and
-``make views`` measures them again on a new one.
+layout (run ``signoff-65fe76c``, as ``make views`` wrote them into the
+hand-off SDC headers), which the block is handed over as, and ``make
+views`` measures them again on a new one.
 
 .. list-table::
    :header-rows: 1
@@ -170,17 +172,17 @@ layout (run ``signoff-eco-47c1ffa``), which the block is handed over as, and
      - TT
      - FF
    * - Mean
-     - 338.9
-     - 253.3
-     - 205.0
+     - 348.2
+     - 260.6
+     - 211.1
    * - Early
-     - 314.5
-     - 235.5
-     - 190.9
+     - 323.1
+     - 242.3
+     - 196.7
    * - Late
-     - 363.2
-     - 271.1
-     - 218.9
+     - 373.2
+     - 278.8
+     - 225.5
 
 .. list-table::
    :header-rows: 1
@@ -196,44 +198,44 @@ layout (run ``signoff-eco-47c1ffa``), which the block is handed over as, and
      - Output FF
    * - ``ing_*``
      - 530
-     - 893.2
-     - 801.1
-     - 748.9
-     - 166.8
-     - 258.9
-     - 311.1
+     - 903.2
+     - 808.8
+     - 755.5
+     - 156.8
+     - 251.2
+     - 304.5
    * - ``eng_*``
      - 470
-     - 833.2
-     - 741.1
-     - 688.9
-     - 106.8
-     - 198.9
-     - 251.1
+     - 843.2
+     - 748.8
+     - 695.5
+     - 96.8
+     - 191.2
+     - 244.5
    * - ``mmu_*``
      - 765
-     - 1128.2
-     - 1036.1
-     - 983.9
-     - 401.8
-     - 493.9
-     - 546.1
+     - 1138.2
+     - 1043.8
+     - 990.5
+     - 391.8
+     - 486.2
+     - 539.5
    * - ``sem_*``, ``flt_*``
      - 590
-     - 953.2
-     - 861.1
-     - 808.9
-     - 226.8
-     - 318.9
-     - 371.1
+     - 963.2
+     - 868.8
+     - 815.5
+     - 216.8
+     - 311.2
+     - 364.5
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 470
-     - 833.2
-     - 741.1
-     - 688.9
-     - 106.8
-     - 198.9
-     - 251.1
+     - 843.2
+     - 748.8
+     - 695.5
+     - 96.8
+     - 191.2
+     - 244.5
 
 The budgets and delays are ``-max`` in ps in the ``func`` mode. ``-min`` is
 0 against the mean arrival on every port, so at the ``clk`` pin an input's

@@ -192,7 +192,10 @@ that the ECO may change): SIGNOFF PASS on each with no pending row, and
 the own checks on both (scan flush 64 of 64, four-state 28 of 28). This
 version builds the other five designs' final DEFs byte for byte as run
 `signoff-501737a` built them, so their sign-off in runs `signoff-501737a`
-and `signoff-59b2f4c` stands.
+and `signoff-59b2f4c` stands. `make views` and `make views-check` on the
+frozen design and the ECO of run `signoff-65fe76c`: each one's six SDC
+files load and agree with its sign-off within 1.8 ps, and `make
+views-check-bad` fails its three bad inputs.
 No run at the release bars has been made of this version yet, so release
 1.5 stays the latest release.
 
