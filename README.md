@@ -379,9 +379,11 @@ Open, and not signed off beyond what sign-off reads:
   TLB lookup slack are the flow's extraction at SS, and its power and drop
   rest on the requirements' fixed estimate of 9 mW a `fakeram7_256x256`.
 - The tree builder's two shapes at a 25 ps skew bound were seen on the
-  released placements by trials of the tree step alone; the released
-  designs keep their settings, since a 35 ps bound made the grade's tree
-  larger (951 against 734 buffers).
+  released placements by trials of the tree step alone, and on the frozen
+  design's new placement (1,330 clock buffers at 25 ps against 718 at 35,
+  runs `frozen-t1` and `frozen-t2`), which therefore takes 35 ps; the grade
+  and the compact and low-power derivatives keep 25 ps, since a 35 ps
+  bound made the grade's tree larger (951 against 734 buffers).
 
 - The low-power derivative's saving rests on the macros' abstract views,
   which charge every clock edge whatever the enables; a compiled memory's
