@@ -691,7 +691,9 @@ Revisions
    * - Revision
      - Change
    * - A
-     - The frozen design, signed off at RTL freeze.
+     - The frozen design: the RTL of the freeze, whose ingress readies clear
+       with the first reset register (see Clocking, reset and modes), laid
+       out and signed off.
    * - B
      - A chunk whose destination translation has its ``write_ok`` bit clear
        faults its instance with code 3 instead of issuing (see Translation).
