@@ -79,3 +79,4 @@ frozen-t1,bbb75c2,final (ECO round),18.1,0.0,10.1,120,0,not measured
 frozen-t2,bbb75c2,final (ECO round),33.4,0.0,10.0,137,0,9413.9
 signoff-65fe76c-frozen,65fe76c,sign-off,42.8,0.0,7.0,not measured,0,9413.8
 signoff-65fe76c-eco,fb859c7,sign-off (first at 65fe76c failed frozen),42.8,0.0,6.8,not measured,0,9414.9
+release-3bb43e2,3bb43e2,sign-off at the release bars (seven designs),42.8,0.0,7.0,not measured,0,9413.8

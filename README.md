@@ -196,8 +196,22 @@ and `signoff-59b2f4c` stands. `make views` and `make views-check` on the
 frozen design and the ECO of run `signoff-65fe76c`: each one's six SDC
 files load and agree with its sign-off within 1.8 ps, and `make
 views-check-bad` fails its three bad inputs.
-No run at the release bars has been made of this version yet, so release
-1.5 stays the latest release.
+
+Release 1.6 is commit `3bb43e2`: the frozen design with the readies' clear,
+laid out anew, and the ECO on it, beside the five released designs that
+already held the clear. On a clean clone of it, the committed `make
+signoff SIGNOFF_ARGS=--release`, unbroken at its default lanes, rebuilt
+all seven designs to GDS, gave SIGNOFF PASS at the release bars on each
+with the record check comparing it with `runs/signoff.csv`, with no
+pending row, and passed the project's own checks on each (scan flush 64
+of 64, four-state 28 of 28), in 3 h 6 min; the frozen design's and the
+ECO's final DEFs equal run `signoff-65fe76c`'s and the other six equal
+run `signoff-501737a`'s byte for byte (run `release-3bb43e2`, which gives
+the DEFs' SHA-256, the times and the peak memory: at most 27.9 GB a run,
+the deep-queue derivative's, which runs alone; 35.9 GB for the machine).
+A CI dry run on a clean clone of `290dce0` passed 29 steps in 20 min
+48 s. Later commits add only documents, the release record, the runs
+table and this status.
 
 Release 1.5 is commit `7532386`: the deep-queue derivative beside the six
 released designs. On a clean clone of it, the committed `make signoff
