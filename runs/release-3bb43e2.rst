@@ -10,11 +10,13 @@ Run
   derivative, the frozen design; ``5:`` the ECO, the 1 GHz grade,
   revision C), then the deep-queue derivative's run alone at 14 threads,
   then the own checks of all seven. Started 16:33:12 UTC, ended 19:39:11
-  UTC: 11,159 s (3 h 6 min), exit status 0. A CI dry run on another clone ran beside the last 30 minutes
-  of revision C's run.
+  UTC: 11,159 s (3 h 6 min), exit status 0. A CI dry run on another
+  clone ran beside the last 30 minutes of revision C's run.
 
-Sign-off (``build/signoff/lanes/summary.tsv`` and
-``build/signoff/lanes/after/summary.tsv``)
+Sign-off
+  From ``build/signoff/lanes/summary.tsv`` and
+  ``build/signoff/lanes/after/summary.tsv``:
+
   .. list-table::
      :header-rows: 1
 
